@@ -1,0 +1,168 @@
+Swath beam processor design review
+==================================
+
+The plan of ``swath_bp`` (its specification with the floorplan and clocking) was reviewed by reading the
+requirements and the plan alone. Concrete cases were worked through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A fault was kept only with a case that shows it. Rows 1 to 11 come from the first review
+and rows 12 to 17 from a second review of the fixed plan. The specification and the interface document carry
+all the fixes.
+
+Bench runs are named as in the specification, section Testbench case files. The clock-tree insertion and skew
+script and the scan shift simulation are planned and not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The beam table could not change while pings ran. At 12 kHz the filter and beamformer passes of
+       consecutive samples overlap through the whole 6,875-cycle stave period, so the sequencer never went idle
+       and every table write was refused. Clearing RUN to write it cost about 9,000 cycles of drain and stalled
+       ingest for two to three stave periods.
+     - Serious
+     - Two table pages of packed entries (16-bit phase step, 8-bit rank, phase start fixed at 0). You write the
+       inactive page in free port 0 cycles and request a switch, which takes effect at the next
+       ``stave_period``. Each sample carries its page.
+     - page_switch
+   * - 2
+     - History from before the ping, or from a bad sample, reached the filter. With the valid mask kept as a
+       live count, sample m of a ping took tap m + 1 from the previous ping once ingest of the next sample
+       overlapped the filter. An index error left staves 12 to 39 of a slot holding the sample of 32 steps
+       before, which the next 31 samples used unmasked. After a core reset, staves before the front end's
+       resume point kept old or power-up contents.
+     - Serious
+     - A valid bit per history slot, cleared by reset, by ``stave_period`` for all other slots and by an index
+       error for its slot. The filter latches the 32 bits when it starts a sample. After a core reset,
+       ingest drops staves until ``stave_period``.
+     - ping_history, core_reset
+   * - 3
+     - Read literally, the merge half release serialized the beamformer and the output. If the beamformer waits
+       for the output to send the half it has just filled, a sample takes 4,096 + 512 cycles plus turnaround,
+       about 4,640, against the 4,352 required at four lanes.
+     - Minor
+     - The beamformer may write a merge half once the output has sent that half's contents of sample n − 2.
+     - workload (``bench_swath_cycles`` at most 4,352)
+   * - 4
+     - A coefficient access during a core reset hung the bus. With ``rst_bp_n`` low the sequencer read as idle,
+       the access started its handshake, the clk_bp synchronizer was held in reset and clk_mem had stopped, so
+       ``HREADYOUT`` stayed low for the whole reset.
+     - Serious
+     - A core-reset status reaches the bus side and turns such accesses into ERROR. Either reset clears a
+       handshake in flight. Row 15 refines the status path.
+     - coeff_in_reset, core_reset
+   * - 5
+     - Reset synchronizers on the scan chains reset their domains during shift. A 0 shifted into the second
+       stage of the clk_bp reset synchronizer drives the reset of every clk_bp flip-flop and clears the chains
+       part way through a load.
+     - Serious
+     - In test mode each domain's reset comes straight from its port through a mux in the reset synchronizer.
+     - Scan shift simulation through every chain with alternating and all-zero patterns (planned)
+   * - 6
+     - Stopping the dividers asynchronously cut clock pulses short. ``rst_bp_n`` falling 0.3 ns after a clk_mem
+       rise gave the macros a high pulse of about 0.5 ns, below their 0.978 ns minimum pulse width, and sent
+       the same pulse to the front end.
+     - Minor
+     - The dividers stop only at the end of a full high phase and restart only after a full low phase. They are
+       plain flip-flops off the chains.
+     - clock_pulses, and the pulse assertions on the dividers in every run
+   * - 7
+     - Macros flush with the core edge lost their pins. Both macro types have signal pins on all four edges
+       (port 0 bottom and left, port 1 top and right), so a history bank flush with the west edge loses
+       ``clk0``, ``csb0`` and ``web0``, which sit 40 to 50 um up its left edge.
+     - Serious
+     - A pin-access channel of at least 25 um on every side, 60 um between macros, and width and height sums
+       per region in the floorplan.
+     - CI floorplan check (keep-outs, orientation), global route without overflow
+   * - 8
+     - Matching clk_bp to the divided trees used half of its insertion budget. Test mux 0.37 ns, divider clock
+       to output 0.74 ns and two more cells put the divided roots 1.74 ns late. Padding clk_bp by as much left
+       about 1.1 ns for a 2.2 mm trunk to the east edge, which no balanced tree meets at ss.
+     - Serious
+     - The dividers are clocked from the port ahead of the test mux, and the generated clocks sit on the test
+       mux outputs. clk_bp is padded by the divider delay less about 0.4 ns, and the rest stays inside the
+       0.6 ns skew window. Trunks are placed by script against a ns/mm budget.
+     - Clock-tree insertion and skew script at every corner, with its table of crossing pairs and hold slack
+       (planned, not written yet)
+   * - 9
+     - The macro orientation rules could not all be met. Four sector banks in a row need 2,099 um of macros and
+       gaps in an arm of 1,494 um. In a 2 × 2 stack one pair's write or read edge faces away from its logic,
+       and the history banks' write and read edges lie on opposite sides.
+     - Minor
+     - 2 × 2 blocks whose upper row is mirrored (MX), so that all read edges face one middle channel with the
+       read registers and, in the sector block, the crossbar. Writes use the side channels.
+     - CI floorplan check of orientations
+   * - 10
+     - Gap: when LANES does not divide 64 or 256, the last round has idle lanes, and a lane past stave 63 would
+       write stave 64 over stave 0.
+     - Minor
+     - Idle lanes in the last round write nothing.
+     - Every bench run at LANES 3, 4, 5 and 6
+   * - 11
+     - Gap: the response to byte and halfword accesses and to unmapped addresses was not stated.
+     - Minor
+     - They get ERROR and have no effect, as do misaligned addresses.
+     - bus_errors
+   * - 12
+     - A page still in use could be overwritten. At four lanes a switch to page 1 takes effect at the
+       ``stave_period`` of a new ping while the last two samples of the old ping, which carry page 0, stay in
+       the filter and beamformer for up to about 8,200 cycles. Page 0 was already inactive, so a host write to
+       it was accepted at once and the beamformer of the older sample read the new steps and ranks in its later
+       rounds.
+     - Serious
+     - A page is busy while the sequencer is not idle and the page is active, or a switch to it is pending, or
+       a sample that has opened and not finished in the beamformer carries it. Writes to a busy page get ERROR,
+       and CORE_STATUS shows PAGE0_BUSY and PAGE1_BUSY.
+     - page_switch
+   * - 13
+     - A wrong index overwrote history that the filter had yet to read. At four lanes the filter of sample n is
+       in group 1 and has finished staves 0 to 3, and ingest of sample n + 1 has written staves 0 to 2. Stave 3
+       is lost and the next transfer carries index 40. The ready rule looked at the expected stave, 3, which
+       was released, so stave 40 went into slot (n + 1) mod 32, which the filter still had to read as tap 31 of
+       stave 40 for sample n.
+     - Serious
+     - A transfer waits in the holding register until the filter works on the previous sample and has released
+       the transfer's index.
+     - lost_stave
+   * - 14
+     - A core reset alone left the host's settings half applied. The host runs with page 1 active, SHIFT set
+       and RUN 1. A core reset alone clears SHIFT and makes page 0 active while RUN stays 1, so the next
+       ``stave_period`` restarts processing with no shift and the stale page 0 table, and nothing reports it.
+       A host write cut by the reset also leaves its coefficient word undefined.
+     - Serious
+     - The core reset clears RUN and holds it at 0 until the reset has ended. Page 0 is active after it, and
+       the coefficient contents are undefined, so you reload the taps and both pages, then SHIFT, before
+       setting RUN.
+     - core_reset
+   * - 15
+     - The raw core-reset status fed the bus response logic. ``rst_bp_n`` falls 0.1 ns before an HCLK edge while
+       an access waits for its acknowledgement. The unsynchronized status reaches the state register and the
+       response outputs at that edge, so one flip-flop can take it and another not, and ``HREADYOUT`` can rise
+       with OKAY and data from a core in reset, or the state register can go metastable.
+     - Serious
+     - A reset synchronizer on HCLK captures the assertion and a two-flop synchronizer follows it. An access in
+       flight keeps ``HREADYOUT`` low until the synchronized status arrives, and then gets ERROR.
+     - coeff_in_reset
+   * - 16
+     - A lost stave 63 merged two samples. Stave 63 of sample n is lost, so the next transfer is stave 0 of
+       sample n + 1 with 63 expected. It was stored at index 0 of the still open slot as an index error, so
+       sample n did not close, the 64 staves of sample n + 1 landed in its slot, and one swath sample fewer came
+       out of the ping.
+     - Serious
+     - An index below the expected one, or ``stave_period``, closes the open sample as invalid and opens the
+       next slot. The invalid sample is still processed and gives 256 beams.
+     - lost_stave
+   * - 17
+     - The clock pins could not be reached. They were planned on the notch's east edge next to the inner
+       corner, but the receive front end fills the notch, so the pins abut the front end and the SoC's clock
+       would have to cross that block to reach them.
+     - Serious
+     - ``clk_bp`` and ``scan_clk`` enter on the south edge directly below the clock unit, near the inner
+       corner's x. The 1.35 mm run from the pin to the unit is now part of the insertion budget, which leaves
+       clk_bp 0.11 ns of margin (derived).
+     - CI floorplan check (pin sides), clock-tree insertion and skew script (planned, not written yet)

@@ -1,0 +1,523 @@
+Swath beam processor interface
+==============================
+
+``swath_bp`` has three data interfaces: the stave ingest port from the receive front end on the forwarded
+clock ``clk_fe_out``, the beam output port to the DMA bridge on ``clk_bp``, and an AHB-Lite slave on
+``HCLK`` that holds the registers and a window onto the coefficient macro. The processing behind them is
+described in the *Swath beam processor specification*.
+
+Ports
+-----
+
+The budget is the external input or output delay, maximum and minimum in ns, from the named clock. In the
+shift mode each port has 10.0 and 0 from ``scan_clk``. Every input is driven by ``sky130_fd_sc_hd__buf_4``
+and every output drives 20 fF, clocks included. The ports appear in this order in the module header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 7 12 12 20 28
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Side
+     - Meaning
+   * - ``clk_bp``
+     - in
+     - 1
+     -
+     -
+     - South, below the clock unit
+     - Core clock, 82.5 MHz
+   * - ``rst_bp_n``
+     - in
+     - 1
+     - async
+     -
+     - South
+     - Core reset, active low
+   * - ``HCLK``
+     - in
+     - 1
+     -
+     -
+     - South
+     - Bus clock, 50 MHz, asynchronous to ``clk_bp``
+   * - ``HRESETn``
+     - in
+     - 1
+     - async
+     -
+     - South
+     - Bus reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     -
+     - South, below the clock unit
+     - Shift clock, 25 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - South
+     - 1 puts every clock root on ``scan_clk``, bypasses the reset synchronizers and holds the macros' chip
+       selects inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift only
+     - South
+     - Scan enable and clock gate test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - shift only
+     - South
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - shift only
+     - South
+     - Chain outputs, 0 until the chains are stitched
+   * - ``clk_fe_out``
+     - out
+     - 1
+     - clk_fe
+     -
+     - Notch south edge, middle of the ingest pins
+     - Forwarded clk_fe (clk_bp / 4) for the front end's decimators
+   * - ``stave_valid``
+     - in
+     - 1
+     - clk_fe_out
+     - 17.0 / 1.0
+     - Notch south edge
+     - Transfer offered
+   * - ``stave_ready``
+     - out
+     - 1
+     - clk_fe_out
+     - 17.0 / 1.0
+     - Notch south edge
+     - Transfer can be taken
+   * - ``stave_data``
+     - in
+     - 32
+     - clk_fe_out
+     - 17.0 / 1.0
+     - Notch south edge
+     - Stave sample {I, Q}
+   * - ``stave_index``
+     - in
+     - 6
+     - clk_fe_out
+     - 17.0 / 1.0
+     - Notch south edge
+     - Stave number, 0 to 63
+   * - ``stave_period``
+     - in
+     - 1
+     - clk_fe_out
+     - 17.0 / 1.0
+     - Notch south edge
+     - Marks the first stave of the first sample of a ping
+   * - ``beam_valid``
+     - out
+     - 1
+     - clk_bp
+     - 6.1 / 0
+     - East edge of the northeast arm
+     - Beam offered
+   * - ``beam_ready``
+     - in
+     - 1
+     - clk_bp
+     - 6.1 / 0
+     - East edge of the northeast arm
+     - Beam can be taken
+   * - ``beam_data``
+     - out
+     - 32
+     - clk_bp
+     - 6.1 / 0
+     - East edge of the northeast arm
+     - Beam {I, Q}
+   * - ``beam_index``
+     - out
+     - 8
+     - clk_bp
+     - 6.1 / 0
+     - East edge of the northeast arm
+     - Angle rank, 0 to 255
+   * - ``beam_ping``
+     - out
+     - 16
+     - clk_bp
+     - 6.1 / 0
+     - East edge of the northeast arm
+     - Ping count of the beam's swath sample
+   * - ``HSEL``, ``HADDR[11:0]``, ``HTRANS[1:0]``, ``HWRITE``, ``HSIZE[2:0]``, ``HWDATA[31:0]``, ``HREADY``
+     - in
+     -
+     - HCLK
+     - 9.0 / 0
+     - South
+     - AHB-Lite slave inputs
+   * - ``HREADYOUT``, ``HRDATA[31:0]``, ``HRESP``
+     - out
+     -
+     - HCLK
+     - 9.0 / 0
+     - South
+     - AHB-Lite slave outputs, ``HRESP`` one bit
+   * - ``irq``
+     - out
+     - 1
+     - HCLK
+     - 9.0 / 0
+     - South
+     - Interrupt, active-high level
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Format
+   * - Complex sample (``stave_data``, ``beam_data``)
+     - Bits [31:16] I and [15:0] Q, each 16-bit two's complement
+   * - Tap
+     - A 16-bit half word, bits [15:8] hI and [7:0] hQ, each 8-bit two's complement
+   * - Phase step
+     - 16-bit unsigned. Stave k of beam b is weighted by the phase k × step(b) mod 65,536.
+   * - Angle rank
+     - 8-bit unsigned, the beam's place in the output order. The 256 ranks of a page should be a permutation.
+
+Stave ingest port
+-----------------
+
+A transfer takes place at a rising edge of ``clk_fe_out`` at which ``stave_valid`` and ``stave_ready`` are
+both high. ``stave_ready`` is a register output. It falls while the block holds a transfer that the filter has
+not yet released and during a core reset. Whether a transfer is stored, dropped or counted as an index error
+follows the transfer rules in the specification, section Ingest. In short, staves are accepted and dropped
+until a ``stave_period`` transfer arrives with RUN high, each sample's staves are expected in index order from
+0 to 63, and each index error is counted in INDEX_ERRORS.
+
+Beam output port
+----------------
+
+A beam is transferred at a rising edge of ``clk_bp`` at which ``beam_valid`` and ``beam_ready`` are both
+high. While ``beam_valid`` is high and ``beam_ready`` low, the beam's data, index and ping stay unchanged. At
+most one beam leaves every two clk_bp cycles. Each swath sample gives 256 beams with ranks 0 to 255 in order,
+and samples leave in the order in which they opened. ``beam_ping`` is the ping count of the beam's sample,
+that is the number of ``stave_period`` transfers written since the last core reset up to the one that began
+its ping. The first ping after a reset is therefore 1, and the count wraps at 16 bits.
+
+AHB-Lite port
+-------------
+
+A transfer starts when ``HSEL``, ``HTRANS[1]`` and ``HREADY`` are high at a rising edge of ``HCLK``. IDLE and
+BUSY transfers get a zero-wait OKAY. Sequential transfers are served as single word transfers. Only word
+transfers at word-aligned addresses within a mapped range are served. A byte or halfword size, a misaligned
+address or an unmapped address gets the two-cycle ERROR response, and the transfer has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Path
+   * - 0x000 to 0x004
+     - CONTROL, BUS_STATUS
+     - HCLK registers, zero wait states
+   * - 0x040 to 0x058
+     - Core registers
+     - Handshake into the clk_bp domain
+   * - 0x800 to 0xFFC
+     - Coefficient window, word HADDR[10:2]
+     - Handshake, then coefficient macro port 0
+   * - All other addresses
+     - Unmapped
+     - ERROR
+
+Registers
+~~~~~~~~~
+
+Unused bits read as 0 and ignore writes. A write to a read-only register is ignored and answered OKAY. The
+core registers and the coefficient window answer ERROR while BUS_STATUS.CORE_RESET is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 12 55
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - CONTROL
+     - rw
+     - 0x0
+     - [0] RUN. Cleared by the bus reset and held at 0 while CORE_RESET is 1, when a write of RUN is answered
+       OKAY and has no effect.
+   * - 0x004
+     - BUS_STATUS
+     - ro
+     - 0x1
+     - [0] CORE_RESET, the synchronized core-reset status (1 while the core is in reset). [1] IRQ, the level of
+       ``irq``.
+   * - 0x040
+     - CORE_STATUS
+     - ro
+     - 0x1
+     - [0] IDLE, [1] ACTIVE_PAGE, [2] SWITCH_PENDING, [3] PAGE0_BUSY, [4] PAGE1_BUSY, [5] SYNCED (ingest has
+       accepted a ``stave_period`` with RUN high), [6] SAMPLE_OPEN
+   * - 0x044
+     - PAGE_SWITCH
+     - wo
+     - 0x0
+     - [0] Writing 1 requests a switch to the other page at the next ping. ERROR while a switch is pending.
+       Writing 0 does nothing. Reads return 0.
+   * - 0x048
+     - SHIFT
+     - rw
+     - 0x0
+     - [3:0] FILTER_SHIFT, [11:8] BEAM_SHIFT. A write gets ERROR unless IDLE is 1.
+   * - 0x04C
+     - INDEX_ERRORS
+     - ro
+     - 0x0
+     - [15:0] Index errors since the last core reset, saturating at 0xFFFF
+   * - 0x050
+     - PING_COUNT
+     - ro
+     - 0x0
+     - [15:0] ``stave_period`` transfers written since the last core reset, wrapping
+   * - 0x054
+     - IRQ_STATUS
+     - rw1c
+     - 0x0
+     - [0] INDEX_ERROR, set when the error count moves. [1] PAGE_SWITCHED, set when a switch takes effect.
+       Writing 1 clears a bit.
+   * - 0x058
+     - IRQ_ENABLE
+     - rw
+     - 0x0
+     - [1:0] Enables for the IRQ_STATUS bits
+
+The reset column gives the value after both resets. CONTROL and BUS_STATUS belong to the bus reset, all core
+registers to the core reset. IDLE is 1 when RUN, as seen in the core, is 0, no sample is open and every closed
+sample has left the output. A page is busy, and its bit set, when IDLE is 0 and the page is active, or a switch
+to it is pending, or a sample that has opened and not finished in the beamformer uses it. Both busy bits read
+0 while IDLE is 1. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered in the core and synchronized to
+HCLK.
+
+Coefficient window
+~~~~~~~~~~~~~~~~~~
+
+The window at 0x800 to 0xFFC maps the 512 words of the coefficient macro at byte address 0x800 + 4 × word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Words
+     - Byte addresses
+     - Contents
+   * - 0 to 127
+     - 0x800 to 0x9FC
+     - Taps. Word 64g + 2t + p holds tap t (0 to 31) of sector 4g + 2p in [15:0] and of sector 4g + 2p + 1 in
+       [31:16], for group g and pair p, each 0 or 1.
+   * - 128 to 255
+     - 0xA00 to 0xBFC
+     - Page 0 phase steps. Word 128 + b/2 holds the step of even beam b in [15:0] and of odd beam b + 1 in
+       [31:16].
+   * - 256 to 383
+     - 0xC00 to 0xDFC
+     - Page 1 phase steps, word 256 + b/2, packed as page 0
+   * - 384 to 447
+     - 0xE00 to 0xEFC
+     - Page 0 angle ranks. Word 384 + b/4 holds the rank of beam b in byte b mod 4, bits
+       [8 × (b mod 4) + 7 : 8 × (b mod 4)].
+   * - 448 to 511
+     - 0xF00 to 0xFFC
+     - Page 1 angle ranks, word 448 + b/4, packed as page 0
+
+Reads of any word are always served. A write to words 0 to 127 gets ERROR unless IDLE is 1, and a write to a
+page's steps or ranks gets ERROR while that page is busy. A refused write changes nothing. After a core reset
+the contents are undefined. You then load the taps and both pages, write SHIFT and set RUN, in that order.
+
+Wait states
+~~~~~~~~~~~
+
+CONTROL and BUS_STATUS answer with no wait states. A core access crosses to ``clk_bp`` through a two-flop
+synchronizer, is served there, and returns its acknowledgement through another two-flop synchronizer. The
+ranges below are derived from these depths and the core's steps at the specified clock periods, allowing one
+cycle of synchronizer resolution on each crossing. They count the HCLK cycles with ``HREADYOUT`` low in the
+data phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Access
+     - Alone
+     - Within 4 HCLK cycles after another core access
+   * - ERROR decided on the bus side (size, alignment, unmapped, core in reset)
+     - 1
+     - 1
+   * - Core register, OKAY
+     - 5 to 7
+     - 7 to 10
+   * - Core register, ERROR
+     - 6 to 8
+     - 8 to 11
+   * - Coefficient write, OKAY
+     - 5 to 8
+     - 7 to 11
+   * - Coefficient write, ERROR
+     - 6 to 9
+     - 8 to 11
+   * - Coefficient read
+     - 7 to 10
+     - 9 to 13
+
+The second column applies because a core access cannot start its handshake until the acknowledgement of the
+previous one has been seen to fall. Beam table reads can hold a granted coefficient access back by up to
+2 × LANES clk_mem cycles more. The longest possible wait, a coefficient read just after another core access and
+behind a full run of table reads, is 20, 22, 25 and 27 HCLK cycles at 3, 4, 5 and 6 lanes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - A host access and a beam table read on coefficient port 0 in one clk_mem cycle
+     - The table read goes first. The host access takes the next clk_mem cycle that the beamformer leaves free.
+   * - A host read of a coefficient word that the engines use
+     - OKAY with the word's contents. The order against the engines' reads is free, since reads change
+       nothing.
+   * - A host write to the taps while IDLE is 0
+     - ERROR, not performed
+   * - A host write to a busy page
+     - ERROR, not performed. A page that is not busy is used by no sample in the beamformer, so a write to it
+       cannot meet a table read of it.
+   * - A PAGE_SWITCH write and ``stave_period`` transfers
+     - The switch takes effect at the first ``stave_period`` transfer written to the history after the core
+       has performed the write, and that transfer's ping is the first to use the new page. Every
+       ``stave_period`` accepted after the write's OKAY qualifies. For one accepted while the write is in
+       progress the order is free. SWITCH_PENDING reads 1 from the write until the switch, and then
+       ACTIVE_PAGE changes and PAGE_SWITCHED sets. A dropped ``stave_period`` switches nothing.
+   * - A PAGE_SWITCH write while a switch is pending
+     - ERROR, and the pending switch is unchanged
+   * - A SHIFT write while IDLE is 0
+     - ERROR, not performed
+   * - Two beams of one page with the same rank
+     - The later beam in beam order is written last and is the one sent at that rank. A rank that no beam maps
+       to is sent with whatever the merge buffer half held before (the sample two earlier, or undefined
+       contents after a reset).
+   * - An ingest transfer and the filter on one history slot
+     - The transfer waits in the holding register with ``stave_ready`` low until the filter, working on the
+       previous sample, has finished that stave index. No unread history is overwritten.
+   * - ``beam_ready`` held low
+     - The merger stalls. Once both merge buffer halves are full the beamformer waits, then the filter, and
+       finally ingest holds a transfer with ``stave_ready`` low. No data is lost.
+   * - A write of 1 to an IRQ_STATUS bit and a new event for it in the same cycle
+     - The bit stays set.
+   * - RUN cleared while a sample is open
+     - The sample completes and all closed samples are sent. A transfer that would open a sample after RUN has
+       reached ingest is dropped and ingest loses synchronization. Whether a transfer accepted within a few
+       clk_bp cycles of the write is dropped is free.
+   * - RUN set and a ``stave_period`` transfer
+     - A ``stave_period`` accepted after RUN has reached ingest synchronizes it. One accepted within a few
+       clk_bp cycles of the write may be dropped.
+   * - A read of INDEX_ERRORS, PING_COUNT, IRQ_STATUS or CORE_STATUS while it changes
+     - The value of one clk_bp cycle between the request reaching the core and its acknowledgement. The order
+       against transfers in that window is free.
+
+Resets
+------
+
+``rst_bp_n`` (the core reset) and ``HRESETn`` (the bus reset) may each be asserted alone, at any time. Edges
+are counted from the first rising edge of the named clock after the reset input changes. Where that change
+falls within a synchronizer's resolution window, each step below can come one edge later.
+
+Core reset
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Port
+     - While ``rst_bp_n`` is low
+     - After ``rst_bp_n`` rises
+   * - Stave ingest
+     - ``stave_ready`` falls at once and stays low. No transfer is accepted. ``clk_fe_out`` finishes its high
+       phase and stays low.
+     - ``clk_fe_out`` rises again at the third ``clk_bp`` edge. Counting that edge as the first,
+       ``stave_ready`` rises at the third ``clk_fe_out`` rising edge, so the first transfer can be taken at the
+       fourth. Transfers are then accepted and dropped until a ``stave_period`` arrives with RUN high, and RUN
+       stays 0 until you set it.
+   * - Beam output
+     - ``beam_valid`` falls at once. Beams not yet transferred are lost.
+     - ``beam_valid`` stays low until a sample that opened after the reset reaches the output.
+   * - AHB-Lite
+     - CORE_RESET reads 1 from the data phase after the second HCLK edge. Core and coefficient accesses sampled
+       from the third edge on get ERROR with one wait state. An access already waiting for the core ends with
+       ERROR within five HCLK edges of the reset, unless its acknowledgement reached the bus first, when it
+       completes normally (a read then returns the value read). RUN is cleared and CONTROL writes of RUN have
+       no effect. CONTROL and BUS_STATUS work as usual.
+     - CORE_RESET reads 0 from the data phase after the fourth HCLK edge, and core accesses sampled from the
+       fifth edge on are served. The core registers hold their reset values and the coefficient contents are
+       undefined.
+   * - ``irq``
+     - Falls at the second HCLK edge, since IRQ_STATUS and IRQ_ENABLE clear
+     - Follows IRQ_STATUS and IRQ_ENABLE
+
+Bus reset
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Port
+     - While ``HRESETn`` is low
+     - After ``HRESETn`` rises
+   * - AHB-Lite
+     - ``HREADYOUT`` is 1, ``HRESP`` OKAY and ``HRDATA`` 0. RUN is cleared. The bus must keep ``HTRANS`` idle.
+       A core access in progress is abandoned with no response. A write in progress may or may not be
+       performed, and a read's result is discarded.
+     - The bus port is released at the second HCLK edge. Transfers sampled at the first and second edges are
+       ignored (OKAY, no effect, read data 0). From the third edge transfers are served, but CORE_RESET reads 1
+       until the data phase after the fourth edge, so a core access sampled at the third or fourth edge gets
+       ERROR and a CONTROL write sampled at the third edge leaves RUN at 0. Read BUS_STATUS until CORE_RESET is
+       0 before you set RUN or access the core.
+   * - Stave ingest
+     - Unaffected until RUN's fall reaches the core. The open sample is completed, later samples are dropped
+       and ingest loses synchronization.
+     - Staves are dropped until a ``stave_period`` arrives with RUN set again.
+   * - Beam output
+     - All closed samples are still sent in full.
+     - Unaffected
+   * - ``irq``
+     - 0
+     - Follows IRQ_STATUS and IRQ_ENABLE, which the bus reset does not change

@@ -1,0 +1,923 @@
+Swath beam processor specification
+==================================
+
+The swath beam processor ``swath_bp`` forms a swath of 256 beams from the complex samples of 64 receive
+staves. The transmitter fires eight yaw- and pitch-stabilized sectors at distinct frequencies, so the block
+first separates the sectors with matched filters, then steers the beams of each sector over its staves and
+sends them out in angle order. It is one flat sky130hd block with ten SRAM macros and about 38,000 standard
+cells at four lanes per engine. The parameter ``LANES`` (3 to 6, default 4) sets the lanes of both the
+filter and the beamformer and is the only sizing parameter.
+
+Ports, registers, data formats and the outcome of colliding requests are given in the *Swath beam processor
+interface*, which you need alongside this document.
+
+Processing
+----------
+
+A swath sample is one time step of all 64 staves. It passes through four stages, each working on a separate
+buffer, so four consecutive samples are in flight at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 42 26
+
+   * - Stage
+     - Unit
+     - Work per swath sample
+     - clk_bp cycles
+   * - Ingest
+     - ``stave_ingest``
+     - 64 stave samples, one per clk_fe cycle
+     - 256
+   * - Matched filter
+     - ``matched_filter``
+     - 8 sectors × 64 staves × 32 taps, complex
+     - 2 × ⌈64 / LANES⌉ × 128
+   * - Beamformer
+     - ``beamformer``
+     - 256 beams × 64 staves, complex
+     - ⌈256 / LANES⌉ × 64
+   * - Merge and output
+     - ``swath_merger``
+     - 256 beams, one per clk_mem cycle
+     - 512
+
+The ping sequencer (``ping_sequencer``) starts the stages and serves host accesses to the core. The bus
+registers (``ahb_regs``) sit on HCLK, and ``clock_reset`` makes the clock roots and domain resets.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+For sector s, stave k and the sample in history slot n, the filter correlates the stave with the conjugate of
+the sector's replica of 32 taps:
+
+.. code-block:: text
+
+   re(s, k) = sum over t = 0..31 of  hI(s, t) * xI(k, t) + hQ(s, t) * xQ(k, t)
+   im(s, k) = sum over t = 0..31 of  hI(s, t) * xQ(k, t) - hQ(s, t) * xI(k, t)
+   y(s, k)  = { sat16(round_shift(re, FILTER_SHIFT)), sat16(round_shift(im, FILTER_SHIFT)) }
+
+Here x(k, t) is the history word of stave k in slot (n − t) mod 32, or zero when that slot's valid bit,
+latched when the filter starts the sample, is 0. History words are 16-bit I and Q, and taps are 8-bit I and Q,
+all two's complement. Each 16 × 8 product and each complex add ends in a register stage.
+
+A filter job is one stave and one group of four sectors (sectors 0 to 3, then 4 to 7). The lanes work in
+rounds of LANES consecutive staves. For each tap t from 0 to 31 a lane holds one history word x(k, t) for four
+clk_bp cycles and applies the four sectors' taps to it in turn, into four complex accumulators. A round
+therefore takes 32 × 4 = 128 cycles, all lanes run the same group and tap in lockstep, and no round mixes
+the two groups. In the last round of a group, lanes beyond stave 63 stay idle and write nothing, because
+stave 64 would wrap onto stave 0.
+
+Beamformer
+~~~~~~~~~~
+
+Beam b belongs to sector s(b) = b >> 5 and is the sum over the sector's staves, weighted by a phase ramp:
+
+.. code-block:: text
+
+   phase(b, k) = (k * step(b)) mod 65536          i = phase[15:8]
+   sin8(i)     = 127 * sin(2 * pi * i / 256), rounded to nearest, halves away from zero
+   cos8(i)     = sin8((i + 64) mod 256)
+   wI = cos8(i)    wQ = sin8(i)                     (8-bit signed)
+   re(b) = sum over k = 0..63 of  wI * yI(s(b), k) - wQ * yQ(s(b), k)
+   im(b) = sum over k = 0..63 of  wI * yQ(s(b), k) + wQ * yI(s(b), k)
+   beam(b) = { sat16(round_shift(re, BEAM_SHIFT)), sat16(round_shift(im, BEAM_SHIFT)) }
+
+The phase starts at zero on stave 0 and step(b) is the beam's 16-bit phase step from the beam table. The lanes
+work in rounds of LANES consecutive beams, one stave per clk_bp cycle in each lane, 64 cycles a round. A round
+spans at most two adjacent sectors, one even and one odd. Each lane's phase generator loads its weight
+register in the same clk_bp cycle in which the lane's operand arrives from the crossbar.
+
+Scaling
+~~~~~~~
+
+Both engines end in the same scaling, with FILTER_SHIFT and BEAM_SHIFT (0 to 15) from the SHIFT register:
+
+.. code-block:: text
+
+   round_shift(a, sh) = (a + 2^(sh - 1)) >>> sh     for sh > 0 (arithmetic shift)
+   round_shift(a, 0)  = a
+   sat16(v)           = v clamped to [-32768, 32767]
+
+The sums are exact before scaling. The largest filter sum is 32 × 2 × 128 × 32,768 = 2^28 and the largest
+beam sum is 64 × 2 × 127 × 32,768 = 532,676,608, below 2^29, so 30-bit accumulators cannot wrap.
+
+Merge and output
+~~~~~~~~~~~~~~~~
+
+The merger writes beam b at its 8-bit angle rank r(b) from the beam table and then reads ranks 0 to 255 in
+order. The output index is the rank, and each beam carries the 16-bit ping count of its swath sample.
+
+Schedule and throughput
+-----------------------
+
+The filter is the longest stage at all lane counts (the beamformer equals it at four and five lanes), so it
+sets the sustained period. Ingest of the next sample overlaps the filter, but its staves are written only as
+the filter releases them (see Ingest), so the staves of the filter's last round follow the filter's end at one
+per clk_fe cycle (4 clk_bp cycles). The period is therefore the filter time, plus this ingest tail, plus the
+pipeline fill and the hand-off between stages. The table gives these counts (derived) against the required
+period of 16,384 / LANES + 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Filter
+     - Beamformer
+     - Staves in last round
+     - Ingest tail
+     - Required period
+     - Left for fill and hand-off
+   * - 3
+     - 5,632
+     - 5,504
+     - 1
+     - 4
+     - 5,717.3
+     - 81
+   * - 4
+     - 4,096
+     - 4,096
+     - 4
+     - 16
+     - 4,352
+     - 240
+   * - 5
+     - 3,328
+     - 3,328
+     - 4
+     - 16
+     - 3,532.8
+     - 188
+   * - 6
+     - 2,816
+     - 2,752
+     - 4
+     - 16
+     - 2,986.7
+     - 154
+
+Three lanes leave the least room, 81 cycles. In service the 12 kHz stave rate gives one swath sample every
+82.5 MHz / 12 kHz = 6,875 clk_bp cycles, so at four lanes the block is busy for at most 4,352 / 6,875 = 63% of
+each period (83% at three lanes). The sustained workload run measures the period as the figure
+``bench_swath_cycles``.
+
+Memories
+--------
+
+All ten macros run on clk_mem. Port 0 is read-write and port 1 read-only. The wrappers ``sram_512x32``
+(``sky130_sram_2kbyte_1rw1r_32x512_8``) and ``sram_256x32`` (``sky130_sram_1kbyte_1rw1r_32x256_8``) hold each
+macro, a clock gate per port and the read data registers. The sector buffer and merge buffer are
+double-buffered by ``half``, which is bit 0 of the sample's sequence number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 18 18
+
+   * - Memory
+     - Macros
+     - Bank and word of an entry
+     - Port 0
+     - Port 1
+   * - Stave history
+     - 4 × 512x32
+     - Bank k mod 4, word 32 × (k >> 2) + slot. Data is the stave sample.
+     - Ingest writes
+     - Filter reads
+   * - Sector buffer
+     - 4 × 256x32
+     - Bank 2 × s[0] + k[0], word 128 × half + 32 × (s >> 1) + (k >> 1). Data is {yI, yQ}.
+     - Filter writes
+     - Beamformer reads
+   * - Coefficients
+     - 1 × 512x32
+     - Taps and two beam table pages, laid out as in the interface document, section Coefficient window.
+     - Beam table reads, host access
+     - Tap reads
+   * - Merge buffer
+     - 1 × 512x32
+     - Word 256 × half + rank. Data is the beam {I, Q}.
+     - Beamformer writes
+     - Output reads
+
+A macro samples its inputs at a clk_mem rising edge E. Each user drives the port from a clk_bp or clk_fe
+register and holds it through the whole clk_bp cycle that ends at E, which is the cycle in which
+``bp_phase[0]`` is 0. The macro drives read data after the falling edge, the wrapper registers it at E + 1,
+and the register holds it until the next read completes. A request in clk_bp cycle c is therefore visible in
+the read register from cycle c + 3 on. A write at E is visible to a read sampled at E + 1 or later. No address
+is read on one port and written on the other in the same clk_mem cycle. The ingest hold rule protects the
+history, the half release rules protect the two double buffers, and the taps and a busy page cannot be
+written while they are in use.
+
+Bandwidth
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Port
+     - Demand
+     - Capacity
+   * - History port 1
+     - LANES reads per window of 4 clk_bp cycles (one history word per lane and tap). LANES consecutive
+       staves hit one bank at most ⌈6 / 4⌉ = 2 times, so each lane fills a next-sample register during the
+       current window.
+     - 8 reads per window (4 banks × 2 clk_mem cycles)
+   * - History port 0
+     - One write per clk_fe cycle, in its first half
+     - One per bank and clk_mem cycle
+   * - Coefficient port 1
+     - One word per clk_mem cycle while the filter runs. Word p = 0 serves the first two of a tap's four
+       clk_bp cycles (sectors 4g and 4g + 1) and word p = 1 the last two. The word fans out to all lanes.
+     - One per clk_mem cycle (fully used)
+   * - Coefficient port 0
+     - At most 2 × LANES table reads per beam round of 32 clk_mem cycles (the steps of the next round and the
+       ranks of this one, in consecutive cycles) and LANES steps at the start of a sample
+     - 32 per round, so at least 20 stay free for the host at six lanes
+   * - Sector port 1
+     - 4 reads per clk_mem cycle while the lanes run (staves 2c and 2c + 1 of the round's even and odd
+       sector). Lane l takes bank {s(b_l)[0], cycle parity}.
+     - 4 (one per bank, fully used)
+   * - Sector port 0
+     - 4 × LANES writes per filter round of 64 clk_mem cycles
+     - 256 per round
+   * - Merge port 0
+     - At most one write per clk_mem cycle, LANES per beam round on average
+     - One per clk_mem cycle
+   * - Merge port 1
+     - One read per clk_mem cycle while ``beam_ready`` is high, 256 per sample (512 clk_bp cycles)
+     - One per clk_mem cycle
+
+Ingest
+------
+
+Ingest runs on clk_fe. Its state is the synchronized flag, the open flag, the expected index (0 to 63), the
+slot counter (0 to 31), the sequence counter (mod 8), the 16-bit ping count, the page, 32 slot valid bits, the
+16-bit saturating index error count and a one-entry holding register. A core reset clears all of them (slot 0,
+sequence 0, ping 0, page 0, holding register empty).
+
+A transfer is accepted at a clk_fe rising edge at which ``stave_valid`` and ``stave_ready`` are both high.
+``stave_ready`` is high while the holding register is empty or is written in that cycle. Each accepted
+transfer, with index i and period flag p, is handled in order of acceptance as follows:
+
+1. The transfer starts a sample when p is 1, when no sample is open, or when i is below the expected index.
+2. If it starts a sample while one is open, the open sample closes as invalid at once. Its slot's valid bit
+   clears, the error count increments and the open flag clears. This happens on acceptance, before the new
+   transfer is written.
+3. If ingest is not synchronized, the transfer is dropped, unless p is 1 with RUN high, which synchronizes
+   ingest.
+4. If the transfer starts a sample while RUN is low, ingest loses synchronization and drops the transfer.
+5. A transfer that starts a sample waits in the holding register until it may be written (rule 7). At its
+   write the slot and sequence counters advance by one and the sample opens. If p is 1, the ping count
+   increments, the valid bits of all other slots clear and a pending page switch takes effect. The new slot's
+   valid bit is set when i is 0. Otherwise it is cleared and the error count increments.
+6. A transfer that does not start a sample and has i above the expected index increments the error count and
+   clears the open slot's valid bit.
+7. A transfer with index i for sample q is written only while the filter works on sample q − 1 and has
+   released stave i (``filter_seq`` = q − 1 and i < ``filter_released``). Until then it stays in the holding
+   register and ``stave_ready`` is low. It is written to bank i mod 4, word 32 × (i >> 2) + slot, after which
+   the expected index is i + 1. The write of index 63 closes the sample with its valid bit as it stands.
+
+A sample's sequence number q is the sequence counter before its opening write, so the first sample after a
+reset is number 0 and, since the slot counter advances first, lies in slot 1. The filter's ``filter_seq``
+resets to 7 with ``filter_released`` at 64, so sample 0 is written at once. When the filter starts sample q,
+``filter_released`` drops to 0 and then rises, as each group-1 round finishes, to the first stave not yet
+finished, and to 64 at the end. Writes go out only in the first half of a clk_fe cycle (``bp_phase[1]`` high),
+so that each is sampled at a single clk_mem edge.
+
+The closed count (mod 8) advances whenever a sample closes, by rule 2 or rule 7. Each closed sample goes
+through the filter and the beamformer and gives 256 beams, valid or not. Because of rule 7 an index error cannot
+overwrite a slot that the filter still reads, and because of rule 1 a lost stave 63 costs one invalid
+sample instead of merging two.
+
+Sequencing
+----------
+
+The sequencer counts, modulo 8, the closed samples and the samples started and finished by each stage. A
+stage starts its next sample only when its previous one has finished and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Stage
+     - May start sample number
+     - Because
+   * - Filter
+     - f, when f differs from the closed count and f minus the beamformer's finished count is below 2
+     - It writes sector half f[0], which sample f − 2 used until the beamformer finished it
+   * - Beamformer
+     - b, when b differs from the filter's finished count and b minus the merger's finished count is below 2
+     - It writes merge half b[0], which holds sample b − 2 until the output has sent it
+   * - Merger
+     - o, when o differs from the beamformer's finished count
+     - It reads what the beamformer wrote
+
+These release rules let the output of sample n overlap the beamformer of sample n + 1. When the closed count
+moves, the sequencer records the closed sample's ping count and page. The page goes with the sample to the
+beamformer and the ping count to the merger.
+
+The sequencer is idle when RUN, as synchronized into the core, is low, no sample is open and every closed
+sample has left the merger. The taps can only be written while it is idle.
+
+Beam table pages
+~~~~~~~~~~~~~~~~
+
+The beam table has two pages, each with a 16-bit phase step and an 8-bit rank per beam. One page is active.
+You write the inactive page while pings run and then request a switch. The switch is pending until the first
+``stave_period`` transfer written to the history (ingest rule 5), where it takes effect, and each sample
+carries the page that was active when it opened. Page P is busy when the sequencer is not idle and P is the
+active page, or a switch to P is pending, or a sample that has opened and not yet finished in the beamformer
+carries P. A write to a busy page is refused, so a page stays untouched until the beamformer has finished the
+last sample that uses it. Beam table reads have priority on coefficient port 0, and host accesses take the
+clk_mem cycles they leave free.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Mode
+   * - clk_bp
+     - Port ``clk_bp``, 82.5 MHz
+     - 12.121
+     - 0.364
+     - func
+   * - clk_mem
+     - clk_bp divided by 2
+     - 24.242
+     - 0.727
+     - func
+   * - clk_fe
+     - clk_bp divided by 4
+     - 48.485
+     - 1.455
+     - func
+   * - clk_fe_out
+     - clk_fe forwarded on port ``clk_fe_out``
+     - 48.485
+     - 1.455
+     - func
+   * - HCLK
+     - Port ``HCLK``, asynchronous
+     - 20.0
+     - 0.600
+     - func
+   * - scan_clk
+     - Port ``scan_clk``
+     - 40.0
+     - 1.200
+     - shift
+
+Setup uncertainty is 3% of the period, and hold uncertainty is 0.05 ns for all clocks. The constraints create
+these clocks and no others. Setup is checked at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, with
+5% OCV.
+
+The dividers in ``clock_reset`` are plain flip-flops without reset, clocked from the ``clk_bp`` port ahead of
+its test mux and left off the scan chains. A two-flop synchronizer on the same port clock turns ``rst_bp_n``
+into their run signal. Each of the four roots passes a test mux (``clock_mux``) that selects ``scan_clk`` in test
+mode. The muxes take clk_bp and HCLK from their ports and clk_mem and clk_fe from the divide-by-2 and
+divide-by-4 flip-flops. The generated clocks clk_mem and clk_fe are defined on the outputs of their test muxes, and
+``clk_fe_out`` is the clk_fe root through a buffer. clk_mem and clk_fe rise with clk_bp, and clk_fe rises on
+every other clk_mem rise.
+
+A replica of the dividers in the clk_bp domain, ``bp_phase[1:0]``, always equals {clk_fe divider, clk_mem
+divider} and runs through 11, 10, 01, 00 from a start. In the clk_bp cycle in which it is seen, ``bp_phase[0]``
+= 0 means that the edge ending the cycle is also a clk_mem rising edge, and ``bp_phase`` = 00 means that this
+edge is also a clk_fe rising edge.
+
+No clock pulse is shortened. When the run signal falls, a divider stops at the end of its current high phase
+and holds its clock low. It restarts, with clk_mem and clk_fe rising together on a clk_bp edge, only after
+clk_fe has been low for at least two clk_bp cycles. clk_mem is therefore high for one clk_bp period and low
+for at least one, and clk_fe and ``clk_fe_out`` are high for two and low for at least two, through reset entry
+and exit as in normal running.
+
+Paths among clk_bp, clk_mem and clk_fe are timed as synchronous, with no false path. A multicycle path is
+allowed only where an enable holds the data, with a proof or a testbench assertion. The macro request paths
+(one clk_bp period into the clk_mem edge), the registered reads (clk_mem to the next clk_bp edge) and the
+history writes (clk_fe to the clk_mem edge half a clk_fe cycle later) are all timed in a single period
+without exceptions. HCLK crosses to clk_bp through two-flop synchronizers. Control is a request and
+acknowledge handshake whose address and data are held until the acknowledgement, and each crossing path and
+asynchronous input gets a maximum delay of 12.121 ns with its hold check cut.
+
+Resets
+------
+
+``rst_bp_n`` resets the clk_bp, clk_mem and clk_fe domains together, and ``HRESETn`` resets the HCLK domain.
+Each domain has a separate ``reset_synchronizer`` (asynchronous assertion, release after two edges of its clock).
+In test mode each synchronizer passes its port straight through, so no scan flip-flop can reset a domain while
+a chain shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect when it is asserted alone
+   * - Core (``rst_bp_n``)
+     - All processing stops and its state clears. This covers ingest (unsynchronized, no sample open, all
+       slots invalid, counts and page 0), the engines, the merger (``beam_valid`` low, unsent beams lost), the sequencer and
+       the core registers (SHIFT 0, IRQ_STATUS and IRQ_ENABLE 0, no pending switch, page 0 active). The
+       dividers stop after their current high phase, so ``clk_fe_out`` is held low after its last full pulse.
+       ``stave_ready`` is low. A reset synchronizer on HCLK captures the assertion and a two-flop
+       synchronizer passes it to the bus side as CORE_RESET, which clears RUN, holds it at 0 and answers core
+       accesses with ERROR. Coefficient macro contents are undefined afterwards, so you reload the taps and
+       both pages, then SHIFT, then set RUN. After release the clk_bp domain runs two clk_bp edges later, the
+       dividers restart on the third clk_bp edge, and the clk_mem and clk_fe domains run two edges of their clocks
+       after that. Ingest then accepts and drops staves until a ``stave_period`` transfer arrives with RUN high.
+   * - Bus (``HRESETn``)
+     - The bus registers, RUN, the handshake request and the HCLK synchronizers clear. The core sees RUN fall,
+       finishes the open sample, drains all closed samples to the beam port and becomes idle, then drops
+       staves until a ``stave_period`` arrives with RUN set again. Core registers, counts, pages and
+       coefficients are kept. A handshake in flight is abandoned.
+
+The cycle-level behavior of the ports during and after each reset is given in the interface document,
+section Resets.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_bp, clk_mem, clk_fe, clk_fe_out, HCLK
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+
+All flip-flops except the dividers and their run synchronizer are scan flip-flops on eight chains of
+balanced length, stitched by placement. A chain passes from one clock tree to another only through a lockup
+latch, and no chain ends on the first stage of a synchronizer. In test mode all roots run on ``scan_clk``
+through their test muxes, so the dividers are bypassed, the domain resets come from their ports, and the macros'
+chip selects are held inactive. Each lane of both engines and each port of each macro has a clock gate
+(``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``), whose test enable is ``scan_en``.
+
+Timing budgets
+--------------
+
+Stage delays below are derived with the static timer from the ss_100C_1v60 library, on chains of the named
+cells driving wires with the layer resistance and capacitance that the placement flow uses for sky130hd (met3
+0.157 Ω/um and 0.215 fF/um, met4 0.157 Ω/um and 0.148 fF/um). The slower edge is taken. They plan the design
+and are no measurement of it.
+
+Ports
+~~~~~
+
+Each external delay takes a share of the period, uncertainty is taken out, and the rest is the block's side,
+which holds the internal clock insertion, the register and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Reference
+     - Period
+     - External (max)
+     - Uncertainty
+     - Block's side
+   * - Ingest
+     - ``clk_fe_out`` pin
+     - 48.485
+     - 17.0
+     - 1.455
+     - 30.03
+   * - Beam output
+     - ``clk_bp`` port
+     - 12.121
+     - 6.1
+     - 0.364
+     - 5.657
+   * - AHB-Lite
+     - ``HCLK`` port
+     - 20.0
+     - 9.0
+     - 0.600
+     - 10.4
+
+The ingest ports are timed from the forwarded clock at the pin, so the neighbor's 17 ns covers its
+register, its clock insertion from ``clk_fe_out`` and the abutting wire, and the block keeps 30.0 ns for a
+path of a few hundred micrometers. For hold, the 1.0 ns minimum allows the clk_fe tree at the ingest registers
+to lag the ``clk_fe_out`` pin by up to about 0.9 ns before delay must be added. The derived lag at ss is
+3.16 − 2.48 = 0.68 ns (see Clock insertion).
+
+The beam and bus ports are timed from the clock ports, so the block's clock insertion delay comes out of its
+side of an output path. A beam output register with the full 3.5 ns of clk_bp insertion keeps 5.657 − 3.5 = 2.16 ns
+for its clock-to-output delay (about 0.6 ns) and the wire to the east edge, which is why the output registers
+sit at that edge. On the inputs the insertion delay helps setup but counts fully against hold at the 0 ns
+minimum, so the beam and bus inputs get delay cells of about their fast-corner insertion delay.
+
+Crossbar
+~~~~~~~~
+
+A registered sector-buffer read must reach a beam lane's operand register at the next clk_bp edge through the
+crossbar, with no register between, because the phase generators are aligned to that cycle. The path is
+budgeted with a 4:1 multiplexer and 600 um of wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ns
+   * - Read register clock to output (``sdfxtp_1``, 150 um of met2 to five further lane multiplexers)
+     - 0.73
+   * - 4:1 multiplexer (``mux4_2``)
+     - 1.15
+   * - Two ``buf_8`` stages, each driving 300 um of met3
+     - 0.62
+   * - Setup of the operand register (``sdfxtp_1``)
+     - 0.48
+   * - Setup uncertainty
+     - 0.36
+   * - Skew between the clk_mem and clk_bp trees
+     - 0.60
+   * - OCV, 5% of the data path and of both clock insertions (3.5 ns each)
+     - 0.47
+   * - Total, against 12.121
+     - 4.41
+
+About 7.7 ns remain, so the wire around the notch is not the limit. What matters is that the multiplexers
+sit at the east mouth of the sector block's middle channel, next to the read registers, and the operand
+registers within 600 um of them.
+
+Tap fan-out
+~~~~~~~~~~~
+
+The tap read register of the coefficient macro feeds a 2:1 selector (sectors of the first or second clk_bp
+cycle of the word) and then the tap registers of all filter lanes. Clock to output 0.56 ns, ``mux2_1``
+0.70 ns, two ``buf_8`` stages each driving 500 um of met3 with up to six lane loads at the end 0.72 ns, and
+setup 0.50 ns give 2.48 ns against 12.121 ns. The coefficient macro is therefore placed among the filter lanes,
+within 1 mm of the farthest tap register.
+
+SRAM half cycle
+~~~~~~~~~~~~~~~
+
+The macros drive read data after the falling edge of their clock, and the wrapper registers it at the next
+rising edge, so the read has half a clk_mem cycle, 12.121 ns. The macros' typical-only timing model gives 0.38
+to 0.53 ns from the falling edge, so with about 0.1 ns of wire to the read register, 0.5 ns of setup, 0.727 ns of
+uncertainty and 0.6 ns of skew the read uses about 2.5 ns of the half cycle. This figure is an estimate, since
+no slow-corner model of the macros exists. The macros' minimum clock pulse width (0.978 ns) and period
+(1.956 ns) are far below the 12.121 ns phases.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The specification limits insertion delay to 3.5 ns on clk_bp and 4.0 ns on the divided clocks, dividers
+included, and skew to 0.6 ns within each domain and across each register pair between clk_bp, clk_mem and
+clk_fe. At ss a branch-free trunk of ``clkbuf_16`` with one buffer per 0.9 to 1.0 mm of met3 or met4 covers
+about 2 mm/ns (0.43 to 0.50 ns per stage), while a balanced tree covers far less, so the trunks are placed by
+script from the clock unit to each sink region.
+
+``clk_bp`` and ``scan_clk`` enter on the south edge, directly below the clock unit, which sits near the inner
+corner of the outline at about (1.65 mm, 1.35 mm). The clock therefore runs 1.35 mm north on met4 from the pin
+to the unit before any trunk starts. The divided clocks start one flip-flop later than clk_bp, so the clk_bp
+root is padded by the divider's clock-to-output delay less 0.4 ns, and the remaining 0.4 ns lies inside the
+skew window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slower edge)
+     - ns
+   * - Pin buffer (``clkbuf_16``) and 1.35 mm of met4 to the clock unit
+     - 0.53
+   * - Test mux (``mux2_2``) into the root buffer
+     - 0.65
+   * - Divider clock to output (``dfxtp_1``), divided clocks only
+     - 0.56
+   * - Padding of the clk_bp root (0.56 − 0.40)
+     - 0.16
+   * - Trunk, per mm
+     - 0.48 to 0.52
+   * - Clock gate (``sdlclkp_2``) into a ``clkbuf_8``
+     - 0.39 to 0.41
+   * - ``clkbuf_8`` to 16 flip-flops over 150 um
+     - 0.31
+   * - Clock gate (``sdlclkp_4``) straight to a macro clock pin
+     - 0.42 to 0.45
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and farthest sinks
+     - Trunk from the unit (mm)
+     - Insertion (ns)
+     - Limit (ns)
+   * - clk_bp, beam lanes
+     - 2.75
+     - 3.39
+     - 3.5
+   * - clk_bp, filter lanes
+     - 2.50
+     - 3.27
+     - 3.5
+   * - clk_mem, port 0 gate of the southwest history bank
+     - 2.83
+     - 3.54
+     - 4.0
+   * - clk_mem, history read registers
+     - 1.71
+     - 3.27
+     - 4.0
+   * - clk_fe, ingest registers
+     - 1.25
+     - 3.16
+     - 4.0
+   * - clk_fe_out, at the pin
+     - 0.98
+     - 2.48
+     - 
+
+clk_bp has 0.11 ns of margin, so the beam lanes must stay within 2.75 mm (Manhattan) of the clock unit. This
+places them around the crossbar mouth, below the northeast corner. The divided clocks keep about 0.5 ns. When
+the trees are balanced to these values, the clk_mem and clk_bp sinks lie about 0.15 ns apart and the clk_fe and
+clk_bp sinks about 0.23 ns apart, inside the 0.6 ns window. The project's insertion and skew script, which is
+not written yet, is to measure insertion and skew per clock pair at every corner.
+
+Floorplan
+---------
+
+The outline is an L: a bounding rectangle W × H with a notch of W/2 × H/2 cut out at the northwest corner,
+where the receive front end sits. Rows, grid and signal routing stay out of the notch, and the abstract view
+shows the L so that the front end can be placed there. The three remaining quadrants are called southwest,
+southeast and northeast, and the inner corner is the notch's southeast corner at (W/2, H/2). Data flows
+counterclockwise around the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Region
+     - Contents
+   * - Southwest
+     - Ingest under the notch edge, and below it the four history banks as a 2 × 2 block whose middle channel
+       holds the read registers and carries the reads east to the filter
+   * - Southeast
+     - The filter lanes with the coefficient macro among them, the clock unit at the northwest near the inner
+       corner, and the ping sequencer and bus registers at the south edge
+   * - Northeast
+     - The four sector banks as a 2 × 2 block against the notch, with the read registers and the crossbar in
+       its middle channel, the beam lanes east of it, and the merge buffer with the output registers at the
+       east edge below them
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+Both macro types have signal pins on all four edges (port 0 on the bottom and left, port 1 on the top and
+right), so each macro keeps a pin-access channel of at least 25 um on every side, core edges included, and at
+least 60 um from its neighbors, with soft blockages over the channel mouths. In each 2 × 2 block the lower row
+is placed R0 and the upper row MX, so that all four read edges face the middle channel. Writes reach the outer
+edges through the side channels, which suits their low rate. The middle channels are 100 um wide in the history
+block (128 read bits and about 40 address and enable signals) and 120 um in the sector block (128 read bits,
+the crossbar multiplexers at the east mouth, and the read addresses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Region
+     - Width sum (um)
+     - Height sum (um)
+   * - Southwest
+     - 25 + 683.10 + 60 + 683.10 + 25 = 1,476.20
+     - 25 + 416.54 + 100 + 416.54 + 25 = 983.08, plus the ingest strip
+   * - Southeast
+     - 25 + 683.10 + 25 = 733.10, plus the lanes
+     - 25 + 416.54 + 25 = 466.54, plus the lanes and the south-edge logic
+   * - Northeast, sector block
+     - 25 + 479.78 + 60 + 479.78 + 25 = 1,069.56
+     - 25 + 397.50 + 120 + 397.50 = 940.00
+   * - Northeast, merge buffer
+     - 683.10 + 25 = 708.10 at the east edge
+     - 416.54 + 25 = 441.54 at the south of the arm
+   * - Northeast, both
+     - Side by side they would need 25 + 1,019.56 + 60 + 683.10 + 25 = 1,812.66 in the arm, so the merge
+       buffer goes below the sector block
+     - 940.00 + 60 + 441.54 = 1,441.54
+
+Outline
+~~~~~~~
+
+The ten macros cover 6 × 683.10 × 416.54 + 4 × 479.78 × 397.50 = 1,707,231 + 762,850 = 2,470,081 um², or
+2.470 mm². The planned 38,000 cells take about 0.60 mm² after scan and the clock tree (an estimate, until the
+first synthesis). At 46% utilization, counted as macros and cells over the L's area, the L needs
+(2.470 + 0.60) / 0.46 = 6.67 mm², so W × H = 6.67 / 0.75 = 8.90 mm².
+
+The quadrants set lower bounds. W/2 must hold the southwest width sum of 1,476.2 um, so W ≥ 2,952.4 um, and H/2
+must hold the northeast stack of 1,441.54 um, so H ≥ 2,883.1 um. With W = 3,100 um the area target gives
+H = 8.90 / 3.10 = 2.87 mm, below the stack's bound, so H = 2,900 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Bounding rectangle W × H
+     - 3,100 × 2,900 um
+   * - Quadrant W/2 × H/2
+     - 1,550 × 1,450 um
+   * - Area of the L, 3/4 × W × H
+     - 6.7425 mm²
+   * - Utilization, (2.470 + 0.60) / 6.7425
+     - 45.5%
+   * - Spare width in the southwest, 1,550 − 1,476.2
+     - 73.8 um
+   * - Spare height in the northeast, 1,450 − 1,441.54
+     - 8.46 um
+   * - Ingest strip in the southwest, 1,450 − 983.08
+     - 466.9 um
+
+This first outline is confirmed or changed after the first synthesis and placement. To update it, put the
+synthesized cell area into the area target W × H = (2.470 mm² + cell area) / 0.46 / 0.75, keep W at 3,100 um
+while the southwest sum fits, and round H up from the larger of 2 × 1,441.54 um and the target divided by W.
+
+Pins and clock unit
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 36
+
+   * - Edge
+     - Length (um)
+     - Pins
+     - Ports
+   * - Notch south edge
+     - 1,550
+     - 42
+     - Ingest, with ``clk_fe_out`` in the middle of them
+   * - East edge of the northeast arm
+     - 1,450
+     - 58
+     - Beam output
+   * - South edge
+     - 3,100
+     - 110
+     - AHB-Lite, ``irq``, ``HCLK``, ``HRESETn``, ``rst_bp_n``, test and scan ports, and ``clk_bp`` and
+       ``scan_clk`` below the clock unit
+
+Even with all 110 south-edge pins below the southeast quadrant, each gets 1,550 / 110 = 14 um, so no edge
+is short of room. The clock unit (the test muxes and dividers of ``clock_reset``) sits near the inner corner, at the centroid of
+the clock sinks, about 0.1 mm east and 0.1 mm south of the corner. ``clk_bp`` and ``scan_clk`` enter on the
+south edge at its x, so the 1.35 mm run north to the unit is part of all clk_bp and divided-clock paths. The
+HCLK mux and reset synchronizer sit beside the bus registers at the south edge, close to ``HCLK``.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals use met1 to met4. The grid uses met4 and met5, with met5 straps across the macros to reach their met4
+supply rails, and the met5 straps are the block's supply pins. The specification limits static IR drop to 3%
+of 1.8 V, which is 54 mV on each rail, measured from the block's supply pins. The drop in the SoC's grid above them is budgeted separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 1.8 V
+   * - One 512x32 macro
+     - 5 mW
+     - 2.78 mA
+   * - One 256x32 macro
+     - 3 mW
+     - 1.67 mA
+   * - Six 512x32 and four 256x32 macros
+     - 42 mW
+     - 23.3 mA
+
+The cells' current comes from the workload run's activity, which does not exist yet. For a first grid, take a
+current density J of 10 mA/mm² everywhere, about that of a 512x32 macro (2.78 mA over 0.285 mm²). Met5 has
+0.0285 Ω per square, so a strap 3.2 um wide has r = 0.0089 Ω/um. A strap at pitch P fed from both outer edges
+over the 3,100 um of the southern half drops r × J × P × L² / 8, and one fed from the east edge over the
+1,550 um of the northeast arm drops r × J × P × L² / 2. Both come to 0.0089 × 10⁻⁸ A/um² × 100 um ×
+1,201,250 um² = 10.7 mV at P = 100 um. The met4 straps and met1 rails between met5 straps add well under 1 mV at a
+100 um pitch. Straps of each net at a 100 um pitch cross each macro at least four times. The first IR analysis
+of a placed design gives the figure that counts.
+
+Fixed names
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Level
+     - ``swath_bp``, with its limits in ``signoff/swath_bp.limits.toml``
+   * - Clocks
+     - ``clk_bp``, ``clk_mem``, ``clk_fe``, ``clk_fe_out``, ``HCLK``, ``scan_clk``
+   * - Modes
+     - ``func``, ``shift``
+   * - Corners
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   * - Throughput figure
+     - ``bench_swath_cycles``, at most 4,352 at four lanes. The workload run prints ``FIGURE swath_cycles N``,
+       the average clk_bp cycles between completed swath samples in steady state.
+
+Testbench case files
+--------------------
+
+Each testbench run reads one folder of case files, written by the reference model's case generator and read
+with ``$readmemh``. The model does not depend on ``LANES``, so each case holds for 3 to 6 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Contents
+   * - ``coeff.hex``
+     - 512 lines of 8 hex digits, the coefficient image (taps, page 0, page 1). The testbench loads it over the
+       bus before RUN and again after each core reset.
+   * - ``config.hex``
+     - Line 0 is the SHIFT value, written after the coefficients, after which CONTROL.RUN is set.
+   * - ``script.hex``
+     - One 64-bit command per line (16 hex digits), run in order, with the operation in bits [63:60].
+   * - ``expect.hex``
+     - One line per output beam in output order: [55:40] ping, [39:32] index, [31:0] data, [63:60] 0. A line
+       with [63:60] = F marks a core reset. The beams before it may stop at any point, and those after it start
+       afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Op
+     - Command
+     - Action
+   * - 0
+     - STAVE
+     - Send [31:0] data with index [37:32] and period flag [38] on the ingest port, valid held until ready.
+   * - 1
+     - HOST_WRITE
+     - Wait until all earlier staves are accepted, write [31:0] to byte address [59:48], and check the response
+       against [40] (0 OKAY, 1 ERROR).
+   * - 2
+     - GAP
+     - Hold ``stave_valid`` low for [31:0] clk_fe cycles.
+   * - 4
+     - BUS_RESET
+     - Wait until all earlier staves are accepted and hold ``HRESETn`` low for [15:0] HCLK cycles. From the
+       first HCLK cycle after the bus port's release (interface document, section Resets), read BUS_STATUS
+       until CORE_RESET is 0, then write CONTROL = 1 and expect OKAY. The core drains and waits for the next
+       ``stave_period``, which the script supplies.
+   * - 5
+     - CORE_RESET
+     - Wait until all earlier staves are accepted, wait [31:0] clk_bp cycles, hold ``rst_bp_n`` low for [47:32]
+       clk_bp cycles with ``stave_valid`` high (``stave_ready`` must stay low), read the coefficient window
+       during the reset and expect ERROR, then reload ``coeff.hex`` and ``config.hex``, set RUN and go on.
+   * - 7
+     - HOST_READ
+     - Read address [59:48] and check the response against [40] and the data against [31:0].
+   * - 9
+     - POLL
+     - Read address [59:48] until (data & [31:16]) = [15:0]. A time-out fails the run.
+   * - 15
+     - END
+     - Wait until all expected beams have arrived, then finish.
+
+A case holds at least one ping, and its ranks are permutations unless the case is about duplicates. Each run
+ends in ``BENCH PASS``, and all of them together take less than 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it exercises
+   * - workload
+     - Sustained input at full rate. It prints ``FIGURE swath_cycles N`` and gives the activity for power.
+   * - backpressure
+     - Random ``beam_ready``
+   * - core_reset
+     - A core reset in mid-traffic and in mid-ping, with an access in the first cycle after it
+   * - bus_reset
+     - A bus reset in mid-traffic, with an access in the first cycle after it
+   * - page_switch
+     - Rewriting the inactive page in mid-ping, the switch, ERROR on a busy page and on the taps, and the
+       release of a page once the beamformer has finished with it
+   * - ping_history
+     - A ping boundary under sustained input, and an index error in mid-ping followed by 32 checked samples
+   * - lost_stave
+     - A lost stave 63, and a lost stave 3 while the filter is in mid-round
+   * - coeff_in_reset
+     - Coefficient accesses during a core reset with a bound on ``HREADYOUT`` low, and in the first HCLK cycle
+       after each reset
+   * - clock_pulses
+     - High and low times of ``clk_fe_out`` through core reset entry and exit
+   * - bus_errors
+     - Byte, halfword, misaligned and unmapped accesses, and register read-back
