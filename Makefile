@@ -1,0 +1,203 @@
+# swath_bp build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+.DEFAULT_GOAL := ci-flow
+
+BUILD ?= build
+DESIGN_NAME := swath_bp
+OUT := $(BUILD)/$(DESIGN_NAME)
+LOGS := $(OUT)/logs
+STAMPS := $(OUT)/stamps
+
+include flow/settings.mk
+include tools/flow.mk
+include tools/bench.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
+SYNTH_NETLIST := $(OUT)/synth/$(DESIGN_NAME).v
+SYNTH_SDC := $(OUT)/synth/$(DESIGN_NAME).sdc
+FLOORPLAN_DB := $(OUT)/1_floorplan.odb
+PDN_DB := $(OUT)/2_pdn.odb
+SCAN_DB := $(OUT)/3_scan.odb
+GPL_DB := $(OUT)/4_gpl.odb
+DPL_DB := $(OUT)/5_dpl.odb
+GRT_DB := $(OUT)/6_grt.odb
+GPL_NETLIST := $(OUT)/4_gpl.v
+CI_CHECK_MODES := func shift
+CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
+SIGNOFF_CI_ONLY ?= lock,design,bench
+
+.PHONY: synth floorplan pdn scan place dpl grt ci-flow equivalence early floorplan-check \
+  model-test signoff-bench test picture versions clean FORCE
+
+# Stage targets
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+scan: $(SCAN_DB)
+place: $(GPL_DB)
+dpl: $(DPL_DB)
+grt: $(GRT_DB)
+ci-flow: $(CI_CHECK_REPORTS)
+
+# Stamps of stage inputs
+# A stamp holds the hashes of a stage's input files and the values of its
+# settings, and is rewritten only when they change, so a stage runs again
+# when its inputs change and never for a date alone.
+STAMP_FILES_platform := $(MACRO_VIEWS)
+STAMP_VARS_platform := $(MACRO_ANTENNA_GATE_AREA)
+STAMP_FILES_synth := design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC_FILE) $(MACRO_LIBS) $(MACRO_LEFS)
+STAMP_VARS_synth := $(DESIGN_NAME) $(SYNTH_LIB_FILE) $(DONT_USE_CELLS) $(TECH_LEF) $(SC_LEF)
+LAYOUT_FILES := flow/settings.mk $(SYNTH_NETLIST) $(SYNTH_SDC) $(MACRO_LEFS) $(MACRO_LIBS)
+STAMP_FILES_floorplan := $(LAYOUT_FILES) flow/floorplan.tcl flow/floorplan.py
+STAMP_FILES_pdn := $(LAYOUT_FILES) $(FLOORPLAN_DB) flow/pdn.tcl
+STAMP_FILES_scan := $(LAYOUT_FILES) $(PDN_DB) flow/scan_replace.tcl
+STAMP_FILES_place := $(LAYOUT_FILES) $(SCAN_DB) flow/place.tcl
+STAMP_FILES_dpl := $(LAYOUT_FILES) $(GPL_DB) flow/place.tcl
+STAMP_FILES_grt := $(LAYOUT_FILES) $(DPL_DB) flow/route_check.tcl
+STAMP_FILES_ci_check_func := $(LAYOUT_FILES) $(GPL_DB) flow/ci_check.tcl constraints/func.sdc
+STAMP_FILES_ci_check_shift := $(LAYOUT_FILES) $(GPL_DB) flow/ci_check.tcl constraints/shift.sdc
+STAMP_FILES_netlist := $(LAYOUT_FILES) $(GPL_DB) flow/write_netlist.tcl
+STAMP_FILES_equivalence := design.json $(RTL_FILES) $(GPL_NETLIST) tools/equivalence.sh $(MACRO_LIBS)
+STAMP_VARS_equivalence := $(SYNTH_LIB_FILE) $(EQUIVALENCE_BUDGET_S)
+
+$(STAMPS)/synth.sha: $(MACRO_LIBS) $(MACRO_LEFS)
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(MACRO_LEFS)
+$(STAMPS)/pdn.sha: $(FLOORPLAN_DB)
+$(STAMPS)/scan.sha: $(PDN_DB)
+$(STAMPS)/place.sha: $(SCAN_DB)
+$(STAMPS)/dpl.sha: $(GPL_DB)
+$(STAMPS)/grt.sha: $(DPL_DB)
+$(STAMPS)/ci_check_func.sha $(STAMPS)/ci_check_shift.sha: $(GPL_DB)
+$(STAMPS)/netlist.sha: $(GPL_DB)
+$(STAMPS)/equivalence.sha: $(GPL_NETLIST)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_FILES_$*); echo 'settings: $(STAMP_VARS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+
+# Run-time copies of the macro views
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins,
+# which no cell meets. The LEF copy gives each input pin an antenna gate
+# area, which the kit's LEF lacks, so that the router can repair antennas.
+$(OUT)/platform/%.lib: $(STAMPS)/platform.sha
+	@mkdir -p $(@D)
+	sed -E '/max_transition *: *0\.04 *;/d' $(MACRO_VIEW_DIR)/lib/$*_$(MACRO_CORNER).lib > $@.new
+	! grep -qE 'max_transition *: *0\.04' $@.new
+	mv $@.new $@
+
+$(OUT)/platform/%.lef: $(STAMPS)/platform.sha
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION +INPUT *;/ { print "    ANTENNAGATEAREA $(MACRO_ANTENNA_GATE_AREA) ;"; added++ } \
+	  END { if (!added) exit 1 }' $(MACRO_VIEW_DIR)/lef/$*.lef > $@.new
+	mv $@.new $@
+
+# Synthesis
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS)
+	rm -rf $(@D)
+	$(SYNTHESIS) $(@D) $(RTL_FILES) 2>&1 | tee $(LOGS)/synth.log
+	cp $(SYNTH_SDC_FILE) $(SYNTH_SDC)
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.txt
+
+# Layout stages
+# Each stage reads IN_DB and writes OUT_DB with its DEF beside it.
+LAYOUT_ENV = NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) $(if $(filter 1,$(FLOW_FREE_SCAN_EN)),FLOW_FREE_SCAN_EN=1)
+define layout_stage
+	@mkdir -p $(LOGS) $(OUT)/reports
+	@echo "flow: $(notdir $(2)) from $(1)"
+	$(4) IN_DB=$(3) OUT_DB=$(2) $(LAYOUT_ENV) $(LAYOUT) $(1) 2>&1 | tee $(LOGS)/$(notdir $(basename $(2))).log
+	@test -s $(basename $(2)).def || { echo "flow: $(basename $(2)).def was not written"; exit 1; }
+endef
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
+	$(call layout_stage,flow/floorplan.tcl,$@,)
+
+$(PDN_DB): $(STAMPS)/pdn.sha
+	$(call layout_stage,flow/pdn.tcl,$@,$(FLOORPLAN_DB))
+
+$(SCAN_DB): $(STAMPS)/scan.sha
+	$(call layout_stage,flow/scan_replace.tcl,$@,$(PDN_DB))
+
+$(GPL_DB): $(STAMPS)/place.sha
+	$(call layout_stage,flow/place.tcl,$@,$(SCAN_DB),PLACE_STEP=global)
+
+$(DPL_DB): $(STAMPS)/dpl.sha
+	$(call layout_stage,flow/place.tcl,$@,$(GPL_DB),PLACE_STEP=detail)
+
+$(GRT_DB): $(STAMPS)/grt.sha
+	$(call layout_stage,flow/route_check.tcl,$@,$(DPL_DB))
+
+# Checks of the CI flow
+# The placed design fails on an unconstrained endpoint, an SDC object that
+# matches nothing, an illegal macro or an unconnected supply pin, in each
+# mode as the sign-off reads its SDC.
+$(OUT)/reports/ci_check_%.txt: $(STAMPS)/ci_check_%.sha
+	@mkdir -p $(LOGS) $(@D)
+	IN_DB=$(GPL_DB) REPORT=$@.new SDC_FILE=constraints/$*.sdc $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$*.log
+	mv $@.new $@
+	@cat $@
+
+# Equivalence of the placed netlist and the RTL
+$(GPL_NETLIST): $(STAMPS)/netlist.sha
+	@mkdir -p $(LOGS)
+	IN_DB=$(GPL_DB) OUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
+	@test -s $@
+
+equivalence: $(STAMPS)/equivalence.sha
+	@mkdir -p $(LOGS)
+	$(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
+
+# Early sign-off on the placed DEF
+early: $(GPL_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(basename $(GPL_DB)).def
+
+# Floorplan and scan targets of the placed design
+floorplan-check: $(GPL_DB)
+	python3 scripts/check_floorplan.py $(basename $(GPL_DB)).def
+
+# Reference model
+model-test:
+	python3 model/test_model.py
+
+# Sign-off of the sources
+signoff-bench:
+	signoff run signoff/$(DESIGN_NAME).toml --only $(SIGNOFF_CI_ONLY)
+
+# CI steps, in order, stopping at the first failure
+test:
+	@mkdir -p $(OUT)/reports
+	python3 scripts/ci_summary.py --report $(OUT)/reports/ci_steps.txt \
+	  "model self-tests=$(MAKE) --no-print-directory model-test" \
+	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
+	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
+	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
+	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
+	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check"
+
+# Picture of the placed layout
+# The open tools draw it from the DEF, off screen.
+picture: $(OUT)/$(DESIGN_NAME).png
+
+$(OUT)/$(DESIGN_NAME).png: $(GPL_DB)
+	{ for lef in $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS); do echo "read_lef $$lef"; done; \
+	  echo "read_def $(basename $(GPL_DB)).def"; \
+	  echo "save_image -resolution 4 $@"; } | QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash
+	@test -s $@
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

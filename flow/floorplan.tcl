@@ -1,0 +1,117 @@
+# Floorplan of swath_bp
+
+set_thread_count $::env(NUM_CORES)
+
+# Read the netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design swath_bp
+set block [ord::get_db_block]
+
+# List macros and ports for the plan
+set plan_dir [file dirname $::env(OUT_DB)]
+set listing [open $plan_dir/floorplan_objects.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    puts $listing "macro [$inst getName] [$master getName]\
+      [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  puts $listing "port [$bterm getName] [$bterm getIoType]"
+}
+
+# Add up the cell area the scan flops will have
+set db [ord::get_db]
+set port_clock [[$block findBTerm clk_bp] getNet]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] - flop]
+      && [[$inst findITerm CLK] getNet] ne $port_clock} {
+    set master [$db findMaster sky130_fd_sc_hd__s$flop]
+  }
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set cell_area [expr {$cell_area + $width * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts $listing "cells $cell_area"
+close $listing
+
+# Compute the plan
+puts "floorplan: computing the plan"
+exec python3 [file dirname [info script]]/floorplan.py \
+  $plan_dir/floorplan_objects.txt $plan_dir/floorplan_plan.tcl >@ stdout 2>@ stderr
+source $plan_dir/floorplan_plan.tcl
+
+# Make the L-shaped die and its rows
+initialize_floorplan -site unithd -die_area $die_polygon -core_area $core_polygon
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+puts "floorplan: [llength [$block getRows]] rows"
+
+# Keep every layer out of the notch
+# The die is a polygon, but the router's grid spans its bounding box. On met2
+# the obstruction starts 0.5 um above the edge to clear the ingest pins.
+set tech [ord::get_db_tech]
+lassign $die_polygon - - - - - die_height notch_x - - notch_y
+foreach layer_name {li1 met1 met2 met3 met4 met5} {
+  set bottom [expr {$layer_name eq "met2" ? $notch_y + 0.5 : $notch_y}]
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    0 [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $die_height]
+}
+
+# Place the macros
+foreach place $macro_places {
+  lassign $place name x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Keep the placer out of the channel mouths
+foreach box $soft_blockages {
+  create_blockage -region $box -soft
+}
+
+# Hold the clock unit at the sink centroid
+set region [odb::dbRegion_create $block clock_unit]
+lassign $clock_unit_box x0 y0 x1 y1
+odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+  [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+set group [odb::dbGroup_create $region clock_unit]
+set clock_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "u_clock_reset*" [$inst getName]]} {
+    $group addInst $inst
+    incr clock_cells
+  }
+}
+if {$clock_cells == 0} {
+  error "floorplan: no clock unit cells found"
+}
+puts "floorplan: $clock_cells clock unit cells held in $clock_unit_box"
+
+# Place the pins
+foreach place $pin_places {
+  lassign $place name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+
+# Insert well taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
+
+# Save the floorplan
+puts "floorplan: [llength [$block getInsts]] instances"
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
