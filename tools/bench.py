@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# Testbench runner
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+CELL_MODELS = [
+    os.path.join(KIT, "sky130_fd_sc_hd", "verilog", "primitives.v"),
+    os.path.join(KIT, "sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v"),
+]
+CELL_DEFINES = ["FUNCTIONAL", "UNIT_DELAY="]
+THREADS = 3
+
+# Lines that Verilator prints after the bench's own output
+TRAILER = re.compile(r"^- (\S+:\d+: Verilog \$finish|S i m u l a t i o n|Verilator: )")
+
+
+def macro_models(design):
+    return [os.path.join(KIT, "sky130_sram_macros", "verilog", name + ".v") for name in design["macros"]]
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def lanes_copy(design, lanes, build):
+    """RTL with the LANES default changed, since the bench never overrides parameters."""
+    folder = os.path.join(build, "lanes_%d" % lanes)
+    os.makedirs(folder, exist_ok=True)
+    files = []
+    changed = 0
+    for path in design["files"]:
+        text = open(path).read()
+        if os.path.basename(path) == design["top"] + ".sv":
+            text, count = re.subn(r"(parameter\s+int\s+LANES\s*=\s*)\d+", r"\g<1>%d" % lanes, text, count=1)
+            changed += count
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(copy, "w") as stream:
+            stream.write(text)
+        files.append(copy)
+    if changed != 1:
+        sys.exit("bench: the LANES default of %s was not found" % design["top"])
+    return files
+
+
+def judge(returncode, output):
+    lines = [line for line in output.splitlines() if line.strip() and not TRAILER.match(line)]
+    if any("BENCH FAIL" in line for line in lines):
+        return "FAIL", next(line for line in lines if "BENCH FAIL" in line)
+    if returncode != 0:
+        return "FAIL", "exit code %d: %s" % (returncode, lines[-1] if lines else "no output")
+    if not lines or lines[-1].strip() != "BENCH PASS":
+        return "FAIL", "last line is not BENCH PASS: %s" % (lines[-1] if lines else "no output")
+    figure = next((line for line in lines if line.startswith("FIGURE ")), "")
+    return "PASS", figure
+
+
+def verilator_build(sources, design, build):
+    binary = os.path.join(build, "verilator", design["bench"]["top"])
+    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", design["bench"]["top"],
+               "-Mdir", os.path.join(build, "verilator"), "-o", design["bench"]["top"]]
+    command += ["-D" + define for define in CELL_DEFINES] + sources
+    print("bench: building with Verilator", flush=True)
+    log = os.path.join(build, "verilator_build.log")
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit("bench: Verilator build failed, see %s" % log)
+    return binary
+
+
+def simulator_command(simulator, binary, sources, design, plusargs, period):
+    words = plusargs.split() + ["+period_ns=%s" % period]
+    if simulator == "verilator":
+        return [binary] + words
+    command = ["poppy", "sim", "--top", design["bench"]["top"], "--timescale", "1ns/1ps",
+               "--threads", "1", "--build-threads", str(THREADS), "--seed", "1"]
+    command += ["-D" + define for define in CELL_DEFINES]
+    for source in sources:
+        command += ["-v", source] if source in CELL_MODELS else [source]
+    return command + words
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the testbench runs that design.json lists.")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--build", default="build/bench")
+    parser.add_argument("--simulator", choices=["poppy", "verilator"], default="poppy")
+    parser.add_argument("--run", action="append", help="plusargs of one run (default: every run of design.json)")
+    parser.add_argument("--lanes", type=int, help="LANES default of the copied RTL")
+    arguments = parser.parse_args()
+
+    design = json.load(open(arguments.design))
+    build = os.path.join(arguments.build, arguments.simulator + ("_lanes_%d" % arguments.lanes
+                                                                 if arguments.lanes else ""))
+    if os.path.isdir(build):
+        shutil.rmtree(build)
+    os.makedirs(build)
+
+    files = lanes_copy(design, arguments.lanes, build) if arguments.lanes else list(design["files"])
+    sources = CELL_MODELS + macro_models(design) + files + design["bench"]["files"]
+    missing = [path for path in sources if not os.path.isfile(path)]
+    if missing:
+        sys.exit("bench: missing sources: %s" % ", ".join(missing))
+    period = design["clocks"][0]["period_ns"]
+    runs = arguments.run or design["bench"]["plusargs"]
+
+    binary = None
+    if arguments.simulator == "verilator":
+        binary = verilator_build(sources, design, build)
+
+    results = []
+    for plusargs in runs:
+        name = run_name(plusargs)
+        print("bench: run %s" % name, flush=True)
+        command = simulator_command(arguments.simulator, binary, sources, design, plusargs, period)
+        start = time.monotonic()
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True,
+                                errors="replace")
+        seconds = time.monotonic() - start
+        with open(os.path.join(build, name + ".log"), "w") as stream:
+            stream.write(" ".join(command) + "\n" + result.stdout + result.stderr)
+        verdict, detail = judge(result.returncode, result.stdout)
+        print("bench: %s %s in %.1f s %s" % (name, verdict, seconds, detail), flush=True)
+        results.append((name, verdict, seconds, detail))
+
+    print("\n%-32s %-6s %8s  %s" % ("run", "result", "seconds", "detail"))
+    for name, verdict, seconds, detail in results:
+        print("%-32s %-6s %8.1f  %s" % (name, verdict, seconds, detail))
+    print("%-32s %-6s %8.1f" % ("total", "", sum(row[2] for row in results)))
+    failed = [row[0] for row in results if row[1] != "PASS"]
+    if failed:
+        sys.exit("bench: %d of %d runs failed: %s" % (len(failed), len(results), ", ".join(failed)))
+
+
+if __name__ == "__main__":
+    main()
