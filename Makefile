@@ -28,6 +28,7 @@ FLOORPLAN_DB := $(OUT)/1_floorplan.odb
 PDN_DB := $(OUT)/2_pdn.odb
 SCAN_DB := $(OUT)/3_scan.odb
 GPL_DB := $(OUT)/4_gpl.odb
+STITCH_DB := $(OUT)/4_stitch.odb
 DPL_DB := $(OUT)/5_dpl.odb
 GRT_DB := $(OUT)/6_grt.odb
 GPL_NETLIST := $(OUT)/4_gpl.v
@@ -35,7 +36,7 @@ CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
 SIGNOFF_CI_ONLY ?= lock,design,bench
 
-.PHONY: synth floorplan pdn scan place dpl grt ci-flow equivalence early floorplan-check \
+.PHONY: synth floorplan pdn scan place stitch dpl grt ci-flow equivalence early floorplan-check \
   model-test signoff-bench test picture versions clean FORCE
 
 # Stage targets
@@ -44,6 +45,7 @@ floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 scan: $(SCAN_DB)
 place: $(GPL_DB)
+stitch: $(STITCH_DB)
 dpl: $(DPL_DB)
 grt: $(GRT_DB)
 ci-flow: $(CI_CHECK_REPORTS)
@@ -61,11 +63,12 @@ STAMP_FILES_floorplan := $(LAYOUT_FILES) flow/floorplan.tcl flow/floorplan.py
 STAMP_FILES_pdn := $(LAYOUT_FILES) $(FLOORPLAN_DB) flow/pdn.tcl
 STAMP_FILES_scan := $(LAYOUT_FILES) $(PDN_DB) flow/scan_replace.tcl
 STAMP_FILES_place := $(LAYOUT_FILES) $(SCAN_DB) flow/place.tcl
-STAMP_FILES_dpl := $(LAYOUT_FILES) $(GPL_DB) flow/place.tcl
+STAMP_FILES_stitch := $(LAYOUT_FILES) $(GPL_DB) flow/scan_stitch.tcl
+STAMP_FILES_dpl := $(LAYOUT_FILES) $(STITCH_DB) flow/place.tcl
 STAMP_FILES_grt := $(LAYOUT_FILES) $(DPL_DB) flow/route_check.tcl
-STAMP_FILES_ci_check_func := $(LAYOUT_FILES) $(GPL_DB) flow/ci_check.tcl constraints/func.sdc
-STAMP_FILES_ci_check_shift := $(LAYOUT_FILES) $(GPL_DB) flow/ci_check.tcl constraints/shift.sdc
-STAMP_FILES_netlist := $(LAYOUT_FILES) $(GPL_DB) flow/write_netlist.tcl
+STAMP_FILES_ci_check_func := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/func.sdc
+STAMP_FILES_ci_check_shift := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/shift.sdc
+STAMP_FILES_netlist := $(LAYOUT_FILES) $(STITCH_DB) flow/write_netlist.tcl
 STAMP_FILES_equivalence := design.json $(RTL_FILES) $(GPL_NETLIST) tools/equivalence.sh $(MACRO_LIBS)
 STAMP_VARS_equivalence := $(SYNTH_LIB_FILE) $(EQUIVALENCE_BUDGET_S)
 
@@ -74,10 +77,11 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(MACRO_LEFS)
 $(STAMPS)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMPS)/scan.sha: $(PDN_DB)
 $(STAMPS)/place.sha: $(SCAN_DB)
-$(STAMPS)/dpl.sha: $(GPL_DB)
+$(STAMPS)/stitch.sha: $(GPL_DB)
+$(STAMPS)/dpl.sha: $(STITCH_DB)
 $(STAMPS)/grt.sha: $(DPL_DB)
-$(STAMPS)/ci_check_func.sha $(STAMPS)/ci_check_shift.sha: $(GPL_DB)
-$(STAMPS)/netlist.sha: $(GPL_DB)
+$(STAMPS)/ci_check_func.sha $(STAMPS)/ci_check_shift.sha: $(STITCH_DB)
+$(STAMPS)/netlist.sha: $(STITCH_DB)
 $(STAMPS)/equivalence.sha: $(GPL_NETLIST)
 
 $(STAMPS)/%.sha: FORCE
@@ -131,8 +135,11 @@ $(SCAN_DB): $(STAMPS)/scan.sha
 $(GPL_DB): $(STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl,$@,$(SCAN_DB),PLACE_STEP=global)
 
+$(STITCH_DB): $(STAMPS)/stitch.sha
+	$(call layout_stage,flow/scan_stitch.tcl,$@,$(GPL_DB))
+
 $(DPL_DB): $(STAMPS)/dpl.sha
-	$(call layout_stage,flow/place.tcl,$@,$(GPL_DB),PLACE_STEP=detail)
+	$(call layout_stage,flow/place.tcl,$@,$(STITCH_DB),PLACE_STEP=detail)
 
 $(GRT_DB): $(STAMPS)/grt.sha
 	$(call layout_stage,flow/route_check.tcl,$@,$(DPL_DB))
@@ -143,14 +150,14 @@ $(GRT_DB): $(STAMPS)/grt.sha
 # mode as the sign-off reads its SDC.
 $(OUT)/reports/ci_check_%.txt: $(STAMPS)/ci_check_%.sha
 	@mkdir -p $(LOGS) $(@D)
-	IN_DB=$(GPL_DB) REPORT=$@.new SDC_FILE=constraints/$*.sdc $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$*.log
+	IN_DB=$(STITCH_DB) REPORT=$@.new SDC_FILE=constraints/$*.sdc $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$*.log
 	mv $@.new $@
 	@cat $@
 
 # Equivalence of the placed netlist and the RTL
 $(GPL_NETLIST): $(STAMPS)/netlist.sha
 	@mkdir -p $(LOGS)
-	IN_DB=$(GPL_DB) OUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
+	IN_DB=$(STITCH_DB) OUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
 	@test -s $@
 
 equivalence: $(STAMPS)/equivalence.sha
@@ -158,12 +165,12 @@ equivalence: $(STAMPS)/equivalence.sha
 	$(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
 
 # Early sign-off on the placed DEF
-early: $(GPL_DB)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(basename $(GPL_DB)).def
+early: $(STITCH_DB)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(basename $(STITCH_DB)).def
 
 # Floorplan and scan targets of the placed design
-floorplan-check: $(GPL_DB)
-	python3 scripts/check_floorplan.py $(basename $(GPL_DB)).def
+floorplan-check: $(STITCH_DB)
+	python3 scripts/check_floorplan.py $(basename $(STITCH_DB)).def
 
 # Reference model
 model-test:
@@ -182,15 +189,17 @@ test:
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
 	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
-	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check"
+	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check" \
+  "scan enable tree=$(MAKE) --no-print-directory scan-enable" \
+  "scan shift through every chain=$(MAKE) --no-print-directory scan-shift"
 
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.
 picture: $(OUT)/$(DESIGN_NAME).png
 
-$(OUT)/$(DESIGN_NAME).png: $(GPL_DB)
+$(OUT)/$(DESIGN_NAME).png: $(STITCH_DB)
 	{ for lef in $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def $(basename $(GPL_DB)).def"; \
+	  echo "read_def $(basename $(STITCH_DB)).def"; \
 	  echo "save_image -resolution 4 $@"; } | QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash
 	@test -s $@
 
@@ -201,3 +210,6 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# Scan targets of the stitched design
+include tools/scan.mk

@@ -25,6 +25,8 @@ ROLES = {"history": (r"history_(\d)", HISTORY, 4), "sector": (r"sector_(\d)", SE
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)\w*_\d+$")
 LOCKUP = re.compile(r"sky130_fd_sc_hd__dlx\w+$")
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
+CLOCK_MUX = re.compile(r"u_(hclk|bp|mem|fe)_mux")
 
 results = []
 
@@ -430,33 +432,65 @@ def main():
         seen = set()
         broken = []
         def next_hop(net, index):
-            """Follow buffers and lockup latches from a net to the next scan input or the scan output."""
-            frontier, visited, found = [net], {net}, []
+            """Follow buffers and lockup latches from a net to the next scan input or the scan output,
+            counting the latches passed."""
+            frontier, visited, found = [(net, 0)], {net}, []
             while frontier:
-                current = frontier.pop()
+                current, latches = frontier.pop()
                 if current == port_net.get(f"scan_out[{index}]"):
-                    found.append(("out", None))
-                found += [("flop", flop) for flop in scd_of.get(current, [])]
+                    found.append(("out", None, latches))
+                found += [("flop", flop, latches) for flop in scd_of.get(current, [])]
                 for instance, pin in loads.get(current, []):
                     master = components[instance][0]
                     if (PASS_THROUGH.match(master) and pin == "A") or (LOCKUP.match(master) and pin == "D"):
                         out = pin_net.get((instance, "X")) or pin_net.get((instance, "Q"))
                         if out and out not in visited:
                             visited.add(out)
-                            frontier.append(out)
+                            frontier.append((out, latches + (pin == "D")))
             return found
+
+        def clock_root(flop):
+            """The test mux at the root of a flop's clock, through clock gates and buffers."""
+            net = pin_net.get((flop, "CLK"))
+            for _ in range(100):
+                instance, master = driver.get(net, (None, ""))
+                mux = CLOCK_MUX.search(instance or "")
+                if mux and "mux2" in master:
+                    return mux.group(1)
+                if CLOCK_GATE.match(master):
+                    net = pin_net.get((instance, "CLK"))
+                elif PASS_THROUGH.match(master) or INVERTER.match(master):
+                    net = pin_net.get((instance, "A"))
+                else:
+                    return None
+            return None
+
+        # Check lockup latches and chain ends
+        lockup_faults = []
+        end_faults = []
 
         for index in range(args.chains):
             net = port_net.get(f"scan_in[{index}]")
             length = 0
+            previous = None
             while True:
                 found = next_hop(net, index) if net else []
                 if len(found) != 1:
                     broken.append(f"chain {index} has {len(found)} next stages after net {net}")
                     break
-                kind, flop = found[0]
+                kind, flop, latches = found[0]
+                trees = {clock_root(previous), clock_root(flop)} if previous and flop else set()
+                if None in trees:
+                    lockup_faults.append(f"no test mux on the clock of {previous} or {flop}")
+                elif latches != (len(trees) == 2):
+                    lockup_faults.append(f"chain {index}: {latches} lockup latches after {previous or 'scan_in'}")
+                elif "hclk" in trees and len(trees) == 2 and "bp" not in trees:
+                    lockup_faults.append(f"chain {index} passes between the {' and '.join(sorted(trees))} trees")
                 if kind == "out":
+                    if previous and "first_stage" in previous:
+                        end_faults.append(f"chain {index} ends on {previous}")
                     break
+                previous = flop
                 if flop in seen:
                     broken.append(f"chain {index} revisits {flop}")
                     break
@@ -468,6 +502,11 @@ def main():
         spread = max(lengths) - min(lengths) if lengths else 0
         check("scan chains", not broken and missing_flops == 0 and spread <= max(1, 0.01 * sum(lengths) / len(lengths)),
               f"lengths {lengths}, {missing_flops} scan flops on no chain" + (f", {broken[:3]}" if broken else ""))
+        lockups = sum(1 for master, *_ in components.values() if LOCKUP.match(master))
+        check("scan lockups", not broken and not lockup_faults,
+              f"{lockups} lockup latches, {len(lockup_faults)} faults" + (f": {lockup_faults[:3]}" if lockup_faults else ""))
+        check("scan chain ends", not broken and not end_faults,
+              "no chain ends on a synchronizer's first stage" if not end_faults else f"{end_faults[:3]}")
 
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1
