@@ -14,7 +14,7 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [files]
 synth = "$build/swath_bp/synth/swath_bp.v"
-odb = "$build/swath_bp/final/swath_bp.def"
+def = "$build/swath_bp/final/swath_bp.def"
 gds = "$build/swath_bp/final/swath_bp.gds"
 
 [power]
@@ -27,3 +27,54 @@ sdc = "constraints/func.sdc"
 [[mode]]
 name = "shift"
 sdc = "constraints/shift.sdc"
+
+# Scan inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["HTRANS[0]"]
+reason = "an AHB-Lite slave treats SEQ like NONSEQ, so only HTRANS[1] is read"
+
+# SRAM pins with a slew limit that no cell meets
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty sets 0.04 ns on address and mask pins, which no driver meets; they are held to the SDC's 0.5 ns"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_bp_n", "HRESETn"]
+modes = ["func"]
+reason = "asynchronous assertion, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_bp_n", "HRESETn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the resets stay inactive while the chains shift"
+
+# Bus handshake and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.host_request", "u_ahb_regs.run", "u_ping_sequencer.core_irq", "u_ping_sequencer.host_acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, RUN and the interrupt level, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.host_address", "u_ahb_regs.host_write", "u_ahb_regs.host_write_data"]
+reason = "held by the bus side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ping_sequencer.host_error", "u_ping_sequencer.host_read_data"]
+reason = "held by the core side while the acknowledge is high; the bus side takes them once the synchronized acknowledge rises"
