@@ -363,8 +363,9 @@ the contents are undefined. You then load the taps and both pages, write SHIFT a
 Wait states
 ~~~~~~~~~~~
 
-CONTROL and BUS_STATUS answer with no wait states. A core access crosses to ``clk_bp`` through a two-flop
-synchronizer, is served there, and returns its acknowledgement through another two-flop synchronizer. The
+CONTROL and BUS_STATUS answer with no wait states, except in the first two HCLK cycles after a bus reset
+(see Resets). A core access crosses to ``clk_bp`` through a two-flop synchronizer, is served there, and
+returns its acknowledgement through another two-flop synchronizer. The
 ranges below are derived from these depths and the core's steps at the specified clock periods, allowing one
 cycle of synchronizer resolution on each crossing. They count the HCLK cycles with ``HREADYOUT`` low in the
 data phase.
@@ -506,11 +507,13 @@ Bus reset
      - ``HREADYOUT`` is 1, ``HRESP`` OKAY and ``HRDATA`` 0. RUN is cleared. The bus must keep ``HTRANS`` idle.
        A core access in progress is abandoned with no response. A write in progress may or may not be
        performed, and a read's result is discarded.
-     - The bus port is released at the second HCLK edge. Transfers sampled at the first and second edges are
-       ignored (OKAY, no effect, read data 0). From the third edge transfers are served, but CORE_RESET reads 1
-       until the data phase after the fourth edge, so a core access sampled at the third or fourth edge gets
-       ERROR and a CONTROL write sampled at the third edge leaves RUN at 0. Read BUS_STATUS until CORE_RESET is
-       0 before you set RUN or access the core.
+     - The bus logic leaves reset at the second HCLK edge. A transfer sampled at the first or second edge is
+       held with ``HREADYOUT`` low and taken at the third edge as if sampled there, so a CONTROL or BUS_STATUS
+       access sampled at the first edge ends at the fourth edge with two wait states, and one sampled at the
+       second edge with one. A core access held this way adds its usual wait states from the third edge.
+       Transfers sampled from the third edge on are served as usual. The bus reset does not clear
+       CORE_RESET, which shows the core at once, so a CONTROL write of RUN sampled at the first edge sets RUN
+       unless the core is in reset.
    * - Stave ingest
      - Unaffected until RUN's fall reaches the core. The open sample is completed, later samples are dropped
        and ingest loses synchronization.

@@ -5,7 +5,7 @@ The swath beam processor ``swath_bp`` forms a swath of 256 beams from the comple
 staves. The transmitter fires eight yaw- and pitch-stabilized sectors at distinct frequencies, so the block
 first separates the sectors with matched filters, then steers the beams of each sector over its staves and
 sends them out in angle order. It is one flat sky130hd block with ten SRAM macros and about 38,000 standard
-cells at four lanes per engine. The parameter ``LANES`` (3 to 6, default 4) sets the lanes of both the
+cells at five lanes per engine. The parameter ``LANES`` (3 to 6, default 5) sets the lanes of both the
 filter and the beamformer and is the only sizing parameter.
 
 Ports, registers, data formats and the outcome of colliding requests are given in the *Swath beam processor
@@ -158,9 +158,9 @@ period of 16,384 / LANES + 256 cycles.
      - 154
 
 Three lanes leave the least room, 81 cycles. In service the 12 kHz stave rate gives one swath sample every
-82.5 MHz / 12 kHz = 6,875 clk_bp cycles, so at four lanes the block is busy for at most 4,352 / 6,875 = 63% of
-each period (83% at three lanes). The sustained workload run measures the period as the figure
-``bench_swath_cycles``.
+82.5 MHz / 12 kHz = 6,875 clk_bp cycles, so at the default five lanes the block is busy for at most
+3,532.8 / 6,875 = 51% of each period (83% at three lanes). The sustained workload run measures the period as
+the figure ``bench_swath_cycles``.
 
 Memories
 --------
@@ -200,14 +200,14 @@ double-buffered by ``half``, which is bit 0 of the sample's sequence number.
      - Beamformer writes
      - Output reads
 
-A macro samples its inputs at a clk_mem rising edge E. Each user drives the port from a clk_bp or clk_fe
-register and holds it through the whole clk_bp cycle that ends at E, which is the cycle in which
-``bp_phase[0]`` is 0. The macro drives read data after the falling edge, the wrapper registers it at E + 1,
-and the register holds it until the next read completes. A request in clk_bp cycle c is therefore visible in
-the read register from cycle c + 3 on. A write at E is visible to a read sampled at E + 1 or later. No address
-is read on one port and written on the other in the same clk_mem cycle. The ingest hold rule protects the
-history, the half release rules protect the two double buffers, and the taps and a busy page cannot be
-written while they are in use.
+A macro samples its inputs at a clk_mem rising edge E. Each user drives the port from registers and holds an
+enabled request through the whole clk_bp cycle that ends at E, which is the cycle in which ``bp_phase[0]`` is
+0, as the crossing rule in the section Clocks requires. The macro drives read data after the falling edge, the
+wrapper registers it at E + 1, and the register holds it until the next read completes. A request in clk_bp
+cycle c is therefore visible in the read register from cycle c + 3 on. A write at E is visible to a read
+sampled at E + 1 or later. No address is read on one port and written on the other in the same clk_mem cycle.
+The ingest hold rule protects the history, the half release rules protect the two double buffers, and the taps
+and a busy page cannot be written while they are in use.
 
 Bandwidth
 ~~~~~~~~~
@@ -225,7 +225,7 @@ Bandwidth
        current window.
      - 8 reads per window (4 banks × 2 clk_mem cycles)
    * - History port 0
-     - One write per clk_fe cycle, in its first half
+     - One write per clk_fe cycle, at the clk_mem edge in its middle
      - One per bank and clk_mem cycle
    * - Coefficient port 1
      - One word per clk_mem cycle while the filter runs. Word p = 0 serves the first two of a tap's four
@@ -283,8 +283,8 @@ A sample's sequence number q is the sequence counter before its opening write, s
 reset is number 0 and, since the slot counter advances first, lies in slot 1. The filter's ``filter_seq``
 resets to 7 with ``filter_released`` at 64, so sample 0 is written at once. When the filter starts sample q,
 ``filter_released`` drops to 0 and then rises, as each group-1 round finishes, to the first stave not yet
-finished, and to 64 at the end. Writes go out only in the first half of a clk_fe cycle (``bp_phase[1]`` high),
-so that each is sampled at a single clk_mem edge.
+finished, and to 64 at the end. Each write is sampled at the clk_mem edge in the middle of its clk_fe cycle
+and at no other (see Clocks).
 
 The closed count (mod 8) advances whenever a sample closes, by rule 2 or rule 7. Each closed sample goes
 through the filter and the beamformer and gives 256 beams, valid or not. Because of rule 7 an index error cannot
@@ -392,6 +392,20 @@ divider} and runs through 11, 10, 01, 00 from a start. In the clk_bp cycle in wh
 = 0 means that the edge ending the cycle is also a clk_mem rising edge, and ``bp_phase`` = 00 means that this
 edge is also a clk_fe rising edge.
 
+A signal that crosses from one of these clocks to another changes only at edges that the receiving clock
+does not sample. Every clk_bp signal that the clk_mem domain samples (macro inputs, chip selects, the
+enables of the macros' clock gates and the wrappers' registers) changes only at clk_bp edges that are
+clk_mem falling edges, which end the cycles with ``bp_phase[0]`` = 1. Every clk_bp signal that ingest
+samples on clk_fe (``run``, ``switch_request``, ``filter_seq`` and ``filter_released``) comes from a clk_bp
+register that does not load in a cycle with ``bp_phase`` = 00, so it never changes at a clk_fe rising edge.
+Ingest's history writes are enabled by the clk_bp register ``write_window`` in ``clock_reset``, which is high
+exactly in the two middle clk_bp cycles of each clk_fe cycle (``bp_phase`` 10 and 01). Each write is
+therefore sampled at the clk_mem edge in the middle of the clk_fe cycle, where neither the window nor
+ingest's registers change. Hardware and RTL simulation take the value from before a shared edge, but a
+netlist simulation without delays updates a divided clock together with the clk_bp registers, so without
+this rule a receiving register there would take the new value. Paths from clk_mem or clk_fe into clk_bp
+need no such rule.
+
 No clock pulse is shortened. When the run signal falls, a divider stops at the end of its current high phase
 and holds its clock low. It restarts, with clk_mem and clk_fe rising together on a clk_bp edge, only after
 clk_fe has been low for at least two clk_bp cycles. clk_mem is therefore high for one clk_bp period and low
@@ -432,9 +446,11 @@ a chain shifts.
        dividers restart on the third clk_bp edge, and the clk_mem and clk_fe domains run two edges of their clocks
        after that. Ingest then accepts and drops staves until a ``stave_period`` transfer arrives with RUN high.
    * - Bus (``HRESETn``)
-     - The bus registers, RUN, the handshake request and the HCLK synchronizers clear. The core sees RUN fall,
-       finishes the open sample, drains all closed samples to the beam port and becomes idle, then drops
-       staves until a ``stave_period`` arrives with RUN set again. Core registers, counts, pages and
+     - The bus registers, RUN, the handshake request and the synchronizers of the acknowledgement and the
+       interrupt clear. The core-reset status keeps running through a bus reset, so CORE_RESET is current as
+       soon as the bus logic leaves reset. The core sees RUN fall, finishes the open sample, drains all
+       closed samples to the beam port and becomes idle, then drops staves until a ``stave_period`` arrives
+       with RUN set again. Core registers, counts, pages and
        coefficients are kept. A handshake in flight is abandoned.
 
 The cycle-level behavior of the ports during and after each reset is given in the interface document,
@@ -825,8 +841,9 @@ Fixed names
    * - Corners
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    * - Throughput figure
-     - ``bench_swath_cycles``, at most 4,352 at four lanes. The workload run prints ``FIGURE swath_cycles N``,
-       the average clk_bp cycles between completed swath samples in steady state.
+     - ``bench_swath_cycles``, at most 16,384 / LANES + 256 (3,532.8 at the default five lanes). The
+       workload run prints ``FIGURE swath_cycles N``, the average clk_bp cycles between completed swath
+       samples in steady state.
 
 Testbench case files
 --------------------
@@ -871,10 +888,11 @@ with ``$readmemh``. The model does not depend on ``LANES``, so each case holds f
      - Hold ``stave_valid`` low for [31:0] clk_fe cycles.
    * - 4
      - BUS_RESET
-     - Wait until all earlier staves are accepted and hold ``HRESETn`` low for [15:0] HCLK cycles. From the
-       first HCLK cycle after the bus port's release (interface document, section Resets), read BUS_STATUS
-       until CORE_RESET is 0, then write CONTROL = 1 and expect OKAY. The core drains and waits for the next
-       ``stave_period``, which the script supplies.
+     - Wait until all earlier staves are accepted and hold ``HRESETn`` low for [15:0] HCLK cycles. In the
+       first HCLK cycle after ``HRESETn`` rises, write CONTROL = 1 and expect OKAY, CORE_RESET 0 and RUN set
+       (interface document, section Resets). The coeff_in_reset run reads coefficient word 5 there instead
+       and expects its value, with RUN left at 0. The core drains and waits for the next ``stave_period``,
+       which the script supplies.
    * - 5
      - CORE_RESET
      - Wait until all earlier staves are accepted, wait [31:0] clk_bp cycles, hold ``rst_bp_n`` low for [47:32]

@@ -3,6 +3,7 @@
 module ahb_regs (
   input  logic clk,
   input  logic rst_n,
+  input  logic HRESETn,
   input  logic core_reset,
   input  logic HSEL,
   input  logic [11:0] HADDR,
@@ -44,6 +45,16 @@ module ahb_regs (
   read_select_t read_select;
   logic acknowledge;
   logic accept;
+  logic phase_valid;
+  logic [11:0] phase_address;
+  logic phase_write;
+  logic [2:0] phase_size;
+  logic released;
+  logic replay;
+  logic take;
+  logic [11:0] take_address;
+  logic take_write;
+  logic [2:0] take_size;
   logic bad_access;
   logic local_access;
   logic core_access;
@@ -72,11 +83,39 @@ module ahb_regs (
     .q     (irq)
   );
 
-  // Decode address phase
+  // Hold address phase
+  // These flops have no reset, so a transfer sampled while the synchronized
+  // bus reset is still asserted is kept. It waits until the first edge with
+  // the logic out of reset, which takes it as if its address phase came then.
   assign accept = HSEL & HTRANS[1] & HREADY;
-  assign bad_access = (HSIZE != 3'b010) | (HADDR[1:0] != 2'b00);
-  assign local_access = (HADDR[11:3] == 9'd0);
-  assign core_access = HADDR[11] | ((HADDR[11:2] >= 10'h010) & (HADDR[11:2] <= 10'h016));
+
+  always_ff @(posedge clk) begin
+    if (HREADY) begin
+      phase_valid <= HSEL & HTRANS[1];
+      phase_address <= HADDR;
+      phase_write <= HWRITE;
+      phase_size <= HSIZE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  assign replay = phase_valid & ~released;
+
+  // Decode address phase
+  assign take = accept | replay;
+  assign take_address = replay ? phase_address : HADDR;
+  assign take_write = replay ? phase_write : HWRITE;
+  assign take_size = replay ? phase_size : HSIZE;
+  assign bad_access = (take_size != 3'b010) | (take_address[1:0] != 2'b00);
+  assign local_access = (take_address[11:3] == 9'd0);
+  assign core_access = take_address[11] | ((take_address[11:2] >= 10'h010) & (take_address[11:2] <= 10'h016));
 
   // Run bus state machine
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,23 +144,25 @@ module ahb_regs (
         default: state <= IDLE;
       endcase
 
-      if (accept) begin
-        access_write <= HWRITE;
-        access_address <= HADDR[11:2];
+      if (take) begin
+        access_write <= take_write;
+        access_address <= take_address[11:2];
         if (bad_access | ~(local_access | core_access) | (core_access & core_reset)) begin
           state <= ERROR_FIRST;
         end else if (core_access) begin
           state <= CORE_START;
           read_select <= READ_CORE;
         end else begin
-          read_select <= HADDR[2] ? READ_STATUS : READ_CONTROL;
+          read_select <= take_address[2] ? READ_STATUS : READ_CONTROL;
         end
       end
     end
   end
 
   // Drive response
-  assign HREADYOUT = (state == IDLE) | (state == ERROR_SECOND);
+  // A held transfer is in its data phase, so its wait states are legal. They
+  // follow HRESETn itself, so HREADYOUT stays high while the bus is in reset.
+  assign HREADYOUT = ~(HRESETn & replay) & ((state == IDLE) | (state == ERROR_SECOND));
   assign HRESP = (state == ERROR_FIRST) | (state == ERROR_SECOND);
 
   always_comb begin
@@ -138,7 +179,7 @@ module ahb_regs (
       control_write <= 1'b0;
       run <= 1'b0;
     end else begin
-      control_write <= accept & HWRITE & ~bad_access & (HADDR[11:2] == 10'd0);
+      control_write <= take & take_write & ~bad_access & (take_address[11:2] == 10'd0);
       if (core_reset) begin
         run <= 1'b0;
       end else if (control_write) begin

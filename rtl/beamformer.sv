@@ -462,10 +462,10 @@ module beamformer #(
   end
 
   // Check the start handshake
-  assert property (@(posedge clk) start |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
 
   // Check the table schedule
   // A rank must not be replaced while the previous round is still unloading.
-  assert property (@(posedge clk) table_capture && arrive_table.rank |-> !unload_active);
+  assert property (@(posedge clk) disable iff (!rst_n) table_capture && arrive_table.rank |-> !unload_active);
 
 endmodule

@@ -16,7 +16,8 @@ module clock_reset (
   output logic rst_fe_sync_n,
   output logic hreset_sync_n,
   output logic core_reset_hclk,
-  output logic [1:0] bp_phase
+  output logic [1:0] bp_phase,
+  output logic write_window
 );
 
   logic run_meta;
@@ -87,6 +88,14 @@ module clock_reset (
     phase_fe_low <= ~bp_phase[1];
   end
 
+  // Open the history write window
+  // It is high in the two middle clk_bp cycles of each clk_fe cycle (bp_phase
+  // 10 and 01) and moves only at clk_mem falling edges, so a clk_fe write is
+  // sampled at the clk_mem edge in the middle of the clk_fe cycle alone.
+  always_ff @(posedge clk_bp_root) begin
+    write_window <= bp_phase[1];
+  end
+
   // Synchronize domain resets
   reset_synchronizer u_bp_reset (
     .clk       (clk_bp_root),
@@ -118,7 +127,9 @@ module clock_reset (
 
   // Carry core reset status to HCLK
   // The reset synchronizer captures an asynchronous assertion, and two more
-  // flops settle it before any bus response logic sees it.
+  // flops settle it before any bus response logic sees it. The bus reset
+  // leaves these flops running, so the status is current as soon as the bus
+  // logic leaves its own reset.
   reset_synchronizer u_core_reset_capture (
     .clk       (hclk_root),
     .rst_in_n  (rst_bp_n),
@@ -126,11 +137,9 @@ module clock_reset (
     .rst_out_n (core_reset_async_n)
   );
 
-  synchronizer #(
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  synchronizer u_core_reset_sync (
     .clk   (hclk_root),
-    .rst_n (hreset_sync_n),
+    .rst_n (1'b1),
     .d     (~core_reset_async_n),
     .q     (core_reset_hclk)
   );
@@ -138,28 +147,30 @@ module clock_reset (
   // Check divided clock pulses
   // clk_mem is high for one clk_bp cycle and low for at least one, clk_fe high
   // for two and low for at least two, and clk_fe rises only with clk_mem.
+  // The checks rest while rst_bp_n is low, because the dividers and their
+  // replica have no reset and may start in any state.
   property mem_high_single;
-    @(posedge clk_bp) div2_q |=> !div2_q;
+    @(posedge clk_bp) disable iff (!rst_bp_n) div2_q |=> !div2_q;
   endproperty
 
   property fe_high_full;
-    @(posedge clk_bp) $rose(div4_q) |=> div4_q;
+    @(posedge clk_bp) disable iff (!rst_bp_n) $rose(div4_q) |=> div4_q;
   endproperty
 
   property fe_high_bounded;
-    @(posedge clk_bp) div4_q && $past(div4_q) |=> !div4_q;
+    @(posedge clk_bp) disable iff (!rst_bp_n) div4_q && $past(div4_q) |=> !div4_q;
   endproperty
 
   property fe_low_full;
-    @(posedge clk_bp) $fell(div4_q) |=> !div4_q;
+    @(posedge clk_bp) disable iff (!rst_bp_n) $fell(div4_q) |=> !div4_q;
   endproperty
 
   property fe_rises_with_mem;
-    @(posedge clk_bp) $rose(div4_q) |-> div2_q;
+    @(posedge clk_bp) disable iff (!rst_bp_n) $rose(div4_q) |-> div2_q;
   endproperty
 
   property phase_matches_dividers;
-    @(posedge clk_bp) disable iff (test_mode) bp_phase === {div4_q, div2_q};
+    @(posedge clk_bp) disable iff (test_mode || !rst_bp_n) bp_phase === {div4_q, div2_q};
   endproperty
 
   assert property (mem_high_single);

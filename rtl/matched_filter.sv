@@ -31,6 +31,8 @@ module matched_filter #(
 
   logic launch_pending;
   logic launch;
+  logic [2:0] working_seq;
+  logic [6:0] released_staves;
   logic half;
   logic [4:0] newest_slot;
   logic [31:0] valid_slots;
@@ -113,21 +115,34 @@ module matched_filter #(
       launch_pending <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      filter_seq <= 3'd7;
-      filter_released <= 7'd64;
+      working_seq <= 3'd7;
+      released_staves <= 7'd64;
     end else begin
       launch_pending <= (start | launch_pending) & ~bp_phase[0];
       done <= finishing;
       if (start) begin
         busy <= 1'b1;
-        filter_seq <= start_seq;
-        filter_released <= 7'd0;
+        working_seq <= start_seq;
+        released_staves <= 7'd0;
       end else if (finishing) begin
         busy <= 1'b0;
       end
       if (release_pending) begin
-        filter_released <= release_value;
+        released_staves <= release_value;
       end
+    end
+  end
+
+  // Hand the release to ingest
+  // Ingest samples these at clk_fe edges, so they load only in clk_bp cycles
+  // that do not end on one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_seq <= 3'd7;
+      filter_released <= 7'd64;
+    end else if (bp_phase != 2'b00) begin
+      filter_seq <= working_seq;
+      filter_released <= released_staves;
     end
   end
 
@@ -430,15 +445,15 @@ module matched_filter #(
 
   // Check schedule alignment
   property phase_steps_down;
-    @(posedge clk) running |-> bp_phase == 2'($past(bp_phase) - 2'd1);
+    @(posedge clk) disable iff (!rst_n) running |-> bp_phase == 2'($past(bp_phase) - 2'd1);
   endproperty
 
   property sector_matches_phase;
-    @(posedge clk) running |-> sector[0] == bp_phase[0];
+    @(posedge clk) disable iff (!rst_n) running |-> sector[0] == bp_phase[0];
   endproperty
 
   property start_only_when_idle;
-    @(posedge clk) start |-> !busy;
+    @(posedge clk) disable iff (!rst_n) start |-> !busy;
   endproperty
 
   assert property (phase_steps_down);

@@ -5,7 +5,7 @@ module ping_sequencer (
   input  logic rst_n,
   input  logic [1:0] bp_phase,
   input  logic run,
-  output logic run_synced,
+  output logic ingest_run,
   input  logic [2:0] closed_count,
   input  logic [15:0] sample_ping,
   input  logic sample_page,
@@ -71,6 +71,7 @@ module ping_sequencer (
   logic beam_ready;
   logic merge_ready;
 
+  logic run_synced;
   logic idle;
   logic switch_pending;
   logic switch_target;
@@ -91,6 +92,10 @@ module ping_sequencer (
   logic host_page;
   logic coeff_write_refused;
   logic write_refused;
+  logic coeff_request_rise;
+  logic coeff_request_waiting;
+  logic host_offer;
+  logic host_offer_next;
   logic host_grant;
   logic [1:0] read_wait;
   logic [31:0] register_read_data;
@@ -219,7 +224,6 @@ module ping_sequencer (
   assign host_taps = host_word[8:7] == 2'b00;
   assign host_page = (host_word[8:7] == 2'b11) ? host_word[6] : host_word[8];
   assign coeff_write_refused = host_write & (host_taps ? ~idle : page_busy[host_page]);
-  assign host_grant = (host_state == HOST_COEFF_WAIT) & host_request & ~write_refused & ~bp_phase[0] & ~table_read_enable;
 
   always_comb begin
     case (register_index)
@@ -239,7 +243,8 @@ module ping_sequencer (
   // The request synchronizer and request_seen reset to 1, so a request left
   // high across a core reset is not taken as new. A coefficient access whose
   // request falls before it is performed was aborted by a bus reset and is
-  // dropped. The write check is registered to keep the page rules off the
+  // dropped, although a write already offered to the macro can still take
+  // place. The write check is registered to keep the page rules off the
   // macro pins. It is one cycle old when used, which is safe because a page
   // or the taps become busy only through RUN or a page switch, and both are
   // host writes that cannot overlap this access.
@@ -273,10 +278,6 @@ module ping_sequencer (
         HOST_COEFF_WAIT: begin
           if (!host_request) begin
             host_state <= HOST_IDLE;
-          end else if (write_refused) begin
-            host_state <= HOST_ACKNOWLEDGE;
-            host_acknowledge <= 1'b1;
-            host_error <= 1'b1;
           end else if (host_grant && host_write) begin
             host_state <= HOST_ACKNOWLEDGE;
             host_acknowledge <= 1'b1;
@@ -284,6 +285,10 @@ module ping_sequencer (
           end else if (host_grant) begin
             host_state <= HOST_COEFF_READ;
             read_wait <= 2'd2;
+          end else if (write_refused) begin
+            host_state <= HOST_ACKNOWLEDGE;
+            host_acknowledge <= 1'b1;
+            host_error <= 1'b1;
           end
         end
 
@@ -354,14 +359,43 @@ module ping_sequencer (
     end
   end
 
-  assign switch_request = switch_pending;
+  // Hand run and the page switch to ingest
+  // Ingest samples them at clk_fe edges, so they load only in clk_bp cycles
+  // that do not end on one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingest_run <= 1'b0;
+      switch_request <= 1'b0;
+    end else if (bp_phase != 2'b00) begin
+      ingest_run <= run_synced;
+      switch_request <= switch_pending;
+    end
+  end
+
+  // Offer the host a clk_mem cycle
+  // The offer loads only at clk_mem falling edges, so the port enable and
+  // select never move at a rising edge. It stands while a coefficient access
+  // that passed the write check waits. A table read in the same clk_mem cycle
+  // still wins, and the offer then repeats.
+  assign coeff_request_rise = (host_state == HOST_IDLE) & request_rise & ~register_access;
+  assign coeff_request_waiting = (host_state == HOST_COEFF_WAIT) & host_request & ~write_refused;
+  assign host_offer_next = (coeff_request_rise | coeff_request_waiting) & ~coeff_write_refused;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_offer <= 1'b0;
+    end else if (bp_phase[0]) begin
+      host_offer <= host_offer_next;
+    end
+  end
+
+  assign host_grant = host_offer & ~table_read_enable & ~bp_phase[0];
 
   // Share coefficient port 0
   // Table reads win every clk_mem cycle they ask for. A host access takes a
-  // cycle the beamformer leaves free and is held through the clk_bp cycle
-  // that ends on the clk_mem edge.
-  assign coeff_p0_enable = table_read_enable | host_grant;
-  assign coeff_p0_write = host_grant & host_write;
+  // cycle the beamformer leaves free.
+  assign coeff_p0_enable = table_read_enable | host_offer;
+  assign coeff_p0_write = host_offer & ~table_read_enable & host_write;
   assign coeff_p0_address = table_read_enable ? table_read_address : host_word;
   assign coeff_p0_write_data = host_write_data;
 

@@ -4,6 +4,7 @@ module stave_ingest (
   input  logic clk,
   input  logic rst_n,
   input  logic [1:0] bp_phase,
+  input  logic write_window,
   input  logic run,
   input  logic switch_request,
   input  logic stave_valid,
@@ -214,12 +215,13 @@ module stave_ingest (
     held_data <= next_held_data;
   end
 
-  // Write in the first half
-  // bp_phase[1] is high for the first two clk_bp cycles of a clk_fe cycle, so
-  // exactly one clk_mem edge sees the enable.
+  // Write in the middle of the cycle
+  // The window is a clk_bp register that is high only around the clk_mem edge
+  // in the middle of the clk_fe cycle, so exactly one clk_mem edge sees the
+  // enable and nothing it samples moves at that edge.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      history_write_enable[bank] = held_write & bp_phase[1] & (held_index[1:0] == bank[1:0]);
+      history_write_enable[bank] = held_write & write_window & (held_index[1:0] == bank[1:0]);
     end
   end
 
@@ -228,7 +230,7 @@ module stave_ingest (
 
   // Check clk_fe alignment
   property edge_ends_phase_zero;
-    @(posedge clk) bp_phase == 2'b00;
+    @(posedge clk) disable iff (!rst_n) bp_phase == 2'b00;
   endproperty
 
   assert property (edge_ends_phase_zero);

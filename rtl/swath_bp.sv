@@ -1,7 +1,7 @@
 // Swath beam processor
 
 module swath_bp #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic clk_bp,
   input  logic rst_bp_n,
@@ -47,9 +47,10 @@ module swath_bp #(
   logic hreset_sync_n;
   logic core_reset_hclk;
   logic [1:0] bp_phase;
+  logic write_window;
 
   // Ingest
-  logic run_synced;
+  logic ingest_run;
   logic switch_request;
   logic [3:0] history_write_enable;
   logic [8:0] history_address;
@@ -150,7 +151,8 @@ module swath_bp #(
     .rst_fe_sync_n   (rst_fe_sync_n),
     .hreset_sync_n   (hreset_sync_n),
     .core_reset_hclk (core_reset_hclk),
-    .bp_phase        (bp_phase)
+    .bp_phase        (bp_phase),
+    .write_window    (write_window)
   );
 
   assign clk_fe_out = clk_fe_root;
@@ -164,7 +166,8 @@ module swath_bp #(
     .clk                  (clk_fe_root),
     .rst_n                (rst_fe_sync_n),
     .bp_phase             (bp_phase),
-    .run                  (run_synced),
+    .write_window         (write_window),
+    .run                  (ingest_run),
     .switch_request       (switch_request),
     .stave_valid          (stave_valid),
     .stave_data           (stave_data),
@@ -444,7 +447,7 @@ module swath_bp #(
     .rst_n               (rst_bp_sync_n),
     .bp_phase            (bp_phase),
     .run                 (run),
-    .run_synced          (run_synced),
+    .ingest_run          (ingest_run),
     .closed_count        (closed_count),
     .sample_ping         (sample_ping),
     .sample_page         (sample_page),
@@ -503,6 +506,7 @@ module swath_bp #(
   ahb_regs u_ahb_regs (
     .clk              (hclk_root),
     .rst_n            (hreset_sync_n),
+    .HRESETn          (HRESETn),
     .core_reset       (core_reset_hclk),
     .HSEL             (HSEL),
     .HADDR            (HADDR),

@@ -193,7 +193,7 @@ module swath_merger (
   end
 
   // Check the interfaces
-  assert property (@(posedge clk) result_valid |=> !result_valid);
-  assert property (@(posedge clk) start |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) result_valid |=> !result_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
 
 endmodule

@@ -367,6 +367,8 @@ module swath_bp_tb;
   task automatic ahb_access(input logic write, input logic [11:0] address, input logic [2:0] size,
                             input logic [31:0] write_data, output logic response,
                             output logic [31:0] read_data, output int waits);
+    int expected_waits;
+
     ahb_drive_point();
     HSEL = 1'b1;
     HADDR = address;
@@ -395,9 +397,12 @@ module swath_bp_tb;
     response = HRESP;
     read_data = HRDATA;
 
-    // CONTROL and BUS_STATUS have no wait states
-    if ((address == CONTROL || address == BUS_STATUS) && size == SIZE_WORD && waits != 0)
-      fail($sformatf("access to %03x took %0d wait states", address, waits));
+    // CONTROL and BUS_STATUS have no wait states, unless sampled before the third edge after a bus reset
+    expected_waits = 0;
+    if (bus_resets > 0 && sample_edge - bus_release_edge <= 2)
+      expected_waits = 3 - int'(sample_edge - bus_release_edge);
+    if ((address == CONTROL || address == BUS_STATUS) && size == SIZE_WORD && waits != expected_waits)
+      fail($sformatf("access to %03x took %0d wait states, not %0d", address, waits, expected_waits));
 
     #(DRIVE_DELAY_NS);
     ahb_drive_time = $realtime;
@@ -771,7 +776,8 @@ module swath_bp_tb;
     int low_cycles;
     logic response;
     logic [31:0] enables;
-    logic [31:0] ignored;
+    logic [31:0] data;
+    logic run_expected;
     int waits;
     string first_access;
 
@@ -802,19 +808,21 @@ module swath_bp_tb;
     repeat (low_cycles) @(posedge HCLK);
     #(DRIVE_DELAY_NS);
 
-    // The port ignores a transfer sampled at the first edge after the reset
+    // The port holds a transfer sampled at the first edge after the reset and serves it
     HRESETn = 1'b1;
     ahb_drive_time = $realtime;
     bus_release_edge = hclk_edges;
     if (test_name == "coeff_in_reset") begin
       first_access = "coefficient read";
-      ahb_access(1'b0, COEFF_BASE + 12'h014, SIZE_WORD, '0, response, ignored, waits);
-      if (response !== OKAY || ignored !== '0)
-        fail($sformatf("coefficient read at the first edge after bus reset got %s with data %s, not OKAY and 0",
-                       response_name(response), hex32(ignored)));
+      run_expected = 1'b0;
+      ahb_access(1'b0, COEFF_BASE + 12'h014, SIZE_WORD, '0, response, data, waits);
+      if (response !== OKAY || data !== coefficient_image[5][31:0])
+        fail($sformatf("coefficient read at the first edge after bus reset got %s with data %s, not OKAY and %s",
+                       response_name(response), hex32(data), hex32(coefficient_image[5][31:0])));
     end else begin
       first_access = "CONTROL write";
-      ahb_access(1'b1, CONTROL, SIZE_WORD, 32'd1, response, ignored, waits);
+      run_expected = 1'b1;
+      ahb_access(1'b1, CONTROL, SIZE_WORD, 32'd1, response, data, waits);
       if (response !== OKAY)
         fail("CONTROL write at the first edge after bus reset got ERROR");
     end
@@ -823,10 +831,10 @@ module swath_bp_tb;
     $display("bench: %s sampled at the first edge after bus reset got OKAY with %0d wait states", first_access,
              waits);
 
-    // CORE_RESET reads 1 in the first cycle after the port's release
-    host_check(BUS_STATUS, OKAY, 32'h1, 32'h1, "CORE_RESET in the first cycle after the bus port's release");
+    // CORE_RESET shows the running core at once, and the first access has taken effect
+    host_check(BUS_STATUS, OKAY, 32'h1, 32'h0, "CORE_RESET after a bus reset alone");
     await_core_reset_status(1'b0, STATUS_LIMIT, "after bus reset");
-    host_check(CONTROL, OKAY, 32'h1, 32'h0, "RUN after bus reset and an ignored write");
+    host_check(CONTROL, OKAY, 32'h1, {31'd0, run_expected}, "RUN after bus reset and the first access");
 
     host_write(CONTROL, 32'd1, OKAY, "RUN after bus reset");
     host_check(CONTROL, OKAY, 32'h1, 32'h1, "RUN after bus reset");
