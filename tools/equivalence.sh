@@ -59,6 +59,19 @@ text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", text, count=1)
 if count != 1:
     sys.exit("eqcheck: no output declaration of scan_out in the netlist")
+
+# Bridge the lockup latches
+# With scan_en low they feed only scan inputs, which nothing reads, and the
+# reference has no partner for them.
+lockup = re.compile(r"\bsky130_fd_sc_hd__dlxtn_\d+\s+(scan_chain_\w+_lockup_\w+)\s*"
+                    r"\(\s*\.D\((.*?)\),\s*\.Q\((.*?)\),\s*\.GATE_N\((.*?)\)\);", re.S)
+def net(name):
+    name = name.strip()
+    return name + " " if name.startswith("\\") else name
+text, bridged = lockup.subn(lambda found: f"assign {net(found.group(3))} = {net(found.group(2))};", text)
+if re.search(r"\bsky130_fd_sc_hd__dlxtn_\d+\s+scan_chain_", text):
+    sys.exit("eqcheck: a lockup latch was left in the netlist copy")
+print(f"eqcheck: {bridged} lockup latches bridged in the netlist copy")
 open(target, "w").write(text)
 EOF
 
