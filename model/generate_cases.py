@@ -213,7 +213,10 @@ class Case:
 
 def workload():
     case = Case("workload", 1001)
-    case.ping(10)
+
+    # five pings of two samples, so the ping count reaches 5
+    for _ in range(5):
+        case.ping(2)
     case.end()
     return case
 
