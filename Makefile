@@ -31,7 +31,7 @@ GPL_DB := $(OUT)/4_gpl.odb
 STITCH_DB := $(OUT)/4_stitch.odb
 DPL_DB := $(OUT)/5_dpl.odb
 GRT_DB := $(OUT)/6_grt.odb
-GPL_NETLIST := $(OUT)/4_gpl.v
+GPL_NETLIST := $(OUT)/4_stitch.v
 CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
 SIGNOFF_CI_ONLY ?= lock,design,bench
@@ -144,6 +144,68 @@ $(DPL_DB): $(STAMPS)/dpl.sha
 $(GRT_DB): $(STAMPS)/grt.sha
 	$(call layout_stage,flow/route_check.tcl,$@,$(DPL_DB))
 
+# Clock tree, routing and final layout
+# The tree starts only once the global route check has passed.
+CTS_DB := $(OUT)/7_cts.odb
+ROUTE_DB := $(OUT)/8_route.odb
+FINAL_DB := $(OUT)/final/$(DESIGN_NAME).odb
+FINAL_GDS := $(OUT)/final/$(DESIGN_NAME).gds
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach name,$(MACRO_NAMES),$(MACRO_VIEW_DIR)/gds/$(name).gds)
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+SKEW_RUNS := ss_100C_1v60:LIB_SLOW:max ff_n40C_1v95:LIB_FAST:min tt_025C_1v80:LIB_TYPICAL:nom
+.PHONY: cts route final clock-skew final-picture
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_GDS)
+STAMP_FILES_cts := $(LAYOUT_FILES) $(DPL_DB) flow/cts.tcl
+STAMP_FILES_route := $(LAYOUT_FILES) $(CTS_DB) flow/route.tcl
+STAMP_FILES_final := $(LAYOUT_FILES) $(ROUTE_DB) flow/finish.tcl
+STAMP_FILES_gds := $(FINAL_DB) flow/gds.py $(CELL_GDS) $(MACRO_LEFS)
+$(STAMPS)/cts.sha: $(DPL_DB)
+$(STAMPS)/route.sha: $(CTS_DB)
+$(STAMPS)/final.sha: $(ROUTE_DB)
+$(STAMPS)/gds.sha: $(FINAL_DB)
+
+$(CTS_DB): $(STAMPS)/cts.sha | $(GRT_DB)
+	$(call layout_stage,flow/cts.tcl,$@,$(DPL_DB))
+
+$(ROUTE_DB): $(STAMPS)/route.sha
+	$(call layout_stage,flow/route.tcl,$@,$(CTS_DB))
+
+$(FINAL_DB): $(STAMPS)/final.sha
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/finish.tcl,$@,$(ROUTE_DB))
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	python3 flow/gds.py --def $(basename $(FINAL_DB)).def --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --out $@.new 2>&1 | tee $(LOGS)/gds.log
+	mv $@.new $@
+
+# Insertion delay and skew at every corner
+# Each corner is a session of its own on the final DEF, with the functional
+# constraints as the sign-off reads them. SKEW_LIMIT, INSERTION_LIMIT_BP and
+# INSERTION_LIMIT_DIVIDED override the limits.
+clock-skew: $(FINAL_DB)
+	@mkdir -p $(LOGS) $(OUT)/reports
+	failed=0; for run in $(SKEW_RUNS); do \
+	  IFS=: read -r corner libraries rules <<< "$$run"; \
+	  CORNER=$$corner CORNER_LIBS="$${!libraries}" RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre \
+	    DEF=$(basename $(FINAL_DB)).def SDC_FILE=constraints/func.sdc REPORT=$(OUT)/reports/clock_skew_$$corner.txt \
+	    openroad -no_init -no_splash -exit flow/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_skew_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# Picture of the routed layout
+final-picture: $(OUT)/final/$(DESIGN_NAME).png
+
+$(OUT)/final/$(DESIGN_NAME).png: $(FINAL_DB)
+	{ for lef in $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS); do echo "read_lef $$lef"; done; \
+	  echo "read_def $(basename $(FINAL_DB)).def"; \
+	  echo "save_image -resolution 2 $@"; } | QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash
+	@test -s $@
+
 # Checks of the CI flow
 # The placed design fails on an unconstrained endpoint, an SDC object that
 # matches nothing, an illegal macro or an unconnected supply pin, in each
@@ -200,7 +262,7 @@ picture: $(OUT)/$(DESIGN_NAME).png
 $(OUT)/$(DESIGN_NAME).png: $(STITCH_DB)
 	{ for lef in $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS); do echo "read_lef $$lef"; done; \
 	  echo "read_def $(basename $(STITCH_DB)).def"; \
-	  echo "save_image -resolution 4 $@"; } | QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash
+	  echo "save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } | QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash
 	@test -s $@
 
 versions:
