@@ -36,7 +36,7 @@ CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
 
-.PHONY: synth floorplan pdn scan place stitch dpl grt ci-flow equivalence early floorplan-check \
+.PHONY: synth floorplan pdn scan place stitch dpl grt ci-flow equivalence early floorplan-check signoff \
   model-test signoff-bench test picture versions clean FORCE
 
 # Stage targets
@@ -254,6 +254,19 @@ test:
 	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check" \
   "scan enable tree=$(MAKE) --no-print-directory scan-enable" \
   "scan shift through every chain=$(MAKE) --no-print-directory scan-shift"
+
+# Full sign-off
+# Every stage from synthesis to GDS, the project's own checks and the whole
+# sign-off run, all of them whatever fails, since their failures are the
+# next work.
+signoff: $(FINAL_GDS)
+	@mkdir -p $(OUT)/reports
+	python3 scripts/ci_summary.py --keep-going --report $(OUT)/reports/signoff_steps.txt \
+	  "insertion delay and skew at every corner=$(MAKE) --no-print-directory clock-skew" \
+	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check" \
+	  "scan enable tree=$(MAKE) --no-print-directory scan-enable" \
+	  "scan shift through every chain=$(MAKE) --no-print-directory scan-shift" \
+	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD)"
 
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.

@@ -10,6 +10,7 @@ import time
 def main():
     parser = argparse.ArgumentParser(description="Run CI steps in order, stop at the first failure, and sum up.")
     parser.add_argument("--report", help="file for the table of steps and times")
+    parser.add_argument("--keep-going", action="store_true", help="run every step, whatever fails")
     parser.add_argument("steps", nargs="+", help="NAME=COMMAND, run by bash from the project's root")
     arguments = parser.parse_args()
 
@@ -31,7 +32,7 @@ def main():
         verdict = "passed" if status == 0 else "failed"
         print(f"ci: {name} {verdict} in {seconds:.0f} s (exit code {status})", flush=True)
         results.append((name, verdict, seconds))
-        if status != 0:
+        if status != 0 and not arguments.keep_going:
             break
     for name, _ in steps[len(results):]:
         results.append((name, "not run", 0.0))
