@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each run was made from a clean checkout of the commit named, with ``make grt NUM_CORES=4``. Slack is the layout
-tool's figure at ss_100C_1v60 with ideal clocks, 5% derates and the SDC's uncertainty, after global route with
-estimated parasitics, in the functional mode with scan_en left free. Utilization is macros and cells over the core
-of the L. Hold, detailed routing and DRC come with the clock tree and are not run yet.
+Each run was made from a clean checkout of the commit named. Runs r01 and r02 stop at ``make grt NUM_CORES=4``: their
+slack is the layout tool's figure at ss_100C_1v60 with ideal clocks, 5% derates and the SDC's uncertainty, after
+global route with estimated parasitics, in the functional mode with scan_en left free. Run r03 went to GDS and
+through a whole sign-off run, and its slack is the sign-off's, extracted. Utilization is macros and cells over the
+core of the L.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +46,18 @@ of the L. Hold, detailed routing and DRC come with the clock tree and are not ru
      - 37,174
      - 0.415
      - 46.0%
+   * - r03
+     - fb3a047
+     - 5
+     - GDS, whole sign-off run
+     - +0.838 (func, extracted)
+     - 0
+     - func met; shift −0.933 at ss
+     - 0
+     - 0 in sign-off (42 in the router's own log)
+     - 37,174
+     - 0.497 (after the tree and repair)
+     - 46.9% (35.9% of the bounding core, as sign-off counts it)
 
 Records
 -------
@@ -53,3 +66,5 @@ Records
 * ``netlist_race.rst``: the synthesized netlist failed every bench run, and the rule that fixed it.
 * ``r02_five_lanes.rst``: the placed design at five lanes, the base for the clock tree.
 * ``mutants.rst``: the first mutant run and the test that answered its survivors.
+* ``r03_first_signoff.rst``: the first routed layout and the first whole sign-off run, with
+  ``r03_signoff.txt`` and ``r03_clock_skew.txt``.
