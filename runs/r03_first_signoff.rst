@@ -52,6 +52,8 @@ own obstruction over the notch of a polygon die. The sign-off routing check, whi
 and an inset of the pins that clears the tool's markers would leave them short of the block's edge, where the front
 end connects. The pins stay on the edge.
 
+``r03_routed.png`` is the final DEF drawn with the supply nets hidden, scaled to 1,000 pixels.
+
 Each miss stands in signoff/pending with this run's figure. The next work is the tree (SRAM gates beside their
 macros, stronger divider outputs, a short clk_bp trunk), shift-mode constraints with their reasons, port buffers
 and repair after routing.
