@@ -159,8 +159,8 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_GDS)
 STAMP_FILES_cts := $(LAYOUT_FILES) $(DPL_DB) flow/cts.tcl
-STAMP_FILES_route := $(LAYOUT_FILES) $(CTS_DB) flow/route.tcl
-STAMP_FILES_final := $(LAYOUT_FILES) $(ROUTE_DB) flow/finish.tcl
+STAMP_FILES_route := $(LAYOUT_FILES) $(CTS_DB) flow/route.tcl constraints/shift.sdc
+STAMP_FILES_final := $(LAYOUT_FILES) $(ROUTE_DB) flow/finish.tcl constraints/shift.sdc
 STAMP_FILES_gds := $(FINAL_DB) flow/gds.py $(CELL_GDS) $(MACRO_LEFS)
 $(STAMPS)/cts.sha: $(DPL_DB)
 $(STAMPS)/route.sha: $(CTS_DB)
@@ -266,6 +266,7 @@ signoff: $(FINAL_GDS)
 	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check" \
 	  "scan enable tree=$(MAKE) --no-print-directory scan-enable" \
 	  "scan shift through every chain=$(MAKE) --no-print-directory scan-shift" \
+	  "no unknown control output after reset=$(MAKE) --no-print-directory xcheck" \
 	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD)"
 
 # Picture of the placed layout
@@ -288,3 +289,4 @@ FORCE:
 
 # Scan targets of the stitched design
 include tools/scan.mk
+include tools/xcheck.mk
