@@ -34,7 +34,7 @@ GRT_DB := $(OUT)/6_grt.odb
 GPL_NETLIST := $(OUT)/4_stitch.v
 CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
-SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth floorplan pdn scan place stitch dpl grt ci-flow equivalence early floorplan-check signoff \
   model-test signoff-bench test picture versions clean FORCE

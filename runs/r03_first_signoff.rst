@@ -33,6 +33,10 @@ Every other check passed, among them drc and lvs (no marker, every pin on its ne
 IR drop, power (105.25 mW on the workload), gate simulation of both netlists from four starts, equivalence, the RTL
 comparison, crossings, coverage and mutants. ``r03_signoff.txt`` holds the run's summary lines.
 
+The four-state reset check (``make xcheck``, added at a3768cb and run on this netlist) found every control output
+known in all 160 sampled cycles after reset. The scan shift simulation and the floorplan check passed on the
+stitched database.
+
 The project's insertion and skew report fails at ss and tt (``r03_clock_skew.txt``):
 
 .. code-block:: text

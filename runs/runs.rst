@@ -66,5 +66,7 @@ Records
 * ``netlist_race.rst``: the synthesized netlist failed every bench run, and the rule that fixed it.
 * ``r02_five_lanes.rst``: the placed design at five lanes, the base for the clock tree.
 * ``mutants.rst``: the first mutant run and the test that answered its survivors.
+* RTL freeze: the RTL is frozen as of commit 2d82613, its last change; later RTL changes name the report, review
+  or failing test that asks for them.
 * ``r03_first_signoff.rst``: the first routed layout and the first whole sign-off run, with
   ``r03_signoff.txt`` and ``r03_clock_skew.txt``.
