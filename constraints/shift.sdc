@@ -18,6 +18,13 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode deselects, and the tester holds clk_bp low while it shifts.
 set_case_analysis 0 [get_ports clk_bp]
 
+# Resets held inactive
+# In test mode each domain reset comes straight from its port through the
+# bypass of its reset synchronizer, and the tester holds rst_bp_n and
+# HRESETn high while the chains shift, as the scan shift testbench does. They
+# are held here so that their recovery and removal checks are left out.
+set_case_analysis 1 [get_ports {rst_bp_n HRESETn}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -47,3 +54,17 @@ set_input_delay {*}$scan_outside -max 10.0 $shift_inputs
 set_input_delay {*}$scan_outside -min 0.0 $shift_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
+
+# Functional inputs of the scan flip-flops
+# Every scan flip-flop has SCE on scan_en, which the scan enable tree check
+# confirms, so in shift each one takes SCD and its D input carries no data.
+# The Liberty hold arcs on D have no SCE condition, so hold is cut on paths
+# from registers to D. Setup on D and hold from the ports stay timed.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *] -filter "name == D"]
+
+# Inputs of the SRAM macros
+# The SRAM wrappers drive each chip select as ~(enable & ~test_mode), so both
+# ports of every macro are deselected in test mode and their address, data,
+# mask and write enable pins carry no data in shift. Their hold checks are
+# cut here. Setup to these pins stays timed.
+set_false_path -hold -to [get_pins {*.u_macro/din0* *.u_macro/addr0* *.u_macro/wmask0* *.u_macro/web0 *.u_macro/addr1*}]

@@ -17,8 +17,17 @@ foreach lib $::env(LIB_FAST) {
 }
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Read the shift constraints as a second mode
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(LIB_SLOW)
+define_scene shift_fast -mode shift -liberty $::env(LIB_FAST)
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
 set block [ord::get_db_block]
 set reports [file dirname [file dirname $::env(OUT_DB)]]/reports
 file mkdir $reports
@@ -83,8 +92,10 @@ foreach {corner rules} {slow max fast min} {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
   write_spef $reports/final_$corner.spef
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $reports/final_$corner.spef
+foreach {corner scenes} {slow {slow shift_slow} fast {fast shift_fast}} {
+  foreach scene $scenes {
+    read_spef -corner $scene $reports/final_$corner.spef
+  }
 }
 
 # Report timing per clock
@@ -100,18 +111,28 @@ proc report_clock_slack {corner delay group} {
     set total [expr {$total + min(0.0, [$path slack])}]
   }
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  puts [format "finish: %-5s %-4s %-12s WNS %8.3f ns  TNS %10.3f ns" $check $corner $group \
+  puts [format "finish: %-5s %-10s %-12s WNS %8.3f ns  TNS %10.3f ns" $check $corner $group \
     [sta::time_sta_ui [[lindex $paths 0] slack]] [sta::time_sta_ui $total]]
 }
-set groups {asynchronous {path delay}}
-foreach clock [all_clocks] {
-  lappend groups [get_name $clock]
-}
-foreach {corner delay} {slow max slow min fast min} {
-  foreach group $groups {
-    report_clock_slack $corner $delay $group
+foreach {mode slow fast} {func slow fast shift shift_slow shift_fast} {
+  set_mode $mode
+  set groups {asynchronous {path delay}}
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  foreach {corner delay} [list $slow max $slow min $fast min] {
+    foreach group $groups {
+      report_clock_slack $corner $delay $group
+    }
   }
 }
+set_mode func
+
+# Report slew, load and fanout
+# test_mode is freed, since its nets get no slew under case analysis but are
+# still held to the limits.
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports test_mode]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $reports/final_paths.rpt

@@ -17,10 +17,24 @@ foreach lib $::env(LIB_FAST) {
 }
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 set reports [file dirname $::env(OUT_DB)]/reports
 file mkdir $reports
+
+# Read the functional constraints
+set_mode func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Read the shift constraints as a second mode
+# Repair then sees scan shift beside the functional mode, with its own
+# scenes at both corners.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(LIB_SLOW)
+define_scene shift_fast -mode shift -liberty $::env(LIB_FAST)
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
 
 # Set wire parasitics
 # Maximum-corner rules of the kit for a minimum-width wire over the layer
@@ -38,6 +52,98 @@ set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set_dont_use [lsearch -all -inline -not -regexp $::env(DONT_USE_CELLS) {__s(e)?df}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Keep double buffers out of repair
+# The scan enable tree check, which the shift constraints rely on, accepts
+# plain buffers and inverters alone, and repair here resized a scan_en
+# buffer to bufbuf_8.
+set_dont_use sky130_fd_sc_hd__bufbuf_*
+
+# Pad the short roots of scan shift
+# In shift every root takes scan_clk through its test mux. The HCLK and clk_fe
+# trees are small, and the clk_bp tree carries root padding for the divider,
+# so those two reach their registers over a nanosecond before the mean of
+# all registers and their port registers leave the skew window. Delay cells
+# go on the scan_clk input (A1) of those two muxes alone, so the functional
+# clocks keep their trees. Cells are added while a tree's mean arrival is
+# more than half a cell's delay before the mean of all registers.
+proc mean_latency {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  expr {$total / [llength $pins]}
+}
+set short_trees {}
+foreach {clock mux} {HCLK u_hclk_mux clk_fe u_fe_mux} {
+  dict set short_trees $mux [all_registers -clock $clock -edge_triggered -clock_pins]
+}
+set_mode shift
+estimate_parasitics -placement
+set shift_sinks [all_registers -edge_triggered -clock_pins]
+dict for {mux pins} $short_trees {
+  set leg [get_pins u_clock_reset.$mux.u_cell/A1]
+  set cells 0
+  set step 0.0
+  set early [expr {[mean_latency $shift_sinks] - [mean_latency $pins]}]
+  while {$early > $step / 2 && $cells < 6} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins $leg \
+      -buffer_name ${mux}_scan_pad -net_name ${mux}_scan_pad
+    estimate_parasitics -placement
+    incr cells
+    set step [expr {$early - ([mean_latency $shift_sinks] - [mean_latency $pins])}]
+    set early [expr {$early - $step}]
+  }
+  puts [format "route: %d delay cells ahead of %s, its registers %+.3f ns from the mean in shift" $cells $mux \
+    [expr {[mean_latency $pins] - [mean_latency $shift_sinks]}]]
+}
+set_mode func
+
+# Buffer the ports
+# Each switching port gets a buffer at its pin, so that no port net meets
+# logic.
+buffer_ports -inputs -outputs
+
+# Drive clk_fe_out through clock buffers
+# The forwarded clock runs about 1.9 mm from its root buffer to the notch
+# edge. Its port buffer becomes a clock buffer, and a repeater halfway keeps
+# the slew within the limit, which repair_design leaves alone on a clock net.
+set port_buffer [[[[$block findBTerm clk_fe_out] getNet] getFirstOutput] getInst]
+replace_cell [get_cells [$port_buffer getName]] sky130_fd_sc_hd__clkbuf_4
+set root_buffer [[[[$port_buffer findITerm A] getNet] getFirstOutput] getInst]
+lassign [$root_buffer getLocation] root_x root_y
+lassign [$port_buffer getLocation] port_x port_y
+set halfway [list [ord::dbu_to_microns [expr {($root_x + $port_x) / 2}]] [ord::dbu_to_microns [expr {($root_y + $port_y) / 2}]]]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$port_buffer getName]/A] -location $halfway \
+  -buffer_name clk_fe_out_repeater -net_name clk_fe_out_wire
+
+# Repeat the clk_bp trunk
+# The dividers and the clk_bp test mux hang on the clk_bp pin buffer through
+# 0.8 mm of met4, which left the divider clock pins between 141 and 150 ps
+# against the 150 ps clock slew limit at the typical corner, as the route
+# fell. A clock buffer halfway halves each driver's load. It delays clk_bp
+# and the divided clocks alike, so their skew stays. A trunk under 400 um
+# keeps its single driver.
+set mux_pin [[$block findInst u_clock_reset.u_bp_mux.u_cell] findITerm A0]
+set trunk [$mux_pin getNet]
+lassign [[[$trunk getFirstOutput] getInst] getLocation] root_x root_y
+lassign [[$mux_pin getInst] getLocation] mux_x mux_y
+if {[ord::dbu_to_microns [expr {abs($mux_x - $root_x) + abs($mux_y - $root_y)}]] > 400} {
+  set halfway [list [ord::dbu_to_microns [expr {($root_x + $mux_x) / 2}]] [ord::dbu_to_microns [expr {($root_y + $mux_y) / 2}]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$trunk getName] -location $halfway \
+    -buffer_name clk_bp_trunk_repeater -net_name clk_bp_trunk
+}
+
+# Repair slew and load after the tree
+# test_mode is held by case analysis in both modes, so the timer gives its
+# nets no slew and repair would pass them by, although the limits still
+# bind. It is freed for the repair alone.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+check_placement -verbose
 
 # Route signals on met1 to met4
 # The reserve on met1 and met2 leaves room for pin access under the cells'
@@ -74,18 +180,22 @@ proc report_clock_slack {corner delay group} {
     set total [expr {$total + min(0.0, [$path slack])}]
   }
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  puts [format "route: %-5s %-4s %-12s WNS %8.3f ns  TNS %10.3f ns" $check $corner $group \
+  puts [format "route: %-5s %-10s %-12s WNS %8.3f ns  TNS %10.3f ns" $check $corner $group \
     [sta::time_sta_ui [[lindex $paths 0] slack]] [sta::time_sta_ui $total]]
 }
-set groups {asynchronous {path delay}}
-foreach clock [all_clocks] {
-  lappend groups [get_name $clock]
-}
-foreach {corner delay} {slow max slow min fast min} {
-  foreach group $groups {
-    report_clock_slack $corner $delay $group
+foreach {mode slow fast} {func slow fast shift shift_slow shift_fast} {
+  set_mode $mode
+  set groups {asynchronous {path delay}}
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  foreach {corner delay} [list $slow max $slow min $fast min] {
+    foreach group $groups {
+      report_clock_slack $corner $delay $group
+    }
   }
 }
+set_mode func
 
 # Repair antennas
 # Macro inputs count too, since the run-time LEF gives them a gate area.
@@ -96,6 +206,37 @@ check_placement -verbose
 # Route in detail
 puts "route: detailed route"
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Repair slew, load and timing on the extracted routes
+# Routed wires run longer than their estimates in places. In each of two
+# rounds, the routes are extracted at both corners, nets within 20% of a
+# limit get buffers, setup and hold are repaired behind them, and the changed
+# nets are routed again. The second round takes the nets that the first
+# one's routing moved. test_mode is freed for the slew repair, as before the
+# routes.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach round {1 2} {
+  foreach {rules scenes} {max {slow shift_slow} min {fast shift_fast}} {
+    puts "route: round $round, extracting with the $rules rules"
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $reports/route_$rules.spef
+    foreach scene $scenes {
+      read_spef -corner $scene $reports/route_$rules.spef
+    }
+  }
+  puts "route: round $round, repairing the extracted routes"
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin 0.4
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  check_placement -verbose
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $antennas antenna violations"
 report_design_area
