@@ -57,12 +57,6 @@ from = ["rst_bp_n", "HRESETn"]
 modes = ["func"]
 reason = "asynchronous assertion, released through a reset synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_bp_n", "HRESETn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the resets stay inactive while the chains shift"
-
 # Bus handshake and status
 [[crossing]]
 scheme = "synchroniser"
