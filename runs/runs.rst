@@ -58,6 +58,18 @@ core of the L.
      - 37,174
      - 0.497 (after the tree and repair)
      - 46.9% (35.9% of the bounding core, as sign-off counts it)
+   * - r04
+     - 782e48d
+     - 5
+     - GDS, timing-group sign-off run
+     - +0.570 (func, extracted)
+     - 0
+     - met in both modes (+0.118 at ff)
+     - 0
+     - not rechecked
+     - 37,174
+     - not rechecked
+     - not rechecked
 
 Records
 -------
@@ -70,3 +82,5 @@ Records
   or failing test that asks for them.
 * ``r03_first_signoff.rst``: the first routed layout and the first whole sign-off run, with
   ``r03_signoff.txt`` and ``r03_clock_skew.txt``.
+* ``r04_shift_and_electrical.rst``: the fix of the shift-mode timing and electrical misses, with ``r04_timing.txt``
+  and ``r04_clock_skew.txt``.
