@@ -47,7 +47,7 @@ script and the scan shift simulation are planned and not written yet.
        about 4,640, against the 4,352 required at four lanes.
      - Minor
      - The beamformer may write a merge half once the output has sent that half's contents of sample n − 2.
-     - workload (``bench_swath_cycles`` at most 4,352)
+     - workload (``bench_swath_cycles`` at most 3,532 at five lanes, 16,384/5 + 256)
    * - 4
      - A coefficient access during a core reset hung the bus. With ``rst_bp_n`` low the sequencer read as idle,
        the access started its handshake, the clk_bp synchronizer was held in reset and clk_mem had stopped, so

@@ -94,7 +94,13 @@ name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
-# Sustained swath rate at four lanes: 16,384/4 + 256 cycles
+# Sustained swath rate at the chosen five lanes: 16,384/5 + 256 = 3,532.8 cycles
 [[goal]]
 figure = "bench_swath_cycles"
-max = 4352
+max = 3532
+
+# Outline at RTL freeze: bounding box of the L at 46% starting utilization
+# (3,770.16 x 2,257.60 um, notch of a quarter at the northwest corner)
+[[goal]]
+figure = "die_area_um2"
+max = 8511600
