@@ -38,14 +38,24 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use [lsearch -all -inline -not -regexp $::env(DONT_USE_CELLS) {__s(e)?df}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Find the centre of an instance
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
 # Buffer the clock ports
-# clk_bp and HCLK get a buffer at their pins. clk_fe_out gets its own buffer
-# at the clk_fe root, so that the tree does not hang the long wire to the
-# notch edge on its root net.
-foreach port {clk_bp HCLK} {
+# HCLK gets a buffer at its pin. The clk_bp buffer stands 350 um below the
+# clock unit, and the port's driver carries the rest of the wire from the
+# pin: driving the whole 0.8 mm from the pin left the dividers and their
+# run synchronizer a clock slew near 0.18 ns at tt. clk_fe_out gets its own
+# buffer at the clk_fe root, so that the tree does not hang the long wire to
+# the notch edge on its root net.
+lassign [center [$block findInst u_clock_reset.u_bp_mux.u_cell]] unit_x unit_y
+foreach {port y} [list HCLK 12 clk_bp [expr {max(12, $unit_y - 350)}]] {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port -location [list $x 12] \
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port -location [list $x $y] \
     -buffer_name ${port}_pin_buffer -net_name ${port}_pin
 }
 set fe_mux [$block findInst u_clock_reset.u_fe_mux.u_cell]
@@ -55,11 +65,10 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_ports clk_
   -buffer_name clk_fe_out_buffer -net_name clk_fe_out_root
 puts "cts: clock ports buffered"
 
-# Define the roots for the tree builder
+# Define the roots
 # The trees start at the test mux outputs. The dividers and their run
-# synchronizer sit on the clk_bp port net ahead of the muxes, and with the
-# clock on the port the builder would balance them as leaves of clk_bp, which
-# put the divided trees 4 ns behind it.
+# synchronizer sit on the clk_bp port net ahead of the muxes and belong to no
+# tree.
 foreach {clock mux period} {
   clk_bp u_bp_mux 12.121
   clk_mem u_mem_mux 24.242
@@ -71,16 +80,249 @@ foreach {clock mux period} {
 set_case_analysis 0 [get_ports test_mode]
 set_max_transition 0.5 [current_design]
 
-# Build the trees
-puts "cts: building the trees"
-clock_tree_synthesis -max_skew 0.35
+# Find the centroid of instances
+proc centroid {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+}
 
-# Read the constraints again behind the tree
-# Port budgets then count from the mean clock arrival at the registers.
-delete_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Split instances into count groups by position, seeded along x
+proc cluster {insts count} {
+  set sorted [lsort -real -index 1 [lmap inst $insts {list $inst {*}[center $inst]}]]
+  set seeds {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend seeds [lrange [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]] 1 2]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach entry $sorted {
+      lassign $entry inst x y
+      set best 0
+      set best_distance Inf
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $seeds $i] sx sy
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $inst]]
+    }
+    set seeds [lmap group $groups {expr {[llength $group] ? [centroid $group] : {0 0}}}]
+  }
+  lsearch -all -inline -not $groups {}
+}
+
+# Push a point out of any macro, toward the side it is nearest
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / 1000.0 - 8}] [expr {[$box yMin] / 1000.0 - 8}] \
+      [expr {[$box xMax] / 1000.0 + 8}] [expr {[$box yMax] / 1000.0 + 8}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+  }
+  list $x $y
+}
+
+# Buffer a branch from the root toward the centroid of its loads
+# The trunk runs along x first, or y first where that crosses fewer macros,
+# with a clkbuf_16 at the root and one more per trunk_pitch, which keeps the
+# slew under 0.45 ns at ss on the routed wires. The last buffer drives the
+# loads, and for registers its net is where the tree builder starts.
+set trunk_pitch 1600.0
+proc branch {name loads root_xy} {
+  global block trunk_pitch
+  lassign [centroid [lmap pin $loads {$block findInst [get_full_name [get_cells -of_objects $pin]]}]] tx ty
+  lassign [clear_of_macros $tx $ty] tx ty
+  lassign $root_xy rx ry
+  set length [expr {abs($tx - $rx) + abs($ty - $ry)}]
+  set segments [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set best {}
+  foreach order {xy yx} {
+    set points {}
+    set inside 0
+    for {set i [expr {$segments - 1}]} {$i >= 0} {incr i -1} {
+      set along [expr {$length * $i / $segments}]
+      if {$order eq "xy"} {
+        set step_x [expr {min($along, abs($tx - $rx))}]
+        set step_y [expr {$along - $step_x}]
+      } else {
+        set step_y [expr {min($along, abs($ty - $ry))}]
+        set step_x [expr {$along - $step_y}]
+      }
+      set px [expr {$rx + ($tx > $rx ? $step_x : -$step_x)}]
+      set py [expr {$ry + ($ty > $ry ? $step_y : -$step_y)}]
+      set clear [clear_of_macros $px $py]
+      if {$clear ne [list $px $py]} {
+        incr inside
+      }
+      lappend points $clear
+    }
+    if {$best eq "" || $inside < [lindex $best 0]} {
+      set best [list $inside $points]
+    }
+  }
+
+  # Insert from the loads back to the root
+  set pins $loads
+  set index 0
+  foreach point [lindex $best 1] {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+      -location $point -buffer_name ${name}_$index -net_name ${name}_$index]
+    lappend ::placed_by_hand $buffer
+    if {$index == 0} {
+      set last $buffer
+    }
+    set pins [get_pins [get_name $buffer]/A]
+    incr index
+  }
+  puts [format "cts: branch %-28s %4d loads at (%.0f, %.0f), %.0f um from the root, %d buffers" \
+    $name [llength $loads] $tx $ty $length $index]
+  list $last [get_name [get_nets -of_objects [get_pins [get_name $last]/X]]] $pins $length
+}
+
+# Size the test muxes
+# A mux drives the root buffer of its near branches and the first trunk
+# buffer of each early branch, up to eight clkbuf_16 inputs.
+foreach mux {u_bp_mux u_mem_mux u_fe_mux} {
+  replace_cell [get_cells u_clock_reset.$mux.u_cell] sky130_fd_sc_hd__mux2_8
+}
+
+# Branch from each root
+# Every lane gate, every macro gate (with any other within 250 um) and each
+# cloud of the remaining registers gets a trunk of its own from the test
+# mux, in the number of clouds that the floorplan gives each clock. A lane
+# is driven by a clkbuf_16 beside its gate, and the tree builder starts from
+# that buffer's net: started from the gate itself, it built lane trees up to
+# 0.3 ns slower. Lane branches and branches over early_length um start at
+# the mux, the others behind a root buffer, which also delays them.
+set built_nets {}
+set ends {}
+set placed_by_hand {}
+set early_length 2000
+foreach {clock mux clusters} {
+  clk_bp u_bp_mux 8
+  clk_mem u_mem_mux 6
+  clk_fe u_fe_mux 3
+} {
+  set root_net [get_nets -of_objects [get_pins u_clock_reset.$mux.u_cell/X]]
+  set root_xy [center [$block findInst u_clock_reset.$mux.u_cell]]
+  set lane_gates {}
+  set macro_gates {}
+  set registers {}
+  foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[$inst getName] eq "clk_fe_out_buffer"} {
+      continue
+    }
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+      dict lappend registers $inst [get_full_name $pin]
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gclk getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+    }]
+    if {[llength $sinks] == 1} {
+      lappend macro_gates [list $inst [get_full_name $pin] $sinks]
+    } else {
+      dict lappend lane_gates [lindex [split [$inst getName] .] 0] [list [get_full_name $pin] $sinks]
+      set name [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_cell$} [$inst getName] {}] _]
+      set lane_root [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$gclk getName]] \
+        -location [center $inst] -buffer_name ${name}_root -net_name ${name}_root]
+      lappend placed_by_hand $lane_root
+      lappend built_nets [get_name [get_nets -of_objects [get_pins [get_name $lane_root]/X]]]
+    }
+  }
+  puts "cts: $clock has [dict size $lane_gates] engines with lane gates, [llength $macro_gates] macro gates and\
+    [dict size $registers] registers"
+  set early {}
+  set late {}
+
+  # Branch to the lane gates
+  # Gates that lie within 500 um of each other share a branch. Where an
+  # engine's gates spread wider, each gets a branch of its own, since a tap
+  # among them cost the lanes a stage.
+  dict for {engine gates} $lane_gates {
+    set xs {}
+    set ys {}
+    foreach gate $gates {
+      lassign [center [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $gate 0]]]]]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set groups [expr {$spread > 500 ? [lmap gate $gates {list $gate}] : [list $gates]}]
+    set index 0
+    foreach group $groups {
+      set trunk [branch ${clock}_[regsub {^u_} $engine {}]_$index [get_pins [lmap gate $group {lindex $gate 0}]] $root_xy]
+      lappend early [lindex $trunk 2]
+      foreach gate $group {
+        lappend ends $clock [lindex $gate 0] [lindex $gate 1] register
+      }
+      incr index
+    }
+  }
+
+  # Branch to the macro gates
+  while {[llength $macro_gates] > 0} {
+    set macro_gates [lassign $macro_gates first]
+    lassign [center [lindex $first 0]] x y
+    set group [list $first]
+    foreach gate $macro_gates {
+      lassign [center [lindex $gate 0]] gx gy
+      if {abs($gx - $x) + abs($gy - $y) < 250} {
+        lappend group $gate
+      }
+    }
+    set macro_gates [lmap gate $macro_gates {expr {$gate in $group ? [continue] : $gate}}]
+    set name [string map {. _} [regsub -all {\.u_cell|u_} [[lindex $first 0] getName] {}]]
+    set trunk [branch ${clock}_$name [get_pins [lmap gate $group {lindex $gate 1}]] $root_xy]
+    lappend [expr {[lindex $trunk 3] > $early_length ? "early" : "late"}] [lindex $trunk 2]
+    lappend ends $clock [get_name [lindex $trunk 0]]/A [concat {*}[lmap gate $group {lindex $gate 2}]] macro
+  }
+
+  # Tap the registers by region
+  set index 0
+  foreach group [cluster [dict keys $registers] $clusters] {
+    set pins [concat {*}[lmap inst $group {dict get $registers $inst}]]
+    set trunk [branch ${clock}_region_$index [get_pins $pins] $root_xy]
+    lappend [expr {[lindex $trunk 3] > $early_length ? "early" : "late"}] [lindex $trunk 2]
+    lappend built_nets [lindex $trunk 1]
+    lappend ends $clock [get_name [lindex $trunk 0]]/A $pins register
+    incr index
+  }
+
+  # Buffer the root of the late branches
+  lappend placed_by_hand [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $late -location $root_xy \
+    -buffer_name ${clock}_root -net_name ${clock}_root]
+  puts "cts: $clock has [llength $early] early branches at the mux and [llength $late] behind the root buffer"
+}
+
+# Build the trees behind the trunks and the lane gates
+# HCLK is not related to the others and keeps a plain tree from its root.
+lappend built_nets [get_name [get_nets -of_objects [get_pins u_clock_reset.u_hclk_mux.u_cell/X]]]
+puts "cts: building the trees on [llength $built_nets] nets"
+clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2
+detailed_placement
 
 # Buffer clock nets left without a tree
 # A register whose clock pin hangs straight on a port, mux or divider gets a
@@ -99,6 +341,95 @@ foreach net [dict keys $bare] {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -buffer_name clock_tree_buffer \
     -net_name clock_tree_net
 }
+
+# Read the constraints again behind the tree
+# Port budgets then count from the mean clock arrival at the registers.
+delete_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the mean slow-corner latency of up to 40 sinks
+proc mean_latency {names} {
+  set total 0.0
+  set count 0
+  set step [expr {max(1, [llength $names] / 40)}]
+  for {set i 0} {$i < [llength $names]} {incr i $step} {
+    set found {}
+    foreach vertex [[get_pins [lindex $names $i]] vertices] {
+      foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp {^\S+ slow [v^](min|max) \S+ \^ \(clock prop\)} [$path tag]]} {
+            dict lappend found $side [$path arrival]
+          }
+        }
+        $paths finish
+      }
+    }
+    if {[dict exists $found min] && [dict exists $found max]} {
+      set early [tcl::mathfunc::min {*}[dict get $found min]]
+      set late [tcl::mathfunc::max {*}[dict get $found max]]
+      set total [expr {$total + ($early + $late) / 2 * 1e9}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clock reaches [lindex $names 0]"
+  }
+  expr {$total / $count}
+}
+
+# Pad the early ends
+# An end is a lane gate or the last buffer of any other branch. The latest
+# macro clock pin or register of a divided clock sets the pace, and every
+# other end is padded to a fixed depth below it: macros 0.15 ns, divided
+# registers 0.4 ns and clk_bp 0.5 ns. A macro's gate clocks the enable
+# about 0.35 ns ahead of the macro, so gate and macro sit on either side of
+# the registers that drive them. The depths leave the rest of the 0.6 ns
+# skew limit to the spread inside an end and to the routed wires, which
+# add 0.15 to 0.4 ns at ss, and keep clk_bp clear of its 3.5 ns limit.
+# Each early end gets clkbuf_2 cells in front of it.
+set depth [dict create macro,clk_mem 0.15 register,clk_mem 0.4 register,clk_fe 0.4 register,clk_bp 0.5]
+set latest 0
+foreach {clock pin sinks kind} $ends {
+  if {$clock ne "clk_bp"} {
+    set latest [expr {max($latest, [mean_latency $sinks])}]
+  }
+}
+puts [format "cts: latest divided end %.3f ns" $latest]
+set padding 0
+foreach {clock pin sinks kind} $ends {
+  set target [expr {$latest - [dict get $depth $kind,$clock]}]
+  set location [center [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]]
+  while {$target - [mean_latency $sinks] > 0.1} {
+    lappend placed_by_hand [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $pin] \
+      -location $location -buffer_name ${clock}_pad -net_name ${clock}_pad]
+    estimate_parasitics -placement
+    incr padding
+  }
+}
+puts "cts: $padding pad buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# Hold the trunks
+# Later repair would resize or remove the hand-placed buffers, and buffer
+# their nets again.
+set_dont_touch $placed_by_hand
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $placed_by_hand -filter "direction == output"]]
+
+# Space the trunks and the port wire
+# Double spacing takes coupling off the long wires, which the placement
+# estimate does not see, so that routing adds less to their delay.
+create_ndr -name clock_trunk -spacing *2
+foreach net [get_nets -of_objects [get_pins -of_objects $placed_by_hand -filter "direction == output"]] {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+create_ndr -name clock_port -spacing *2 -width *2
+assign_ndr -ndr clock_port -net [get_full_name [get_nets -of_objects [get_pins u_clock_reset.u_bp_mux.u_cell/A0]]]
 
 # Repair timing at both corners
 # Setup is repaired at the slow corner and hold at both, each with a margin
@@ -140,8 +471,9 @@ foreach {corner delay} {slow max slow min fast min} {
     report_clock_slack $corner $delay $group
   }
 }
-report_clock_skew -digits 3
-report_clock_latency -digits 3
+foreach {clock pin sinks kind} $ends {
+  puts [format "cts: %-8s %-60s %5d sinks, latency %.3f ns" $clock $pin [llength $sinks] [mean_latency $sinks]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 

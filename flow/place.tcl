@@ -47,6 +47,52 @@ switch $::env(PLACE_STEP) {
     global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.3 -pad_left 1 -pad_right 1
   }
   detail {
+    # Move the clock gates to their loads
+    # The placer puts a gate by its enable, up to 1.3 mm from the macro or
+    # lane that it clocks. A macro's gate goes beside the macro's clock pin
+    # and a lane's gate to the centre of its registers, before repair, so
+    # that the enables are buffered for the new places.
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set loads {}
+      set macro_pin ""
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lappend loads $iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro_pin $iterm
+        }
+      }
+      if {$macro_pin ne ""} {
+        set pin [$macro_pin getBBox]
+        set box [[$macro_pin getInst] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 8000}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 2000}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 6000}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 1000}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+      } else {
+        set x 0
+        set y 0
+        foreach iterm $loads {
+          set box [[$iterm getInst] getBBox]
+          incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $loads]}]
+          incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $loads]}]
+        }
+      }
+      $inst setLocation $x $y
+      incr moved
+    }
+    puts "place: $moved clock gates moved to their loads"
+
     # Give each tie its own cell, then repair slew, capacitance and fanout
     estimate_parasitics -placement
     repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO

@@ -117,23 +117,6 @@ set halfway [list [ord::dbu_to_microns [expr {($root_x + $port_x) / 2}]] [ord::d
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$port_buffer getName]/A] -location $halfway \
   -buffer_name clk_fe_out_repeater -net_name clk_fe_out_wire
 
-# Repeat the clk_bp trunk
-# The dividers and the clk_bp test mux hang on the clk_bp pin buffer through
-# 0.8 mm of met4, which left the divider clock pins between 141 and 150 ps
-# against the 150 ps clock slew limit at the typical corner, as the route
-# fell. A clock buffer halfway halves each driver's load. It delays clk_bp
-# and the divided clocks alike, so their skew stays. A trunk under 400 um
-# keeps its single driver.
-set mux_pin [[$block findInst u_clock_reset.u_bp_mux.u_cell] findITerm A0]
-set trunk [$mux_pin getNet]
-lassign [[[$trunk getFirstOutput] getInst] getLocation] root_x root_y
-lassign [[$mux_pin getInst] getLocation] mux_x mux_y
-if {[ord::dbu_to_microns [expr {abs($mux_x - $root_x) + abs($mux_y - $root_y)}]] > 400} {
-  set halfway [list [ord::dbu_to_microns [expr {($root_x + $mux_x) / 2}]] [ord::dbu_to_microns [expr {($root_y + $mux_y) / 2}]]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$trunk getName] -location $halfway \
-    -buffer_name clk_bp_trunk_repeater -net_name clk_bp_trunk
-}
-
 # Repair slew and load after the tree
 # test_mode is held by case analysis in both modes, so the timer gives its
 # nets no slew and repair would pass them by, although the limits still
