@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # clk_bp held low
-# Only the dividers and their run synchronizer take the clk_bp port
+# Only the dividers take the clk_bp port
 # directly. They are off the chains and feed only the test mux inputs that
 # test_mode deselects, and the tester holds clk_bp low while it shifts.
 set_case_analysis 0 [get_ports clk_bp]

@@ -475,7 +475,7 @@ Modes and scan
      - 1
      - scan_clk
 
-All flip-flops except the dividers and their run synchronizer are scan flip-flops on eight chains of
+All flip-flops except the dividers are scan flip-flops on eight chains of
 balanced length, stitched by placement. A chain passes from one clock tree to another only through a lockup
 latch, and no chain ends on the first stage of a synchronizer. In test mode all roots run on ``scan_clk``
 through their test muxes, so the dividers are bypassed, the domain resets come from their ports, and the macros'

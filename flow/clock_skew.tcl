@@ -51,8 +51,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Find the registers ahead of the test muxes
-# The dividers and their run synchronizer hang on the clk_bp port through
-# buffers alone. They make the divided clocks and belong to no tree.
+# The dividers hang on the clk_bp port through buffers alone. They make the
+# divided clocks and belong to no tree.
 set ahead {}
 set nets [list [[$block findBTerm clk_bp] getNet]]
 while {[llength $nets] > 0} {
@@ -126,6 +126,63 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock_skew: [dict size $sinks] sinks measured"
 
+# Find the branch end above each sink for a balance plan
+# The end is the pin in front of which the tree stage puts its pad buffers:
+# a lane gate's clock pin or the input of a branch's last trunk buffer.
+# Macro gates, tree buffers and inverters are passed upward.
+proc lane_gate {inst} {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc branch_end {iterm} {
+  if {[lane_gate [$iterm getInst]]} {
+    return "[[$iterm getInst] getName]/CLK"
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[lane_gate $inst]} {
+      return "$name/CLK"
+    } elseif {[string match *__sdlclkp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^clk_(bp|mem|fe)_\w+_0_?\d*$} $name] && ![string match *_pad* $name]} {
+      return "$name/A"
+    } elseif {[set input [$inst findITerm A]] ne "NULL"} {
+      set net [$input getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set planning [info exists ::env(PLAN)]
+set sink_end {}
+if {$planning} {
+  dict for {name entry} $sinks {
+    if {[lindex $entry 0] in {clk_bp clk_mem clk_fe}} {
+      set end [branch_end [sta::sta_to_db_pin [get_pins $name]]]
+      if {$end ne ""} {
+        dict set sink_end $name $end
+      }
+    }
+  }
+}
+
 # Tabulate insertion and skew per clock
 # The limits are the specification's, and a tighter one can be given to
 # see the check fail.
@@ -162,7 +219,7 @@ foreach group [concat $clocks ahead] {
   if {$limit ne "-" && $high > $limit} {
     lappend misses [format "%s insertion %.3f ns over %.3f ns" $group $high $limit]
   }
-  if {$group ne "ahead" && $high - $low > $limit_skew} {
+  if {$high - $low > $limit_skew} {
     lappend misses [format "%s skew %.3f ns over %.3f ns" $group [expr {$high - $low}] $limit_skew]
   }
 }
@@ -171,10 +228,12 @@ dict for {clock latency} [pin_latency [sta::get_port_pin [get_ports clk_fe_out]]
 }
 
 # Pair the registers of each crossing
-# Every register clocked by one of the three related clocks that some path
-# from another of them reaches is traced back to the registers that launch
-# into it. Skew is the capture latency less the launch latency, and each
-# clock pair's worst hold slack comes from the timer.
+# Every register of one group that some path from another group reaches is
+# traced back to the registers that launch into it. The groups are the three
+# related clocks and the registers ahead of the test muxes, which are
+# clk_bp registers with their own latency, so their pairs are judged too.
+# Skew is the capture latency less the launch latency, and each group pair's
+# worst hold slack comes from the timer.
 proc capture_clock_pin {pin} {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $pin]
@@ -192,28 +251,41 @@ proc capture_clock_pin {pin} {
 }
 
 # Clock gates capture their enables, so their clock pins are measured too
-proc capture_latency {name clock} {
+proc capture_latency {name group} {
   global sinks
   if {![dict exists $sinks $name]} {
-    set latencies [pin_latency [get_pins $name]]
-    if {![dict exists $latencies $clock]} {
-      error "clock_skew: $clock does not reach $name"
+    if {$group eq "ahead"} {
+      return ""
     }
-    dict set sinks $name [list gate [dict get $latencies $clock]]
-    return [dict get $latencies $clock]
+    set latencies [pin_latency [get_pins $name]]
+    if {![dict exists $latencies $group]} {
+      error "clock_skew: $group does not reach $name"
+    }
+    dict set sinks $name [list gate [dict get $latencies $group]]
+    return [dict get $latencies $group]
   }
   set entry [dict get $sinks $name]
-  if {[lindex $entry 0] ni [list $clock gate]} {
+  if {[lindex $entry 0] ni [list $group gate]} {
     return ""
   }
   return [lindex $entry 1]
 }
 
+# Name the endpoints of a group
+proc group_objects {group} {
+  global ahead
+  if {$group eq "ahead"} {
+    return [get_cells [lmap pin [dict keys $ahead] {file dirname $pin}]]
+  }
+  return [get_clocks $group]
+}
+
 put ""
 put [format "%-8s %-8s %8s %10s %10s %12s  %s" launch capture pairs "min (ns)" "max (ns)" "hold (ns)" "largest pair"]
-set related {clk_bp clk_mem clk_fe}
-foreach launch [concat $related ahead] {
-  foreach capture $related {
+set groups {clk_bp clk_mem clk_fe ahead}
+set end_pairs {}
+foreach launch $groups {
+  foreach capture $groups {
     if {$launch eq $capture} {
       continue
     }
@@ -222,7 +294,7 @@ foreach launch [concat $related ahead] {
     } else {
       set from [get_clocks $launch]
     }
-    set ends [find_timing_paths -from $from -to [get_clocks $capture] -path_delay min \
+    set ends [find_timing_paths -from $from -to [group_objects $capture] -path_delay min \
       -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
     set skews {}
     set largest ""
@@ -233,6 +305,7 @@ foreach launch [concat $related ahead] {
       if {$capture_latency eq ""} {
         continue
       }
+      set paired 0
       foreach start [get_fanin -to [$end pin] -startpoints_only -flat] {
         set start_name [get_full_name $start]
         if {![dict exists $sinks $start_name] || [lindex [dict get $sinks $start_name] 0] ne $launch} {
@@ -243,6 +316,22 @@ foreach launch [concat $related ahead] {
           set largest "$start_name -> $capture_pin"
         }
         lappend skews $skew
+        set paired 1
+        if {$planning && ![dict exists $sink_end $capture_pin]} {
+          dict set sink_end $capture_pin [branch_end [sta::sta_to_db_pin [get_pins $capture_pin]]]
+        }
+        if {$planning && [dict exists $sink_end $start_name] && [dict get $sink_end $capture_pin] ne ""} {
+          set key [list [dict get $sink_end $start_name] [dict get $sink_end $capture_pin]]
+          if {[dict exists $end_pairs $key]} {
+            lassign [dict get $end_pairs $key] low_skew high_skew
+            dict set end_pairs $key [list [expr {min($low_skew, $skew)}] [expr {max($high_skew, $skew)}]]
+          } else {
+            dict set end_pairs $key [list $skew $skew]
+          }
+        }
+      }
+      if {!$paired} {
+        continue
       }
       set slack [sta::time_sta_ui [$end slack]]
       if {$worst_slack eq "" || $slack < $worst_slack} {
@@ -257,7 +346,7 @@ foreach launch [concat $related ahead] {
     set high [tcl::mathfunc::max {*}$skews]
     put [format "%-8s %-8s %8d %10.3f %10.3f %12.3f  %s" $launch $capture [llength $skews] $low $high \
       $worst_slack $largest]
-    if {$launch ne "ahead" && max(abs($low), abs($high)) > $limit_skew} {
+    if {max(abs($low), abs($high)) > $limit_skew} {
       lappend misses [format "%s to %s skew %.3f ns over %.3f ns" $launch $capture \
         [expr {max(abs($low), abs($high))}] $limit_skew]
     }
@@ -265,6 +354,44 @@ foreach launch [concat $related ahead] {
       lappend misses [format "%s to %s hold slack %.3f ns" $launch $capture $worst_slack]
     }
   }
+}
+
+# Write the balance plan
+# Each end with its pads and the range of its sinks' latencies, and each
+# pair of ends with the range of its register pairs' skew.
+if {$planning} {
+  set plan [open $::env(PLAN) w]
+  set end_latencies {}
+  set end_clock {}
+  dict for {name end} $sink_end {
+    if {$end eq ""} {
+      continue
+    }
+    lassign [dict get $sinks $name] group latency
+    if {$group ne "gate"} {
+      dict lappend end_latencies $end $latency
+      dict set end_clock $end $group
+    }
+  }
+  dict for {end values} $end_latencies {
+    if {![dict exists $end_clock $end]} {
+      continue
+    }
+    set count 0
+    set net [[$block findITerm $end] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match *_pad* [[$driver getInst] getName]]} {
+      incr count
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set clock [dict get $end_clock $end]
+    puts $plan [format "end %s %s %d %.4f %.4f" $end $clock $count [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  dict for {key range} $end_pairs {
+    puts $plan [format "pair %s %s %.4f %.4f" {*}$key {*}$range]
+  }
+  close $plan
+  puts "clock_skew: plan of [dict size $end_latencies] ends and [dict size $end_pairs] pairs written"
 }
 
 # Judge
@@ -280,6 +407,6 @@ foreach miss $misses {
 }
 put [expr {[llength $misses] == 0 ? "PASS" : "FAIL"}]
 close $report
-if {[llength $misses] > 0} {
+if {[llength $misses] > 0 && !$planning} {
   error "clock_skew: [llength $misses] limits missed at $corner"
 }

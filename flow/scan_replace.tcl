@@ -25,7 +25,7 @@ set scan_data [odb::dbNet_create $block scan_data_low]
 
 # Swap each flip-flop for its scan twin, keeping its name and nets
 # Flops clocked straight from the clk_bp port, ahead of the test mux, are the
-# dividers and the synchronizer that stops them; they cannot shift on scan_clk.
+# dividers, which cannot shift on scan_clk.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

@@ -20,7 +20,6 @@ module clock_reset (
   output logic write_window
 );
 
-  logic run_meta;
   logic run;
   logic div2_q;
   logic div4_q;
@@ -30,16 +29,22 @@ module clock_reset (
   logic phase_restart;
   logic core_reset_async_n;
 
-  // Synchronize run to the port clock
-  // These flops and the dividers have no reset and stay off the scan chains.
-  always_ff @(posedge clk_bp) begin
-    run_meta <= rst_bp_n;
-    run <= run_meta;
-  end
+  // Synchronize run on the clk_bp tree
+  // The divider phase replica below must read run from a register on its own
+  // tree, since a launch from the port clock lands 3 ns or more ahead of the
+  // tree's registers. The dividers read it from the tree instead, a pair whose
+  // late launch leaves hold safe.
+  synchronizer u_run_sync (
+    .clk   (clk_bp_root),
+    .rst_n (1'b1),
+    .d     (rst_bp_n),
+    .q     (run)
+  );
 
   // Divide the port clock
-  // After a stop in mid-cycle the restart waits until clk_fe has been low for
-  // two clk_bp cycles, so a short reset never shortens a clk_fe low phase.
+  // The dividers have no reset and stay off the scan chains. After a stop in
+  // mid-cycle the restart waits until clk_fe has been low for two clk_bp
+  // cycles, so a short reset never shortens a clk_fe low phase.
   // Blocking assignments, each reading the old values above it, make the
   // divided clocks rise in the same simulation step as clk_bp, so every
   // domain samples the values from before the shared edge.
