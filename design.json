@@ -45,8 +45,9 @@
       "+test=ping_history",
       "+test=lost_stave",
       "+test=coeff_in_reset",
-      "+test=clock_pulses",
-      "+test=bus_errors"
+      "+test=clock_pulses +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bus_errors",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

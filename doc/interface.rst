@@ -219,8 +219,11 @@ Beam output port
 ----------------
 
 A beam is transferred at a rising edge of ``clk_bp`` at which ``beam_valid`` and ``beam_ready`` are both
-high. While ``beam_valid`` is high and ``beam_ready`` low, the beam's data, index and ping stay unchanged. At
-most one beam leaves every two clk_bp cycles. Each swath sample gives 256 beams with ranks 0 to 255 in order,
+high. While ``beam_valid`` is high and ``beam_ready`` low, the beam's data, index and ping stay unchanged. The
+beams are read from the merge buffer at one per clk_mem cycle, so a sustained stream carries one beam every two
+clk_bp cycles. A four-entry queue ahead of the output register keeps reading while ``beam_ready`` is low, and
+after such a stall the queued beams can leave in consecutive clk_bp cycles. Each swath sample gives 256 beams with
+ranks 0 to 255 in order,
 and samples leave in the order in which they opened. ``beam_ping`` is the ping count of the beam's sample,
 that is the number of ``stave_period`` transfers written since the last core reset up to the one that began
 its ping. The first ping after a reset is therefore 1, and the count wraps at 16 bits.

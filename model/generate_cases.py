@@ -333,8 +333,9 @@ def page_switch():
     case.host_write(IRQ_STATUS, 2)
     case.host_read(IRQ_STATUS)
 
-    # back to the rewritten page 0 at the third ping
+    # back to the rewritten page 0 at the third ping, which is busy while the switch is pending
     case.host_write(PAGE_SWITCH, 1)
+    case.host_write(coeff_address(STEP_BASE + 33), rng.getrandbits(32))
     case.staves(words, range(3, STAVES))
     case.sample()
     case.ping(2)

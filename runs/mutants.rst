@@ -23,12 +23,54 @@ drawn over all modules and 14 of 20 more in control logic.
      - 26 of 30
      - 16 of 20
      - PASS
+   * - d74b6c9
+     - 26 of 30
+     - 17 of 20
+     - PASS
 
 The first run failed before any mutant, for the reason that ``netlist_race.rst`` records. At 2d82613 one survivor
 held bit 2 of the ping count at 0, which no case could show because none had more than three pings. The workload
 now runs five pings of two samples, and that mutant is caught.
 
-Eight mutants still survive. Each is listed with the reason no run catches it.
+The last row comes from ``signoff run signoff/swath_bp.toml --only lock,design,bench,coverage,mutants -j 3``, in
+which the bench, coverage (99.0% of lines, 98.3% of branches) and mutant checks passed. In that run a proof showed
+that the host grant loaded at every clk_bp edge (``ping_sequencer.sv:392``) changes no output, and its place was
+drawn again as ``'switch_target == page[0]' stuck at 0`` in the page busy flags (``ping_sequencer.sv:215``). That
+mutant lets you write page 0 while a switch to it is pending. The page_switch case now writes page 0 right after the
+switch back to it is requested and expects ERROR, which catches it.
+
+Output rate and random starts
+-----------------------------
+
+The testbench now checks the output rate that the specification gives (section Bandwidth, merge port 1). A swath
+sample that leaves with ``beam_ready`` high from its first beam to its last must take at most 2 × 255 = 510 clk_bp
+cycles between them, one beam per clk_mem cycle. Every sample of the workload run must be sent that way. The check
+fails a copy of the RTL in which the merger's read request ignores ``reading`` after the first read (590 cycles a
+sample), but not the drawn mutant ``reading`` inverted, for the reason given below.
+
+Two runs start from a random state: ``+test=clock_pulses`` with Verilator seed 7 and a second ``+test=core_reset``
+with seed 3. They pass ``+verilator+rand+reset+2`` and ``+verilator+seed+N``, which ``make bench`` turns into the
+simulator's two-state random start of ``swath_bp``. The mutant check starts its runs from all ones, and the
+unmutated runs once more from zeros, with its own start options ahead of the run's. Both of these runs therefore
+start from the random state there too, as the command lines that it keeps beside the bench logs show. With
+``tools/bench.py``, a copy of the RTL in which the ping count has no reset passes ``+test=bus_errors`` from zeros and
+fails it from random seed 3 in Verilator.
+
+From a random state a domain reset can start low. It then sees no falling edge, and the divided clocks stop while
+the core reset is low, so the clk_fe and clk_mem registers stay unreset until their clocks restart, while the clk_bp
+registers already run. In Verilator this sent garbage beams from 5 of 40 random seeds of ``+test=bus_errors`` on
+the RTL, and from seed 3 of ``+test=core_reset`` on the RTL as Yosys reads it. Silicon holds those registers by the
+reset level, so the testbench now gives the core reset twice at power-on, the second pulse once every domain has
+left reset. All 40 seeds of ``+test=bus_errors`` then pass on the RTL as Yosys reads it.
+
+One weakness remains. Verilator runs the RTL's assertions from time 0, and from 7 of the 40 seeds the ingest's clk_fe
+phase assertion fires at time 0, before any reset, on a clock edge that the random start makes up. Seeds 3 and 7
+are not among them, and the mutant check runs without assertions.
+
+Survivors
+---------
+
+Seven mutants still survive. Each is listed with the reason no run catches it.
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +81,28 @@ Eight mutants still survive. Each is listed with the reason no run catches it.
      - Every history write is then also sampled at the clk_fe edge, where it repeats the same word. Only power shows it.
    * - ``sram_256x32.sv``: port 0 chip select of one sector bank stuck active
      - The port's clock gate stops its clock while it is idle, so the macro never sees the extra select.
-   * - ``ping_sequencer.sv:155``: beamformer taken as idle while it runs
-     - A start while busy is ignored by the beamformer. A run where the sequencer would start it early is not in the
-       bench. This needs a better test.
+   * - ``ping_sequencer.sv:155``: ``beam_started == beam_finished`` stuck at 1
+     - No output changes. Without that term the sequencer can start the beamformer while it reports done, one clk_bp
+       cycle early, when the next sample is already filtered and the merger has released its half. The beamformer's
+       pipeline runs from its request edges, so its done is high only in cycles that end on a clk_mem rising edge.
+       The early start is therefore seen in a cycle that ends on a falling edge, where the beamformer, still idle,
+       loads no request, and its first request goes out at the same clk_mem falling edge as without the mutant. A
+       second start in the next cycle is blocked in both, because the filter cannot be two samples ahead, so no
+       start is lost.
    * - ``stave_ingest.sv``: slot never reset
-     - History is addressed relative to the newest slot and masked by the valid bits, so the slot's start value
-       changes no output. The simulator also starts registers at 0.
-   * - ``swath_merger.sv:94``: reading inverted
-     - Not analysed yet. This needs a better test.
+     - No output changes from any start state. The filter reads history relative to the newest slot, and the valid
+       bits, which are reset and cleared at every ping, mask every slot that was not written since the reset.
+   * - ``swath_merger.sv:94``: ``reading`` inverted
+     - The inversion also feeds back into the register, so after the first read of a sample it reads 1 in every
+       cycle in which a read can be requested, as without the mutant. It can only skip the wait for pending writes
+       before the first read. That wait is never needed, because the merger starts a sample at least three clk_bp
+       cycles after the beamformer's last result of it, and that result reaches the macro at least one clk_mem edge
+       before the first read. The first beam may then leave one clk_mem cycle early, which no limit forbids.
    * - ``sram_512x32.sv``: test_mode stuck at 0 in a read flag
-     - Shows only in test mode, which the functional bench never enters.
+     - It changes the read flag only with test_mode high and scan_en low, which neither mode (func or shift) has.
+       The scan shift simulation checks instead that both chip selects of every macro stay high while test_mode is
+       high, on the placed netlist.
    * - ``sram_512x32.sv``: read_pending0 never reset
-     - The simulator starts registers at 0, the reset value.
-   * - ``ping_sequencer.sv:392``: host grant loaded at every clk_bp edge
-     - It breaks the rule of ``netlist_race.rst`` only in timing: in RTL simulation the grant still takes effect at
-       the same clk_mem edge. A netlist simulation would show it.
+     - No output changes from any start state. The read data register is held in reset while the flag could hold a
+       stale value, and the flag reloads from the port enable, which is low after a core reset, at the first two
+       clk_mem edges after the release, before the memory domain leaves reset.

@@ -37,10 +37,14 @@ module swath_bp_tb;
   localparam int RESET_ABORT_EDGES = 5;
   localparam int STAVE_RESTART_EDGES = 4;
 
+  // Output rate, one beam per clk_mem cycle while beam_ready is high
+  localparam int SAMPLE_OUTPUT_CYCLES = 2 * (BEAMS - 1);
+
   // Bounds of the bench
   localparam real DRIVE_DELAY_NS = 1.0;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam int RESET_ACCESS_ROOM = 8;
+  localparam int DOMAIN_RELEASE_CYCLES = 32;
   localparam int STATUS_LIMIT = 16;
   localparam int POLL_LIMIT = 20000;
   localparam int WATCHDOG_CYCLES = 50000;
@@ -114,6 +118,9 @@ module swath_bp_tb;
   int beams_in_sample;
   int samples_completed;
   longint completion_cycle [EXPECT_DEPTH / BEAMS];
+  longint sample_first_cycle;
+  logic sample_stalled;
+  int samples_at_full_rate;
   int staves_sent;
   int core_resets;
   int bus_resets;
@@ -243,6 +250,8 @@ module swath_bp_tb;
         if (beam_held && (!beam_valid || {beam_ping, beam_index, beam_data} !== beam_held_value))
           fail($sformatf("beam changed while stalled: held %s, now valid %b %s", beam_text(beam_held_value),
                          beam_valid, beam_text({beam_ping, beam_index, beam_data})));
+        if (beams_in_sample > 0 && beam_ready !== 1'b1)
+          sample_stalled = 1'b1;
         if (beam_valid && beam_ready)
           check_beam();
         beam_held = beam_valid && !beam_ready;
@@ -265,18 +274,34 @@ module swath_bp_tb;
       fail($sformatf("beam %0d (expect line %0d): expected %s, seen %s", beams_checked, expected_pointer,
                      beam_text(want[55:0]), beam_text({beam_ping, beam_index, beam_data})));
 
+    if (beams_in_sample == 0) begin
+      sample_first_cycle = cycle;
+      sample_stalled = 1'b0;
+    end
+
     expected_pointer++;
     beams_checked++;
     beams_in_sample++;
     progress_cycle = cycle;
 
     if (beams_in_sample == BEAMS) begin
+      check_output_rate();
       completion_cycle[samples_completed] = cycle;
       samples_completed++;
       beams_in_sample = 0;
       $display("bench: swath sample %0d of ping %0d complete at cycle %0d (%0d beams checked)",
                samples_completed, beam_ping, cycle, beams_checked);
     end
+  endtask
+
+  // A sample sent without a stall takes one clk_mem cycle a beam
+  task automatic check_output_rate();
+    if (sample_stalled)
+      return;
+    if (cycle - sample_first_cycle > SAMPLE_OUTPUT_CYCLES)
+      fail($sformatf("swath sample %0d took %0d cycles from first to last beam with beam_ready high, bound %0d",
+                     samples_completed + 1, cycle - sample_first_cycle, SAMPLE_OUTPUT_CYCLES));
+    samples_at_full_rate++;
   endtask
 
   // Stave port in reset
@@ -531,11 +556,22 @@ module swath_bp_tb;
 
   // Power-on reset
   // Both resets fall after time 0, so every asynchronous reset sees an edge
-  // even where the simulator starts them at 0.
+  // even where the simulator starts them at 0. From a random start a domain
+  // reset can start low and see no edge, and the divided clocks stop in
+  // reset, so the core reset is given twice. The second pulse falls once
+  // every domain has left reset and clears what the first one missed.
   task automatic power_on_reset();
     #(DRIVE_DELAY_NS);
     rst_bp_n = 1'b0;
     HRESETn = 1'b0;
+    repeat (16) @(posedge clk_bp);
+
+    @(posedge clk_bp);
+    #(DRIVE_DELAY_NS);
+    rst_bp_n = 1'b1;
+    repeat (DOMAIN_RELEASE_CYCLES) @(posedge clk_bp);
+    #(DRIVE_DELAY_NS);
+    rst_bp_n = 1'b0;
     repeat (16) @(posedge clk_bp);
 
     @(posedge HCLK);
@@ -1044,6 +1080,11 @@ module swath_bp_tb;
     $display("bench: %0d beams checked in %0d swath samples, %0d staves sent, %0d host accesses (%0d ERROR)",
              beams_checked, samples_completed, staves_sent, ahb_transfers, ahb_errors);
     $display("bench: longest stall on the stave port %0d cycles", longest_stave_stall);
+    $display("bench: %0d swath samples sent with beam_ready high, each within %0d cycles", samples_at_full_rate,
+             SAMPLE_OUTPUT_CYCLES);
+    if (test_name == "workload" && samples_at_full_rate != samples_completed)
+      fail($sformatf("only %0d of %0d workload samples were sent without a stall", samples_at_full_rate,
+                     samples_completed));
     $display("bench: %0d clk_fe_out pulses measured, %0d stops and %0d restarts, %0d core and %0d bus resets",
              forwarded_pulses, forwarded_stops, forwarded_restarts, core_resets, bus_resets);
     if (test_name == "workload")
@@ -1117,6 +1158,9 @@ module swath_bp_tb;
     beams_checked = 0;
     beams_in_sample = 0;
     samples_completed = 0;
+    sample_first_cycle = 0;
+    sample_stalled = 1'b0;
+    samples_at_full_rate = 0;
     staves_sent = 0;
     core_resets = 0;
     bus_resets = 0;

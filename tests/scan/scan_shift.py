@@ -15,6 +15,7 @@ CHAINS = 8
 TIME_LIMIT_S = 600
 
 INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+MACRO = re.compile(r"^\s*(sky130_sram_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 
@@ -71,6 +72,20 @@ def break_chain(text, instances, order_path, chain, path):
           f"skipping {order[middle - 1]}", flush=True)
 
 
+def force_select(text, macro_name, path):
+    """Write a copy of the netlist whose given macro has its port 0 chip select tied active."""
+    macros = {plain(match.group(2)): match for match in MACRO.finditer(text)}
+    match = macros.get(macro_name)
+    if not match:
+        fail(f"no macro {macro_name} in the netlist; macros: {', '.join(sorted(macros))}")
+    body, count = re.subn(r"\.csb0\(\s*(\\\S+\s|[^()\s]+)\s*\)", ".csb0(1'b0)", match.group(3))
+    if count != 1:
+        fail(f"no csb0 pin on {macro_name}")
+    with open(path, "w") as stream:
+        stream.write(text[:match.start(3)] + body + text[match.end(3):])
+    print(f"scan: copy {path}: csb0 of {macro_name} tied to 0", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True)
@@ -79,6 +94,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="simulator command; sources and plusargs follow")
     parser.add_argument("--break", dest="broken", type=int, help="run a copy with this chain broken")
+    parser.add_argument("--select", dest="selected", help="run a copy with this macro's port 0 selected")
     arguments = parser.parse_args()
 
     for path in (arguments.netlist, arguments.chains, arguments.order, BENCH):
@@ -97,12 +113,20 @@ def main():
           f"{arguments.netlist}", flush=True)
     if len(scan_flops) != sum(lengths):
         fail(f"{len(scan_flops)} scan flops in the netlist, {sum(lengths)} on the chains")
+    macros = len(MACRO.findall(text))
+    print(f"scan: {macros} macros", flush=True)
+    if macros == 0:
+        fail(f"no macro in {arguments.netlist}")
 
-    # Break a chain in a copy
+    # Break a chain or select a macro in a copy
     netlist = arguments.netlist
     if arguments.broken is not None:
         netlist = os.path.join(arguments.build, f"broken_chain_{arguments.broken}.v")
         break_chain(text, instances, arguments.order, arguments.broken, netlist)
+    if arguments.selected is not None:
+        source = open(netlist).read()
+        netlist = os.path.join(arguments.build, "selected_macro.v")
+        force_select(source, arguments.selected, netlist)
 
     # Simulate
     command = shlex.split(arguments.simulator) + [BENCH, netlist]
@@ -139,11 +163,19 @@ def main():
     problems += [f"chain {chain} ran at length {reported[chain][0]}" for chain in reported
                  if reported[chain][0] != lengths[chain]]
     problems += [f"chain {chain} compared no bits" for chain in reported if reported[chain][1] == 0]
+    selects = [re.match(r"scan: chip selects of (\d+) macros sampled (\d+) times in test mode, (\d+) active", line)
+               for line in lines]
+    selects = [tuple(int(value) for value in match.groups()) for match in selects if match]
+    if len(selects) != 1:
+        problems.append("no chip select result")
+    elif selects[0][0] != macros or selects[0][1] == 0 or selects[0][2] > 0:
+        problems.append(f"chip selects of {selects[0][0]} of {macros} macros sampled {selects[0][1]} times, "
+                        f"{selects[0][2]} active in test mode")
     print(f"scan: simulation took {seconds:.1f} s", flush=True)
     if problems:
         fail("; ".join(problems))
-    print(f"scan: PASS, {sum(value[1] for value in reported.values())} bits compared on {CHAINS} chains",
-          flush=True)
+    print(f"scan: PASS, {sum(value[1] for value in reported.values())} bits compared on {CHAINS} chains, "
+          f"chip selects of {macros} macros high at {selects[0][1]} samples", flush=True)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,34 @@
 
 `timescale 1ns / 1ps
 
+// Chip select check, bound into every macro
+// The selects are read 1 ns after each scan_clk edge, once the netlist has
+// settled, so the zero-delay updates at the edge are not taken as glitches.
+module scan_select_check (
+  input logic csb0,
+  input logic csb1
+);
+
+  localparam real SETTLE_NS = 1.0;
+  localparam int SHOWN_ERRORS = 4;
+
+  initial scan_shift_tb.select_macros++;
+
+  always @(scan_shift_tb.scan_clk) begin
+    #(SETTLE_NS);
+    if (scan_shift_tb.test_mode === 1'b1) begin
+      scan_shift_tb.select_samples++;
+      if (csb0 !== 1'b1 || csb1 !== 1'b1) begin
+        scan_shift_tb.select_active++;
+        if (scan_shift_tb.select_active <= SHOWN_ERRORS) begin
+          $display("scan: %m: chip selects csb0=%b csb1=%b in test mode at %0t", csb0, csb1, $time);
+        end
+      end
+    end
+  end
+
+endmodule
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -10,6 +38,7 @@ module scan_shift_tb;
   localparam real PERIOD_NS = 40.0;
 
   logic scan_clk = 1'b0;
+  logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -19,6 +48,13 @@ module scan_shift_tb;
   int compared [CHAINS];
   int wrong [CHAINS];
   int wrong_total;
+  int select_macros;
+  int select_samples;
+  int select_active;
+
+  // Both chip selects of every macro stay high while test_mode is high
+  bind sky130_sram_2kbyte_1rw1r_32x512_8 scan_select_check u_select_check (.csb0 (csb0), .csb1 (csb1));
+  bind sky130_sram_1kbyte_1rw1r_32x256_8 scan_select_check u_select_check (.csb0 (csb0), .csb1 (csb1));
 
   // Hold every clock but scan_clk and both resets inactive
   // With test_mode high each domain reset comes from its port, and clk_bp
@@ -29,7 +65,7 @@ module scan_shift_tb;
     .HCLK         (1'b0),
     .HRESETn      (1'b1),
     .scan_clk     (scan_clk),
-    .test_mode    (1'b1),
+    .test_mode    (test_mode),
     .scan_en      (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
@@ -126,8 +162,12 @@ module scan_shift_tb;
                wrong[chain]);
       wrong_total += wrong[chain];
     end
+    $display("scan: chip selects of %0d macros sampled %0d times in test mode, %0d active", select_macros,
+             select_samples, select_active);
     if (wrong_total > 0) begin
       $error("SCAN FAIL: %0d wrong bits", wrong_total);
+    end else if (select_macros == 0 || select_samples == 0 || select_active > 0) begin
+      $error("SCAN FAIL: chip selects active in test mode or never sampled");
     end else begin
       $display("SCAN PASS");
     end
