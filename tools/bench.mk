@@ -3,6 +3,7 @@
 BENCH_BUILD ?= build/bench
 BENCH_RUN ?= +test=workload
 BENCH_LANES ?= 3 4 5 6
+BENCH_SWATH_BOUND ?=
 
 .PHONY: bench bench-all bench-lanes bench-verilator
 
@@ -15,10 +16,13 @@ bench-all:
 	python3 tools/bench.py --build $(BENCH_BUILD)
 
 # Every run at each LANES value, on copies of the RTL
+# The workload's swath_cycles must stay within 16,384 / LANES + 256, or
+# within BENCH_SWATH_BOUND where that is given.
 bench-lanes:
 	status=0; \
 	for lanes in $(BENCH_LANES); do \
-	  python3 tools/bench.py --build $(BENCH_BUILD) --lanes $$lanes || status=1; \
+	  bound=$(if $(BENCH_SWATH_BOUND),$(BENCH_SWATH_BOUND),$$(python3 -c "print(16384 / $$lanes + 256)")); \
+	  python3 tools/bench.py --build $(BENCH_BUILD) --lanes $$lanes --swath-bound $$bound || status=1; \
 	done; \
 	exit $$status
 

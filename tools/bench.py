@@ -18,6 +18,13 @@ CELL_MODELS = [
 CELL_DEFINES = ["FUNCTIONAL", "UNIT_DELAY="]
 THREADS = 3
 
+# Start state plusargs of a Verilator model
+RANDOM_RESET = "+verilator+rand+reset+"
+RANDOM_SEED = "+verilator+seed+"
+
+# Throughput figure of the workload run
+SWATH_FIGURE = re.compile(r"^FIGURE swath_cycles (\d+)$")
+
 # Lines that Verilator prints after the bench's own output
 TRAILER = re.compile(r"^- (\S+:\d+: Verilog \$finish|S i m u l a t i o n|Verilator: )")
 
@@ -62,6 +69,19 @@ def judge(returncode, output):
     return "PASS", figure
 
 
+def swath_verdict(results, bound, lanes):
+    """Compare the workload's swath period with its bound; a missing figure fails."""
+    figures = [int(match.group(1)) for _, verdict, _, detail in results
+               for match in [SWATH_FIGURE.match(detail)] if verdict == "PASS" and match]
+    if len(figures) != 1:
+        print("bench: FAIL %d swath_cycles figures for the bound %.1f, 1 expected" % (len(figures), bound))
+        return False
+    verdict = "PASS" if figures[0] <= bound else "FAIL"
+    print("bench: %s swath_cycles %d against the bound %.1f%s" % (verdict, figures[0], bound,
+                                                                 " at LANES %d" % lanes if lanes else ""))
+    return verdict == "PASS"
+
+
 def verilator_build(sources, design, build):
     binary = os.path.join(build, "verilator", design["bench"]["top"])
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--timescale", "1ns/1ps",
@@ -77,12 +97,35 @@ def verilator_build(sources, design, build):
     return binary
 
 
+def start_state(words, top):
+    """Poppy's options for the start state that a run asks of Verilator, where the last setting wins."""
+    reset = "0"
+    seed = "1"
+    for word in words:
+        if word.startswith(RANDOM_RESET):
+            reset = word[len(RANDOM_RESET):]
+        elif word.startswith(RANDOM_SEED):
+            seed = word[len(RANDOM_SEED):]
+    if reset == "0":
+        return []
+
+    # The two-state part also prints every read and write of the SRAM models,
+    # as if their VERBOSE parameter were set; the judge reads past them.
+    if reset == "1":
+        return ["--two-state=1", "--two-state-module", top]
+    if reset == "2":
+        return ["--two-state=random:%s" % seed, "--two-state-module", top]
+    sys.exit("bench: unknown start state %s%s" % (RANDOM_RESET, reset))
+
+
 def simulator_command(simulator, binary, sources, design, plusargs, period):
     words = plusargs.split() + ["+period_ns=%s" % period]
     if simulator == "verilator":
         return [binary] + words
     command = ["poppy", "sim", "--top", design["bench"]["top"], "--timescale", "1ns/1ps",
                "--threads", "1", "--build-threads", str(THREADS), "--seed", "1"]
+    command += start_state(words, design["top"])
+    words = [word for word in words if not word.startswith("+verilator+")]
     command += ["-D" + define for define in CELL_DEFINES]
     for source in sources:
         command += ["-v", source] if source in CELL_MODELS else [source]
@@ -96,6 +139,7 @@ def main():
     parser.add_argument("--simulator", choices=["poppy", "verilator"], default="poppy")
     parser.add_argument("--run", action="append", help="plusargs of one run (default: every run of design.json)")
     parser.add_argument("--lanes", type=int, help="LANES default of the copied RTL")
+    parser.add_argument("--swath-bound", type=float, help="largest swath_cycles figure that passes")
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.design))
@@ -138,7 +182,11 @@ def main():
     print("%-32s %-6s %8.1f" % ("total", "", sum(row[2] for row in results)))
     failed = [row[0] for row in results if row[1] != "PASS"]
     if failed:
-        sys.exit("bench: %d of %d runs failed: %s" % (len(failed), len(results), ", ".join(failed)))
+        print("bench: %d of %d runs failed: %s" % (len(failed), len(results), ", ".join(failed)))
+    if arguments.swath_bound is not None and not swath_verdict(results, arguments.swath_bound, arguments.lanes):
+        failed.append("swath_cycles bound")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@ SCAN_SIMULATOR = poppy sim --top scan_shift_tb --timescale 1ns/1ps --threads 1 -
   $(foreach name,$(MACRO_NAMES),-v $(SCAN_KIT)/sky130_sram_macros/verilog/$(name).v)
 SCAN_NETLIST := $(OUT)/5_dpl.v
 SCAN_BREAK ?=
+SCAN_SELECT ?=
 
 STAMP_FILES_scan_netlist := $(LAYOUT_FILES) $(DPL_DB) flow/write_netlist.tcl
 $(STAMPS)/scan_netlist.sha: $(DPL_DB)
@@ -28,9 +29,10 @@ scan-enable: $(DPL_DB)
 	  | tee $(LOGS)/scan_enable.log
 
 # Shift through every chain
-# SCAN_BREAK=CHAIN runs a copy of the netlist with that chain broken, which
-# must fail.
+# SCAN_BREAK=CHAIN runs a copy of the netlist with that chain broken, and
+# SCAN_SELECT=MACRO one with that macro's port 0 chip select tied active.
+# Both must fail.
 scan-shift: $(SCAN_NETLIST)
 	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(OUT)/reports/scan_chains.txt \
 	  --order $(OUT)/reports/scan_order.txt --build $(OUT)/scan_shift $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
-	  --simulator "$(SCAN_SIMULATOR)"
+	  $(if $(SCAN_SELECT),--select $(SCAN_SELECT)) --simulator "$(SCAN_SIMULATOR)"
