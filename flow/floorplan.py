@@ -45,6 +45,7 @@ MET3_OFFSET = 0.34
 PIN_STEP_MET2 = 20 * MET2_PITCH
 PIN_STEP_MET3 = 14 * MET3_PITCH
 MET2_PIN = (0.28, 1.0)
+NOTCH_PIN_INSET = 0.28
 MET3_PIN = (1.0, 0.3)
 
 CLOCK_UNIT_SIZE = 120.0
@@ -354,10 +355,15 @@ def main():
         plan.write("set pin_places {\n")
         for name, layer, along, fixed, edge in pins:
             # Centre each pin half its length inside the edge
+            # The router counts the notch as metal wider than 3 um, which met2
+            # must clear by 0.28 um, so the notch pins stand that far inside
+            # its edge. The front end's wires reach them across that gap.
             if edge == "east":
                 size, x, y = MET3_PIN, fixed - MET3_PIN[0] / 2, along
+            elif edge == "south":
+                size, x, y = MET2_PIN, along, fixed + MET2_PIN[1] / 2
             else:
-                size, x, y = MET2_PIN, along, fixed + (MET2_PIN[1] / 2 if edge == "south" else -MET2_PIN[1] / 2)
+                size, x, y = MET2_PIN, along, fixed - MET2_PIN[1] / 2 - NOTCH_PIN_INSET
             plan.write(f"  {{{{{name}}} {layer} {x:g} {y:g} {size[0]:g} {size[1]:g} {edge}}}\n")
         plan.write("}\n")
     print(f"floorplan: wrote {args.plan}")
