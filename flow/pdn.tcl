@@ -26,10 +26,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # with both a VDD and a VSS strap on met4. Fed only at the ends of the met5
 # straps, 100 mW spread over the L drops about 8 mV per rail on met5 (0.0285
 # ohm/sq, 3.76 mm long), and under 0.1 mV more on met4, vias and followpins.
+# The met5 straps are the block's supply pins and met5 is the top metal, so
+# they run out to the west and east edges, where the top's grid meets them.
+# Those of the northeast arm stop at the notch.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.2 -offset 13.6
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
