@@ -148,23 +148,29 @@ $(GRT_DB): $(STAMPS)/grt.sha
 # The tree starts only once the global route check has passed.
 CTS_DB := $(OUT)/7_cts.odb
 ROUTE_DB := $(OUT)/8_route.odb
+ECO_DB := $(OUT)/9_eco.odb
+CLOCK_PLAN := $(OUT)/reports/clock_plan_ss_100C_1v60.txt
 FINAL_DB := $(OUT)/final/$(DESIGN_NAME).odb
 FINAL_GDS := $(OUT)/final/$(DESIGN_NAME).gds
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
   $(foreach name,$(MACRO_NAMES),$(MACRO_VIEW_DIR)/gds/$(name).gds)
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 SKEW_RUNS := ss_100C_1v60:LIB_SLOW:max ff_n40C_1v95:LIB_FAST:min tt_025C_1v80:LIB_TYPICAL:nom
-.PHONY: cts route final clock-skew final-picture
+.PHONY: cts route eco final clock-skew final-picture
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_GDS)
 STAMP_FILES_cts := $(LAYOUT_FILES) $(DPL_DB) flow/cts.tcl
 STAMP_FILES_route := $(LAYOUT_FILES) $(CTS_DB) flow/route.tcl constraints/shift.sdc
-STAMP_FILES_final := $(LAYOUT_FILES) $(ROUTE_DB) flow/finish.tcl constraints/shift.sdc
+STAMP_FILES_eco := $(LAYOUT_FILES) $(ROUTE_DB) flow/eco.tcl flow/clock_balance.py flow/clock_skew.tcl \
+  constraints/func.sdc constraints/shift.sdc
+STAMP_FILES_final := $(LAYOUT_FILES) $(ECO_DB) flow/finish.tcl constraints/shift.sdc
 STAMP_FILES_gds := $(FINAL_DB) flow/gds.py $(CELL_GDS) $(MACRO_LEFS)
 $(STAMPS)/cts.sha: $(DPL_DB)
 $(STAMPS)/route.sha: $(CTS_DB)
-$(STAMPS)/final.sha: $(ROUTE_DB)
+$(STAMPS)/eco.sha: $(ROUTE_DB)
+$(STAMPS)/final.sha: $(ECO_DB)
 $(STAMPS)/gds.sha: $(FINAL_DB)
 
 $(CTS_DB): $(STAMPS)/cts.sha | $(GRT_DB)
@@ -173,9 +179,21 @@ $(CTS_DB): $(STAMPS)/cts.sha | $(GRT_DB)
 $(ROUTE_DB): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,$@,$(CTS_DB))
 
+# Balance the clock ends on the routed design
+# The insertion and skew report reads the routed DEF at the slow corner and
+# writes the plan of ends and pairs, which the ECO stage turns into pad
+# changes before its last repairs.
+$(ECO_DB): $(STAMPS)/eco.sha
+	@mkdir -p $(LOGS) $(OUT)/reports
+	CORNER=$(SLOW_CORNER) CORNER_LIBS="$(LIB_SLOW)" RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	  DEF=$(basename $(ROUTE_DB)).def SDC_FILE=constraints/func.sdc REPORT=$(OUT)/reports/clock_skew_routed.txt \
+	  PLAN=$(CLOCK_PLAN) openroad -no_init -no_splash -exit flow/clock_skew.tcl 2>&1 | tee $(LOGS)/clock_plan.log
+	@test -s $(CLOCK_PLAN)
+	$(call layout_stage,flow/eco.tcl,$@,$(ROUTE_DB),CLOCK_PLAN=$(CLOCK_PLAN))
+
 $(FINAL_DB): $(STAMPS)/final.sha
 	@mkdir -p $(@D)
-	$(call layout_stage,flow/finish.tcl,$@,$(ROUTE_DB))
+	$(call layout_stage,flow/finish.tcl,$@,$(ECO_DB))
 
 $(FINAL_GDS): $(STAMPS)/gds.sha
 	python3 flow/gds.py --def $(basename $(FINAL_DB)).def --top $(DESIGN_NAME) \

@@ -47,10 +47,10 @@ proc center {inst} {
 # Buffer the clock ports
 # HCLK gets a buffer at its pin. The clk_bp buffer stands 350 um below the
 # clock unit, and the port's driver carries the rest of the wire from the
-# pin: driving the whole 0.8 mm from the pin left the dividers and their
-# run synchronizer a clock slew near 0.18 ns at tt. clk_fe_out gets its own
-# buffer at the clk_fe root, so that the tree does not hang the long wire to
-# the notch edge on its root net.
+# pin: driving the whole 0.8 mm from the pin left the dividers a clock slew
+# near 0.18 ns at tt. clk_fe_out gets its own buffer at the clk_fe root, so
+# that the tree does not hang the long wire to the notch edge on its root
+# net.
 lassign [center [$block findInst u_clock_reset.u_bp_mux.u_cell]] unit_x unit_y
 foreach {port y} [list HCLK 12 clk_bp [expr {max(12, $unit_y - 350)}]] {
   set box [[$block findBTerm $port] getBBox]
@@ -66,9 +66,8 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_ports clk_
 puts "cts: clock ports buffered"
 
 # Define the roots
-# The trees start at the test mux outputs. The dividers and their run
-# synchronizer sit on the clk_bp port net ahead of the muxes and belong to no
-# tree.
+# The trees start at the test mux outputs. The dividers sit on the clk_bp
+# port net ahead of the muxes and belong to no tree.
 foreach {clock mux period} {
   clk_bp u_bp_mux 12.121
   clk_mem u_mem_mux 24.242
@@ -206,18 +205,35 @@ foreach mux {u_bp_mux u_mem_mux u_fe_mux} {
   replace_cell [get_cells u_clock_reset.$mux.u_cell] sky130_fd_sc_hd__mux2_8
 }
 
+# Size the dividers
+# A divider's clock-to-output delay is part of every divided clock's
+# insertion. At ss the smallest flop took 0.81 ns into its mux and its own
+# logic, and dfxtp_4 0.73 ns.
+foreach iterm [[[$block findBTerm clk_bp] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match clk_bp_pin_buffer* [[$iterm getInst] getName]]} {
+    set port_net [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sky130_fd_sc_hd__dfxtp_* [[$inst getMaster] getName]]} {
+    replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__dfxtp_4
+    puts "cts: divider [$inst getName] sized to dfxtp_4"
+  }
+}
+
 # Branch from each root
 # Every lane gate, every macro gate (with any other within 250 um) and each
 # cloud of the remaining registers gets a trunk of its own from the test
 # mux, in the number of clouds that the floorplan gives each clock. A lane
 # is driven by a clkbuf_16 beside its gate, and the tree builder starts from
 # that buffer's net: started from the gate itself, it built lane trees up to
-# 0.3 ns slower. Lane branches and branches over early_length um start at
-# the mux, the others behind a root buffer, which also delays them.
+# 0.3 ns slower. Lane branches and branches of more than one trunk pitch
+# start at the mux, the others behind a root buffer, which also delays them.
 set built_nets {}
 set ends {}
 set placed_by_hand {}
-set early_length 2000
+set early_length $trunk_pitch
 foreach {clock mux clusters} {
   clk_bp u_bp_mux 8
   clk_mem u_mem_mux 6
@@ -258,7 +274,7 @@ foreach {clock mux clusters} {
   set late {}
 
   # Branch to the lane gates
-  # Gates that lie within 500 um of each other share a branch. Where an
+  # Gates that lie within 200 um of each other share a branch. Where an
   # engine's gates spread wider, each gets a branch of its own, since a tap
   # among them cost the lanes a stage.
   dict for {engine gates} $lane_gates {
@@ -270,7 +286,7 @@ foreach {clock mux clusters} {
       lappend ys $y
     }
     set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set groups [expr {$spread > 500 ? [lmap gate $gates {list $gate}] : [list $gates]}]
+    set groups [expr {$spread > 200 ? [lmap gate $gates {list $gate}] : [list $gates]}]
     set index 0
     foreach group $groups {
       set trunk [branch ${clock}_[regsub {^u_} $engine {}]_$index [get_pins [lmap gate $group {lindex $gate 0}]] $root_xy]
@@ -321,7 +337,7 @@ foreach {clock mux clusters} {
 # HCLK is not related to the others and keeps a plain tree from its root.
 lappend built_nets [get_name [get_nets -of_objects [get_pins u_clock_reset.u_hclk_mux.u_cell/X]]]
 puts "cts: building the trees on [llength $built_nets] nets"
-clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2
+clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2 -max_slew 0.25
 detailed_placement
 
 # Buffer clock nets left without a tree
