@@ -285,6 +285,7 @@ signoff: $(FINAL_GDS)
 	  "scan enable tree=$(MAKE) --no-print-directory scan-enable" \
 	  "scan shift through every chain=$(MAKE) --no-print-directory scan-shift" \
 	  "no unknown control output after reset=$(MAKE) --no-print-directory xcheck" \
+	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
 	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD)"
 
 # Picture of the placed layout
@@ -308,3 +309,6 @@ FORCE:
 # Scan targets of the stitched design
 include tools/scan.mk
 include tools/xcheck.mk
+
+# Hand-off views
+include flow/handoff.mk

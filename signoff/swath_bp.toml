@@ -17,6 +17,19 @@ synth = "$build/swath_bp/synth/swath_bp.v"
 def = "$build/swath_bp/final/swath_bp.def"
 gds = "$build/swath_bp/final/swath_bp.gds"
 
+# Hand-off views, equal to those that make handoff builds from the final layout
+[[rebuilt]]
+committed = "views/swath_bp.lef"
+built = "$build/swath_bp/handoff/swath_bp.lef"
+
+[[rebuilt]]
+committed = "views/swath_bp_*.lib"
+built = "$build/swath_bp/handoff/swath_bp_*.lib"
+
+[[rebuilt]]
+committed = "views/swath_bp_pins.txt"
+built = "$build/swath_bp/handoff/swath_bp_pins.txt"
+
 [power]
 workload = "test=workload"
 

@@ -1,0 +1,101 @@
+# Hand-off views of swath_bp
+
+# Views and their source
+# Every view comes from one routed database, HANDOFF_DB, with the DEF beside
+# it and the merged GDS. Both default to the final layout, and can point at a
+# copy of it, which is then only read. HANDOFF_PLACED=1 lets a placed database
+# through for trials of the scripts, and its views say so in their first line.
+HANDOFF := $(OUT)/handoff
+HANDOFF_WORK := $(OUT)/handoff_work
+HANDOFF_DB ?= $(FINAL_DB)
+HANDOFF_DEF = $(basename $(HANDOFF_DB)).def
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+HANDOFF_TEXT := $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib) \
+  $(HANDOFF)/$(DESIGN_NAME)_pins.txt
+HANDOFF_VIEWS := $(HANDOFF_TEXT) $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).sdc $(HANDOFF)/$(DESIGN_NAME).gds
+PYTHON_EXE ?= python3
+.PHONY: handoff handoff-check handoff-views
+
+# Libraries and extraction rules of each corner
+HANDOFF_LIBS_$(SLOW_CORNER) = $(LIB_SLOW)
+HANDOFF_LIBS_$(TYPICAL_CORNER) = $(LIB_TYPICAL)
+HANDOFF_LIBS_$(FAST_CORNER) = $(LIB_FAST)
+HANDOFF_RULES_$(SLOW_CORNER) := max
+HANDOFF_RULES_$(TYPICAL_CORNER) := nom
+HANDOFF_RULES_$(FAST_CORNER) := min
+
+# Stamps of the views' inputs
+STAMP_FILES_handoff_abstract := flow/settings.mk $(HANDOFF_DB) flow/handoff_abstract.tcl $(MACRO_LEFS)
+STAMP_FILES_handoff_lef := $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DEF) flow/handoff_lef.py $(SC_LEF) $(MACRO_LEFS)
+STAMP_FILES_handoff_pins := $(HANDOFF_DEF) scripts/pin_order.py
+STAMP_FILES_handoff_sdc := constraints/block.sdc
+STAMP_FILES_handoff_gds := $(HANDOFF_GDS) flow/handoff_gds.py
+$(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_handoff_$(corner) := flow/settings.mk $(HANDOFF_DB) flow/handoff_timing.tcl \
+  constraints/func.sdc $(HANDOFF_LIBS_$(corner)) $(MACRO_LEFS) \
+  $(RC_RULES_DIR)/rules.openrcx.sky130A.$(HANDOFF_RULES_$(corner)).calibre))
+$(STAMPS)/handoff_abstract.sha: $(HANDOFF_DB) $(MACRO_LEFS)
+$(STAMPS)/handoff_lef.sha: $(HANDOFF_WORK)/abstract.lef $(MACRO_LEFS)
+$(STAMPS)/handoff_pins.sha: $(HANDOFF_DB)
+$(STAMPS)/handoff_gds.sha: $(HANDOFF_GDS)
+$(foreach corner,$(HANDOFF_CORNERS),$(STAMPS)/handoff_$(corner).sha): $(HANDOFF_DB) $(MACRO_LIBS) $(MACRO_LEFS)
+
+# Abstract and netlist
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF)/$(DESIGN_NAME).v &: $(STAMPS)/handoff_abstract.sha
+	@mkdir -p $(LOGS) $(HANDOFF) $(HANDOFF_WORK)
+	IN_DB=$(HANDOFF_DB) OUT_ABSTRACT=$(HANDOFF_WORK)/abstract.lef OUT_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v \
+	  $(LAYOUT) flow/handoff_abstract.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+	@test -s $(HANDOFF_WORK)/abstract.lef && test -s $(HANDOFF)/$(DESIGN_NAME).v
+
+# LEF with the L outline and antenna areas
+$(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff_lef.sha
+	python3 flow/handoff_lef.py --abstract $(HANDOFF_WORK)/abstract.lef --def $(HANDOFF_DEF) \
+	  --lef $(SC_LEF) $(MACRO_LEFS) --out $@.new 2>&1 | tee $(LOGS)/handoff_lef.log
+	mv $@.new $@
+
+# Liberty and SPEF of each corner
+# Each corner is a session of its own with only that corner's libraries.
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(STAMPS)/handoff_%.sha
+	@mkdir -p $(LOGS) $(HANDOFF) $(HANDOFF_WORK)
+	CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(HANDOFF_RULES_$*).calibre \
+	  IN_DB=$(HANDOFF_DB) SDC_FILE=constraints/func.sdc WORK_DIR=$(HANDOFF_WORK) \
+	  OUT_LIB=$@ OUT_SPEF=$(HANDOFF)/$(DESIGN_NAME)_$*.spef $(if $(HANDOFF_PLACED),HANDOFF_PLACED=1) \
+	  $(LAYOUT) flow/handoff_timing.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+	@test -s $@
+
+# Pin order
+$(HANDOFF)/$(DESIGN_NAME)_pins.txt: $(STAMPS)/handoff_pins.sha
+	@mkdir -p $(HANDOFF)
+	python3 scripts/pin_order.py $(HANDOFF_DEF) $@.new
+	mv $@.new $@
+
+# Block constraints for the top
+$(HANDOFF)/$(DESIGN_NAME).sdc: $(STAMPS)/handoff_sdc.sha
+	@mkdir -p $(HANDOFF)
+	cp constraints/block.sdc $@
+
+# GDS with the pins on the drawing datatype
+$(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff_gds.sha
+	@mkdir -p $(LOGS) $(HANDOFF)
+	$(PYTHON_EXE) flow/handoff_gds.py --gds $(HANDOFF_GDS) --top $(DESIGN_NAME) --out $@.new 2>&1 \
+	  | tee $(LOGS)/handoff_gds.log
+	mv $@.new $@
+
+# Every view, read back
+# The check also damages one view at a time and fails unless each damaged
+# copy fails.
+CHECK_HANDOFF = $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) \
+  --design $(DESIGN_NAME) --corners $(HANDOFF_CORNERS) $(if $(HANDOFF_PLACED),--placed) --self-test
+
+handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(OUT)/reports
+	$(CHECK_HANDOFF) 2>&1 | tee $(OUT)/reports/handoff_check.txt
+
+handoff-check:
+	@mkdir -p $(OUT)/reports
+	$(CHECK_HANDOFF) 2>&1 | tee $(OUT)/reports/handoff_check.txt
+
+# Copy the text views for a commit
+handoff-views: $(HANDOFF_TEXT)
+	@mkdir -p views
+	cp $(HANDOFF_TEXT) views/
