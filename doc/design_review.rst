@@ -8,8 +8,9 @@ design's own hazards. A fault was kept only with a case that shows it. Rows 1 to
 and rows 12 to 17 from a second review of the fixed plan. The specification and the interface document carry
 all the fixes.
 
-Bench runs are named as in the specification, section Testbench case files. The clock-tree insertion and skew
-script and the scan shift simulation are planned and not written yet.
+Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
+``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs
+that measured them are named in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +88,8 @@ script and the scan shift simulation are planned and not written yet.
      - The dividers are clocked from the port ahead of the test mux, and the generated clocks sit on the test
        mux outputs. clk_bp is padded by the divider delay less about 0.4 ns, and the rest stays inside the
        0.6 ns skew window. Trunks are placed by script against a ns/mm budget.
-     - Clock-tree insertion and skew script at every corner, with its table of crossing pairs and hold slack
-       (planned, not written yet)
+     - Insertion and skew report at every corner (``make clock-skew``), with its table of crossing pairs and
+       hold slack, in the run records from r03 on
    * - 9
      - The macro orientation rules could not all be met. Four sector banks in a row need 2,099 um of macros and
        gaps in an arm of 1,494 um. In a 2 × 2 stack one pair's write or read edge faces away from its logic,
@@ -165,4 +166,4 @@ script and the scan shift simulation are planned and not written yet.
      - ``clk_bp`` and ``scan_clk`` enter on the south edge directly below the clock unit, near the inner
        corner's x. The 1.35 mm run from the pin to the unit is now part of the insertion budget, which leaves
        clk_bp 0.11 ns of margin (derived).
-     - CI floorplan check (pin sides), clock-tree insertion and skew script (planned, not written yet)
+     - CI floorplan check (pin sides), insertion and skew report (``make clock-skew``)

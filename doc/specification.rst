@@ -380,8 +380,9 @@ these clocks and no others. Setup is checked at ss_100C_1v60 and hold at ss_100C
 5% OCV.
 
 The dividers in ``clock_reset`` are plain flip-flops without reset, clocked from the ``clk_bp`` port ahead of
-its test mux and left off the scan chains. A two-flop synchronizer on the same port clock turns ``rst_bp_n``
-into their run signal. Each of the four roots passes a test mux (``clock_mux``) that selects ``scan_clk`` in test
+its test mux and left off the scan chains. A two-flop synchronizer on the clk_bp tree turns ``rst_bp_n`` into
+their run signal, which the divider replica described below reads as well, so that the replica takes nothing from
+a register of the port clock. Each of the four roots passes a test mux (``clock_mux``) that selects ``scan_clk`` in test
 mode. The muxes take clk_bp and HCLK from their ports and clk_mem and clk_fe from the divide-by-2 and
 divide-by-4 flip-flops. The generated clocks clk_mem and clk_fe are defined on the outputs of their test muxes, and
 ``clk_fe_out`` is the clk_fe root through a buffer. clk_mem and clk_fe rise with clk_bp, and clk_fe rises on
@@ -526,15 +527,15 @@ which holds the internal clock insertion, the register and the wire to the pin.
 
 The ingest ports are timed from the forwarded clock at the pin, so the neighbor's 17 ns covers its
 register, its clock insertion from ``clk_fe_out`` and the abutting wire, and the block keeps 30.0 ns for a
-path of a few hundred micrometers. For hold, the 1.0 ns minimum allows the clk_fe tree at the ingest registers
-to lag the ``clk_fe_out`` pin by up to about 0.9 ns before delay must be added. The derived lag at ss is
-3.16 − 2.48 = 0.68 ns (see Clock insertion).
+path of a few hundred micrometers. The plan had the clk_fe tree at the ingest registers lag the ``clk_fe_out`` pin.
+As built, the pin comes after the ingest registers (at ss 4.67 ns against 3.23 to 3.44 ns in run r05), which leaves input hold a margin of the 1.0 ns
+minimum and more, and takes that lag from the hold of ``stave_ready`` at the neighbor (see the integration notes).
 
-The beam and bus ports are timed from the clock ports, so the block's clock insertion delay comes out of its
-side of an output path. A beam output register with the full 3.5 ns of clk_bp insertion keeps 5.657 − 3.5 = 2.16 ns
-for its clock-to-output delay (about 0.6 ns) and the wire to the east edge, which is why the output registers
-sit at that edge. On the inputs the insertion delay helps setup but counts fully against hold at the 0 ns
-minimum, so the beam and bus inputs get delay cells of about their fast-corner insertion delay.
+The beam and bus ports are timed from the mean clock arrival at the block's registers, as the sign-off reads
+port budgets, so the block's insertion delay does not come out of its side, but its skew does: a register whose
+clock arrives before the mean loses the difference on an output and gains it on an input. The top balances its
+own registers to that mean arrival, which the integration notes give per corner. The beam output registers sit
+at the east edge, and the inputs carry hold buffers against the 0 ns minimum.
 
 Crossbar
 ~~~~~~~~
@@ -594,75 +595,93 @@ Clock insertion
 
 The specification limits insertion delay to 3.5 ns on clk_bp and 4.0 ns on the divided clocks, dividers
 included, and skew to 0.6 ns within each domain and across each register pair between clk_bp, clk_mem and
-clk_fe. At ss a branch-free trunk of ``clkbuf_16`` with one buffer per 0.9 to 1.0 mm of met3 or met4 covers
-about 2 mm/ns (0.43 to 0.50 ns per stage), while a balanced tree covers far less, so the trunks are placed by
-script from the clock unit to each sink region.
+clk_fe. Every divided clock carries a divider and a mux more than clk_bp, and the farthest macros lie over 3 mm
+of wire from the clock unit, so the trees are built by script in three steps, and the project's insertion and
+skew report (``make clock-skew``) judges the result at ss, tt and ff on the extracted layout.
 
-``clk_bp`` and ``scan_clk`` enter on the south edge, directly below the clock unit, which sits near the inner
-corner of the outline at about (1.65 mm, 1.35 mm). The clock therefore runs 1.35 mm north on met4 from the pin
-to the unit before any trunk starts. The divided clocks start one flip-flop later than clk_bp, so the clk_bp
-root is padded by the divider's clock-to-output delay less 0.4 ns, and the remaining 0.4 ns lies inside the
-skew window.
+The tree stage (``flow/cts.tcl``) builds the fixed part:
 
-.. list-table::
+* ``clk_bp`` enters on the south edge below the clock unit. A ``clkbuf_16`` 350 um below the unit drives the
+  dividers (``dfxtp_4``) and the clk_bp test mux. The three test muxes are ``mux2_8``.
+* From each test mux a trunk of ``clkbuf_16``, one buffer per 1.6 mm or less, runs to every lane gate, to every
+  macro gate (gates within 250 um share one) and to each of the clusters of the remaining registers (eight on
+  clk_bp, six on clk_mem and three on clk_fe). A trunk runs along x or y first, whichever crosses fewer
+  macros. Trunks longer than 1.6 mm start at the mux, the shorter ones behind a root ``clkbuf_16``, which
+  delays them by about the same as the extra stage of the long ones. Trunk nets have double spacing and are
+  held from later repair.
+* A macro's clock gate stands beside the macro's clock pin, and a lane's gate at the centre of the lane's
+  registers, with a ``clkbuf_16`` beside it from which the tree builder starts. Below the trunk ends and lane
+  roots the tree builder makes balanced trees with a 0.25 ns slew aim and 0.2 ns of skew.
+* Each end is padded with ``clkbuf_2`` cells to a fixed depth below the latest divided end as the placement
+  estimates it: macros 0.15 ns, divided registers 0.4 ns and clk_bp 0.5 ns.
+
+Routing adds 0.15 to 0.4 ns at ss, unevenly, so the ECO stage (``flow/eco.tcl``) balances the routed layout.
+The insertion and skew report reads the routed DEF at ss and writes each branch end with the latency range of
+its sinks and each pair of ends with the skew range of its register pairs. ``flow/clock_balance.py`` then adds or
+takes away the fewest ``clkbuf_2`` pads (about 0.19 ns each at ss) that bring every pair and each clock's spread
+within 0.4 ns with every end 0.15 ns inside its insertion limit, and the stage routes the changed nets and
+repairs once more. In run r05 it added pads at five clk_bp register ends and one clk_mem end and took one away
+from a history gate, and the worst cross-clock skew at ss fell from 0.52 to 0.40 ns.
+
+.. list-table:: Stage delays at ss with the late derate, run r05
    :header-rows: 1
 
-   * - Stage (slower edge)
+   * - Stage
      - ns
-   * - Pin buffer (``clkbuf_16``) and 1.35 mm of met4 to the clock unit
-     - 0.53
-   * - Test mux (``mux2_2``) into the root buffer
-     - 0.65
-   * - Divider clock to output (``dfxtp_1``), divided clocks only
-     - 0.56
-   * - Padding of the clk_bp root (0.56 − 0.40)
-     - 0.16
-   * - Trunk, per mm
-     - 0.48 to 0.52
-   * - Clock gate (``sdlclkp_2``) into a ``clkbuf_8``
-     - 0.39 to 0.41
-   * - ``clkbuf_8`` to 16 flip-flops over 150 um
-     - 0.31
-   * - Clock gate (``sdlclkp_4``) straight to a macro clock pin
-     - 0.42 to 0.45
+   * - Port and its wire to the pin buffer (driven by ``buf_4``)
+     - 0.26
+   * - Pin buffer (``clkbuf_16``) and 350 um to the clock unit
+     - 0.42
+   * - Divider clock to output (``dfxtp_4``), divided clocks only
+     - 0.81
+   * - Test mux (``mux2_8``)
+     - 0.52 to 0.56
+   * - Trunk stage (``clkbuf_16`` driving up to 1.6 mm)
+     - 0.44 to 0.69
+   * - Root buffer of the short branches
+     - 0.37
+   * - Pad (``clkbuf_2``)
+     - 0.16 to 0.22
+   * - Lane gate (``sdlclkp_2``) into its root buffer
+     - 0.37
+   * - Macro gate (``sdlclkp_2``) into the macro pin
+     - 0.51
+   * - Tree below a trunk end or a lane root
+     - 0.8 to 1.3
 
-.. list-table::
+.. list-table:: Insertion delay and skew, extracted, run r05 (ns)
    :header-rows: 1
 
-   * - Clock and farthest sinks
-     - Trunk from the unit (mm)
-     - Insertion (ns)
-     - Limit (ns)
-   * - clk_bp, beam lanes
-     - 2.75
-     - 3.39
-     - 3.5
-   * - clk_bp, filter lanes
-     - 2.50
-     - 3.27
-     - 3.5
-   * - clk_mem, port 0 gate of the southwest history bank
-     - 2.83
-     - 3.54
-     - 4.0
-   * - clk_mem, history read registers
-     - 1.71
-     - 3.27
-     - 4.0
-   * - clk_fe, ingest registers
-     - 1.25
-     - 3.16
-     - 4.0
-   * - clk_fe_out, at the pin
-     - 0.98
-     - 2.48
-     - 
+   * - Corner
+     - clk_bp
+     - clk_mem
+     - clk_fe
+     - Worst cross-clock pair
+     - Least hold slack of a pair
+   * - ss_100C_1v60
+     - 3.10 to 3.35
+     - 3.24 to 3.64
+     - 3.23 to 3.44
+     - 0.40
+     - 0.31
+   * - tt_025C_1v80
+     - 1.72 to 1.87
+     - 1.76 to 1.97
+     - 1.75 to 1.87
+     - 0.25
+     - 0.22
+   * - ff_n40C_1v95
+     - 1.15 to 1.26
+     - 1.16 to 1.29
+     - 1.15 to 1.23
+     - 0.18
+     - 0.17
 
-clk_bp has 0.11 ns of margin, so the beam lanes must stay within 2.75 mm (Manhattan) of the clock unit. This
-places them around the crossbar mouth, below the northeast corner. The divided clocks keep about 0.5 ns. When
-the trees are balanced to these values, the clk_mem and clk_bp sinks lie about 0.15 ns apart and the clk_fe and
-clk_bp sinks about 0.23 ns apart, inside the 0.6 ns window. The project's insertion and skew script, which is
-not written yet, is to measure insertion and skew per clock pair at every corner.
+One register pair stays outside the skew limit by design. The dividers sit ahead of the tree (0.65 ns at ss)
+and need a run signal, and the divider replica on the tree must start from the same run, so the run
+synchronizer on the tree launches into the dividers. That pair has 2.6 ns of skew at ss, 1.4 ns at tt and
+1.0 ns at ff. It launches late, so its hold slack is 1.0 ns at ss and 0.28 ns at ff, and it is timed as an
+ordinary single-cycle path. It stands in the sign-off pending list with these figures.
 
 Floorplan
 ---------
@@ -761,6 +780,11 @@ This first outline is confirmed or changed after the first synthesis and placeme
 synthesized cell area into the area target W × H = (2.470 mm² + cell area) / 0.46 / 0.75, keep W at 3,100 um
 while the southwest sum fits, and round H up from the larger of 2 × 1,441.54 um and the target divided by W.
 
+As built, ``flow/floorplan.py`` sizes the quadrants from the macros, channels and row grid, which made them wider
+than planned, and sets the height from the utilization. From run r02 on the outline is 3,770.16 × 2,257.60 um
+(a notch of 1,885.08 × 1,128.80 um), whose bounding box of 8,511,513 um² is the limit of the outline goal at
+RTL freeze. The L's core is 6.322 mm², and macros and cells after scan take 46.0% of it.
+
 Pins and clock unit
 ~~~~~~~~~~~~~~~~~~~
 
@@ -787,10 +811,13 @@ Pins and clock unit
        ``scan_clk`` below the clock unit
 
 Even with all 110 south-edge pins below the southeast quadrant, each gets 1,550 / 110 = 14 um, so no edge
-is short of room. The clock unit (the test muxes and dividers of ``clock_reset``) sits near the inner corner, at the centroid of
-the clock sinks, about 0.1 mm east and 0.1 mm south of the corner. ``clk_bp`` and ``scan_clk`` enter on the
-south edge at its x, so the 1.35 mm run north to the unit is part of all clk_bp and divided-clock paths. The
-HCLK mux and reset synchronizer sit beside the bus registers at the south edge, close to ``HCLK``.
+is short of room. The clock unit (the test muxes and dividers of ``clock_reset``) is held at the centroid of the
+free area, which lies within 25 um of the centroid of the placed clock sinks. As built it stands at
+(2,442.9, 878.8) um, about 560 um east and 250 um south of the inner corner. ``clk_bp`` and ``scan_clk`` enter
+on the south edge at its x, so the 0.8 mm run north to the unit is part of all clk_bp and divided-clock paths.
+The HCLK mux and reset synchronizer sit beside the bus registers at the south edge, close to ``HCLK``. The
+ingest pins stand 0.28 um inside the notch edge, because the router counts the notch as metal wider than
+3 um, which met2 must clear by that much; the other pins touch their edges.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -823,6 +850,12 @@ over the 3,100 um of the southern half drops r × J × P × L² / 8, and one fed
 1,201,250 um² = 10.7 mV at P = 100 um. The met4 straps and met1 rails between met5 straps add well under 1 mV at a
 100 um pitch. Straps of each net at a 100 um pitch cross each macro at least four times. The first IR analysis
 of a placed design gives the figure that counts.
+
+As built (``flow/pdn.tcl``), straps of 1.6 um run at a 27.2 um pitch on met4 and met5, so that every row piece of
+29 um or more gets both a VDD and a VSS strap, and the met5 straps run out to the west and east edges, where a
+top grid can meet them. Fed only at their ends, 100 mW spread over the L drops about 8 mV per rail on met5
+(derived). Sign-off's static analysis, which feeds the block over all its met5 pins, read 0.5 mV (0.03%) in run
+r03.
 
 Fixed names
 -----------
