@@ -276,7 +276,7 @@ test:
 # Full sign-off
 # Every stage from synthesis to GDS, the project's own checks and the whole
 # sign-off run, all of them whatever fails, since their failures are the
-# next work.
+# next work. SIGNOFF_ARGS passes --record or --release to the sign-off run.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(OUT)/reports
 	python3 scripts/ci_summary.py --keep-going --report $(OUT)/reports/signoff_steps.txt \
@@ -286,7 +286,7 @@ signoff: $(FINAL_GDS)
 	  "scan shift through every chain=$(MAKE) --no-print-directory scan-shift" \
 	  "no unknown control output after reset=$(MAKE) --no-print-directory xcheck" \
 	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
-	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD)"
+	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
 
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.
