@@ -65,6 +65,8 @@ set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells 
 # Inputs of the SRAM macros
 # The SRAM wrappers drive each chip select as ~(enable & ~test_mode), so both
 # ports of every macro are deselected in test mode and their address, data,
-# mask and write enable pins carry no data in shift. Their hold checks are
-# cut here. Setup to these pins stays timed.
+# mask and write enable pins carry no data in shift. The scan shift
+# simulation asserts that both chip selects of every macro stay high while
+# test_mode is high. Their hold checks are cut here. Setup to these pins
+# stays timed.
 set_false_path -hold -to [get_pins {*.u_macro/din0* *.u_macro/addr0* *.u_macro/wmask0* *.u_macro/web0 *.u_macro/addr1*}]

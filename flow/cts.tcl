@@ -335,9 +335,13 @@ foreach {clock mux clusters} {
 
 # Build the trees behind the trunks and the lane gates
 # HCLK is not related to the others and keeps a plain tree from its root.
+# A slew aim of 0.15 ns at ss keeps the clock pins under the 150 ps limit at
+# tt, where 0.25 ns left 53 pins over, and it also gave the filter lanes,
+# whose registers spread over 0.7 mm, shallower and faster trees than the
+# default aim.
 lappend built_nets [get_name [get_nets -of_objects [get_pins u_clock_reset.u_hclk_mux.u_cell/X]]]
 puts "cts: building the trees on [llength $built_nets] nets"
-clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2 -max_slew 0.25
+clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2 -max_slew 0.15
 detailed_placement
 
 # Buffer clock nets left without a tree
