@@ -6,11 +6,15 @@ design = "design.json"
 [vars]
 build = "build"
 
+# The run-time copies of the SRAM LEFs give each input pin an antenna gate
+# area, which the kit's LEF lacks, so that the antenna check covers them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/swath_bp/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/swath_bp/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [files]
 synth = "$build/swath_bp/synth/swath_bp.v"
