@@ -528,7 +528,7 @@ which holds the internal clock insertion, the register and the wire to the pin.
 The ingest ports are timed from the forwarded clock at the pin, so the neighbor's 17 ns covers its
 register, its clock insertion from ``clk_fe_out`` and the abutting wire, and the block keeps 30.0 ns for a
 path of a few hundred micrometers. The plan had the clk_fe tree at the ingest registers lag the ``clk_fe_out`` pin.
-As built, the pin comes after the ingest registers (at ss 4.67 ns against 3.23 to 3.44 ns in run r05), which leaves input hold a margin of the 1.0 ns
+As built, the pin comes after the ingest registers (at ss 4.44 ns against 3.12 to 3.38 ns in run r06), which leaves input hold a margin of the 1.0 ns
 minimum and more, and takes that lag from the hold of ``stave_ready`` at the neighbor (see the integration notes).
 
 The beam and bus ports are timed from the mean clock arrival at the block's registers, as the sign-off reads
@@ -611,7 +611,7 @@ The tree stage (``flow/cts.tcl``) builds the fixed part:
   held from later repair.
 * A macro's clock gate stands beside the macro's clock pin, and a lane's gate at the centre of the lane's
   registers, with a ``clkbuf_16`` beside it from which the tree builder starts. Below the trunk ends and lane
-  roots the tree builder makes balanced trees with a 0.25 ns slew aim and 0.2 ns of skew.
+  roots the tree builder makes balanced trees with a 0.15 ns slew aim and 0.2 ns of skew.
 * Each end is padded with ``clkbuf_2`` cells to a fixed depth below the latest divided end as the placement
   estimates it: macros 0.15 ns, divided registers 0.4 ns and clk_bp 0.5 ns.
 
@@ -620,10 +620,11 @@ The insertion and skew report reads the routed DEF at ss and writes each branch 
 its sinks and each pair of ends with the skew range of its register pairs. ``flow/clock_balance.py`` then adds or
 takes away the fewest ``clkbuf_2`` pads (about 0.19 ns each at ss) that bring every pair and each clock's spread
 within 0.4 ns with every end 0.15 ns inside its insertion limit, and the stage routes the changed nets and
-repairs once more. In run r05 it added pads at five clk_bp register ends and one clk_mem end and took one away
-from a history gate, and the worst cross-clock skew at ss fell from 0.52 to 0.40 ns.
+repairs once more. In run r06 it added pads at three clk_bp, one clk_mem and one clk_fe register end and took
+one away from a history gate and from a merge gate, and the worst cross-clock skew at ss fell from 0.57 to
+0.41 ns.
 
-.. list-table:: Stage delays at ss with the late derate, run r05
+.. list-table:: Stage delays at ss with the late derate, run r06
    :header-rows: 1
 
    * - Stage
@@ -641,7 +642,7 @@ from a history gate, and the worst cross-clock skew at ss fell from 0.52 to 0.40
    * - Root buffer of the short branches
      - 0.37
    * - Pad (``clkbuf_2``)
-     - 0.16 to 0.22
+     - 0.16 to 0.25
    * - Lane gate (``sdlclkp_2``) into its root buffer
      - 0.37
    * - Macro gate (``sdlclkp_2``) into the macro pin
@@ -649,7 +650,7 @@ from a history gate, and the worst cross-clock skew at ss fell from 0.52 to 0.40
    * - Tree below a trunk end or a lane root
      - 0.8 to 1.3
 
-.. list-table:: Insertion delay and skew, extracted, run r05 (ns)
+.. list-table:: Insertion delay and skew, extracted, run r06 (ns)
    :header-rows: 1
 
    * - Corner
@@ -659,29 +660,29 @@ from a history gate, and the worst cross-clock skew at ss fell from 0.52 to 0.40
      - Worst cross-clock pair
      - Least hold slack of a pair
    * - ss_100C_1v60
-     - 3.10 to 3.35
-     - 3.24 to 3.64
-     - 3.23 to 3.44
-     - 0.40
-     - 0.31
+     - 3.03 to 3.37
+     - 3.26 to 3.64
+     - 3.12 to 3.38
+     - 0.41
+     - 0.23
    * - tt_025C_1v80
-     - 1.72 to 1.87
-     - 1.76 to 1.97
-     - 1.75 to 1.87
-     - 0.25
-     - 0.22
-   * - ff_n40C_1v95
-     - 1.15 to 1.26
-     - 1.16 to 1.29
-     - 1.15 to 1.23
+     - 1.70 to 1.86
+     - 1.76 to 1.96
+     - 1.68 to 1.83
+     - 0.24
      - 0.18
-     - 0.17
+   * - ff_n40C_1v95
+     - 1.13 to 1.24
+     - 1.16 to 1.28
+     - 1.11 to 1.21
+     - 0.18
+     - 0.14
 
 One register pair stays outside the skew limit by design. The dividers sit ahead of the tree (0.65 ns at ss)
 and need a run signal, and the divider replica on the tree must start from the same run, so the run
-synchronizer on the tree launches into the dividers. That pair has 2.6 ns of skew at ss, 1.4 ns at tt and
-1.0 ns at ff. It launches late, so its hold slack is 1.0 ns at ss and 0.28 ns at ff, and it is timed as an
-ordinary single-cycle path. It stands in the sign-off pending list with these figures.
+synchronizer on the tree launches into the dividers. That pair has 2.5 ns of skew at ss, 1.4 ns at tt and
+1.0 ns at ff. It launches late, so its hold slack is 0.87 ns at ss and 0.24 ns at ff, and it is timed as an
+ordinary single-cycle path with 7.1 ns of setup slack at ss. It stands in the sign-off pending list with these figures.
 
 Floorplan
 ---------

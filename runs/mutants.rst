@@ -23,7 +23,7 @@ drawn over all modules and 14 of 20 more in control logic.
      - 26 of 30
      - 16 of 20
      - PASS
-   * - d74b6c9
+   * - b98269f
      - 26 of 30
      - 17 of 20
      - PASS
@@ -32,12 +32,12 @@ The first run failed before any mutant, for the reason that ``netlist_race.rst``
 held bit 2 of the ping count at 0, which no case could show because none had more than three pings. The workload
 now runs five pings of two samples, and that mutant is caught.
 
-The last row comes from ``signoff run signoff/swath_bp.toml --only lock,design,bench,coverage,mutants -j 3``, in
-which the bench, coverage (99.0% of lines, 98.3% of branches) and mutant checks passed. In that run a proof showed
-that the host grant loaded at every clk_bp edge (``ping_sequencer.sv:392``) changes no output, and its place was
-drawn again as ``'switch_target == page[0]' stuck at 0`` in the page busy flags (``ping_sequencer.sv:215``). That
-mutant lets you write page 0 while a switch to it is pending. The page_switch case now writes page 0 right after the
-switch back to it is requested and expects ERROR, which catches it.
+The last row comes from ``signoff run signoff/swath_bp.toml --only lock,design,bench,coverage,mutants -j 3`` on the
+sources of b98269f, in which the bench, coverage (99.0% of lines, 98.3% of branches) and mutant checks passed. In
+that run a proof showed that the host grant loaded at every clk_bp edge (``ping_sequencer.sv:392``) changes no
+output, and its place was drawn again as ``'switch_target == page[0]' stuck at 0`` in the page busy flags
+(``ping_sequencer.sv:215``). That mutant lets you write page 0 while a switch to it is pending. The page_switch
+case now writes page 0 right after the switch back to it is requested and expects ERROR, which catches it.
 
 Output rate and random starts
 -----------------------------

@@ -1,0 +1,410 @@
+Swath beam processor integration notes
+======================================
+
+``swath_bp`` is the swath beam processor of the echosounder SoC. It is one flat sky130hd block with ten SRAM
+macros and about 37,000 standard cells at five lanes, and its outline is an L whose notch holds the receive
+front end. The block takes stave samples from the front end on the forwarded clock ``clk_fe_out``, sends beams
+to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port on ``HCLK``. Ports, registers and
+the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
+notes.
+
+The views described here come from run r06. The project's README, section Targets and results, gives the
+commit of that run and the block's open items.
+
+Placing the block
+-----------------
+
+The outline is the L of the bounding box with its northwest quarter cut out. The origin is the southwest
+corner, and the notch lies at the northwest corner in orientation N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Run
+   * - Bounding box
+     - 3,770.16 × 2,257.60 um (8,511,513 um²)
+     - r02, unchanged in r06
+   * - Notch
+     - 1,885.08 × 1,128.80 um, from x = 0 to 1,885.08 and y = 1,128.80 to 2,257.60
+     - r02, unchanged in r06
+   * - Area of the L
+     - 6,383,635 um²
+     - r02, unchanged in r06
+
+The block has no rows, supply grid or signal wiring in the notch. The abstract obstructs li1 to met5 over the L
+and leaves the notch free, so the front end can be placed and routed there. Your wiring cannot cross the L on
+any layer and goes around it.
+
+Pins
+~~~~
+
+Every signal pin is a rectangle on a routing track. Pins are 0.28 × 1.0 um on met2 along the south edges,
+9.2 um apart, and 1.0 × 0.3 um on met3 along the east edge, 9.52 um apart. The pins of the south and east edges
+touch the outline. The ingest pins stand 0.28 um inside the notch edge (from y = 1,127.52 to 1,128.52 um),
+because the router counts the notch as metal wider than 3 um, which met2 must clear by that much, so the front
+end's wires reach them across that gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 8 8 38
+
+   * - Edge
+     - Pin span (um)
+     - Pins
+     - Layer
+     - Ports
+   * - Notch south edge, y = 1,128.80, pins 0.28 um inside it
+     - x = 566.49 to 943.69
+     - 42
+     - met2
+     - Stave ingest, with ``clk_fe_out`` at x = 750.49 between 21 ingest pins to its east and 20 to its west.
+       The front end abuts this edge.
+   * - East edge of the northeast arm, x = 3,770.16
+     - y = 1,219.58 to 1,762.22
+     - 58
+     - met3
+     - Beam output
+   * - South edge, y = 0
+     - x = 2,438.23 to 3,500.83
+     - 110
+     - met2
+     - ``clk_bp`` and ``scan_clk`` first, then ``rst_bp_n``, ``test_mode``, the scan ports, ``HCLK``,
+       ``HRESETn``, the AHB-Lite port and ``irq``
+   * - North, notch east and west edges
+     -
+     - 0
+     -
+     -
+
+The pin order file ``swath_bp_pins.txt`` lists the edges counterclockwise from the southwest corner, and on each
+edge the pins in that direction, with index, name, direction, layer and the centre of the pin shape in um. Its
+last lines give the supply pins and their shape counts. Generate your own pin plan for the front end and the
+neighbors from it rather than from this table.
+
+Power
+-----
+
+The block's supply pins are its met5 straps, ``VDD`` and ``VSS``. The straps run east-west, 1.6 um wide at a
+pitch of 27.2 um for each net, and VDD and VSS straps alternate 13.6 um apart. Under them the block has its own
+met4 straps (north-south, 1.6 um at 27.2 um) and met1 rails along the rows, and its met5 straps join the met4
+supply pins of the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Straps
+     - Extent (um)
+     - Ends at
+   * - Southern half, y = 18.24 to 1,121.44
+     - 41 VDD and 41 VSS
+     - x = 0 to 3,770.16
+     - the west and east edges
+   * - Northeast arm, y = 1,133.44 to 2,250.24
+     - 41 VDD and 42 VSS
+     - x = 1,886.68 to 3,770.16
+     - the east edge, and 1.6 um short of the notch's east edge
+
+Met5 is the top metal of the kit, and the abstract obstructs met5 over the whole L, so nothing reaches the
+straps from above. Your grid meets them end-on in met5 at the west and east edges for the
+southern half and at the east edge for the arm, whose west end faces the front end in the notch.
+
+Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
+share below leaves the rest to your grid up to the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Drop per rail
+     - Left to the top
+     - Source
+   * - Measured, every met5 strap held at the supply over its whole length
+     - 0.5 mV (0.03%)
+     - 53.5 mV (2.97%)
+     - run r03
+   * - Straps fed at their ends alone
+     - about 8 mV (0.44%)
+     - 46 mV (2.56%)
+     - derived, not measured
+
+The measured figure holds every met5 pin shape at the supply, as the sign-off's drop check feeds a block's pins,
+which a grid that joins the straps end-on does not. The derived figure takes the 105.25 mW of run r03 spread
+evenly over the 6.322 mm² core (9.2 mA/mm²), 0.0178 Ω/um of strap (0.0285 Ω per square over 1.6 um) and a band
+of 27.2 um for each strap. A southern strap of
+3,761 um fed from both ends then drops r × J × P × L² / 8 = 7.9 mV, and an arm strap of 1,879 um fed from the east
+end alone drops r × J × P × L² / 2 = 7.9 mV.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Use
+   * - ``clk_bp``
+     - South edge, x = 2,438.23
+     - 82.5 MHz (12.121 ns)
+     - Core clock, and the source of the divided clocks ``clk_mem`` and ``clk_fe``
+   * - ``scan_clk``
+     - South edge, x = 2,447.43
+     - 25 MHz (40 ns)
+     - Shift clock, used only while ``test_mode`` is 1
+   * - ``HCLK``
+     - South edge, x = 2,691.23
+     - 50 MHz (20 ns)
+     - Bus clock, asynchronous to ``clk_bp``
+   * - ``clk_fe_out`` (output)
+     - Notch south edge, x = 750.49
+     - 20.625 MHz (48.485 ns)
+     - ``clk_bp`` divided by four, forwarded to the front end
+
+``clk_bp`` and ``scan_clk`` enter below the clock unit, which sits at about (2,443, 879) um, east of the inner
+corner. ``clk_bp`` gets a buffer 350 um below the unit, and inside the unit the dividers take it ahead of the
+test muxes. ``HCLK`` gets a buffer at its pin.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
+registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r06,
+on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
+block's constraints put on every input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_bp``, 6,639 sinks
+     - 3.033 to 3.365
+     - 1.695 to 1.860
+     - 1.130 to 1.243
+   * - ``clk_mem``, 386 sinks
+     - 3.260 to 3.644
+     - 1.757 to 1.960
+     - 1.158 to 1.275
+   * - ``clk_fe``, 134 sinks
+     - 3.123 to 3.381
+     - 1.676 to 1.825
+     - 1.110 to 1.212
+   * - ``HCLK``, 123 sinks
+     - 2.323 to 2.391
+     - 1.300 to 1.342
+     - 0.873 to 0.900
+   * - ``clk_fe_out`` at its pin
+     - 4.439
+     - 2.423
+     - 1.607
+
+The views leave the port driver out and measure the ``clk_fe_out`` arc from a sharp edge at ``clk_bp``, so your
+own clock driver and its edge take their place. At 20 fF that arc, as the mean of early and late, is 0.38, 0.23
+and 0.15 ns shorter than the last row at ss, tt and ff. Inside the block every register pair of the three related
+clocks is within 0.41 ns at ss, except the pair from the run synchronizer into the dividers, which stays by
+design and is listed in the README.
+
+Forwarded clock and stave ingest
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_fe_out`` is the ``clk_fe`` root through a buffer. It rises with every fourth ``clk_bp`` edge, stays high
+for two ``clk_bp`` cycles and low for two or more. The front end launches ``stave_valid``, ``stave_data``,
+``stave_index`` and ``stave_period`` and captures ``stave_ready`` on it. The block's budget is 17.0 ns maximum and
+1.0 ns minimum, both counted from the ``clk_fe_out`` pin, for the inputs and for ``stave_ready``
+(*Swath beam processor interface*, section Ports).
+
+In the views the ingest setup and hold checks and the ``stave_ready`` arc are related to ``clk_bp``, since the
+model traces ``clk_fe`` back to its master. A timer then checks the ingest paths in one ``clk_bp`` period,
+although the block's ingest registers run on ``clk_fe``. Define ``clk_fe_out`` and give the ingest paths the
+``clk_fe`` period as follows, with ``u_swath_bp`` standing for your instance and ``-source`` naming the pin or port
+where you define ``clk_bp``.
+
+.. code-block:: tcl
+
+   # Forwarded clock of swath_bp
+   create_generated_clock -name clk_fe_out -source [get_ports clk_bp] -divide_by 4 \
+     [get_pins u_swath_bp/clk_fe_out]
+
+   # Ingest of swath_bp on the clk_fe period
+   # Ingest samples its inputs and launches stave_ready on clk_fe, which rises
+   # only at the clk_bp edges at which clk_fe_out rises, but the views relate
+   # these checks to clk_bp.
+   set ingest_inputs [get_pins {u_swath_bp/stave_valid u_swath_bp/stave_period
+     u_swath_bp/stave_data[*] u_swath_bp/stave_index[*]}]
+   set_multicycle_path -setup -end 4 -from [get_clocks clk_fe_out] -to $ingest_inputs
+   set_multicycle_path -hold -end 3 -from [get_clocks clk_fe_out] -to $ingest_inputs
+   set_multicycle_path -setup -start 4 -through [get_pins u_swath_bp/stave_ready] -to [get_clocks clk_fe_out]
+   set_multicycle_path -hold -start 3 -through [get_pins u_swath_bp/stave_ready] -to [get_clocks clk_fe_out]
+
+The relations rest on the assertions of the clock unit on the divided clocks and the assertion in ingest that
+checks each ``clk_fe`` edge against the divider phase, which every RTL simulation carries. These lines were
+checked in a static timer on a small top with the views of run r06, at every corner, with front-end registers
+on ``clk_fe_out`` at three ingest inputs and at ``stave_ready``. The setup relations move the capture of the
+inputs and of ``stave_ready`` to 48.485 ns after launch, and the hold relations bring both hold checks back to the
+launch edge. Without the hold relations, hold failed at ss by 33 ns on the inputs and 36 ns on ``stave_ready``.
+
+Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
+``stave_ready``. In that top, with the views of run r06, a front-end register clocked straight from the pin and
+fed straight from ``stave_ready`` kept 0.89 ns of hold slack at ss, 0.44 ns at tt and 0.27 ns at ff, so a
+front-end tree longer than that needs delay on ``stave_ready``.
+
+Bus clock
+~~~~~~~~~
+
+``HCLK`` has no phase relation to ``clk_bp``. Inside the block every crossing passes a two-flop synchronizer or a
+handshake whose data is held until the acknowledgement, so declare ``HCLK`` asynchronous to ``clk_bp`` and
+``clk_fe_out`` in your constraints, as the block's own constraints do. Time the AHB-Lite port to its budget of
+9.0 ns maximum and 0 minimum from ``HCLK``, and the beam port to 6.1 ns and 0 from ``clk_bp``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Domains
+     - Asserted alone
+   * - ``rst_bp_n``, core
+     - ``clk_bp``, ``clk_mem``, ``clk_fe``
+     - Processing stops and its state clears. Unsent beams are lost, ``beam_valid`` and ``stave_ready`` fall,
+       and ``clk_fe_out`` stops low after its last full pulse. The bus side shows BUS_STATUS.CORE_RESET, clears
+       RUN, holds it at 0 and answers core and coefficient accesses with ERROR. The coefficient contents are
+       undefined afterwards.
+   * - ``HRESETn``, bus
+     - ``HCLK``
+     - The bus registers and RUN clear, and a core access in flight is abandoned. The core finishes the open
+       sample, sends every closed sample and goes idle. Core registers, counts, pages and coefficients are
+       kept.
+
+Each domain has its own reset synchronizer, which asserts at once and releases after two edges of the domain's
+clock. The cycle-level behavior of each port in and after each reset is given in the *Swath beam processor
+interface*, section Resets.
+
+At power-up, start ``clk_bp`` and ``HCLK`` and hold both resets low together. The dividers have no reset and
+settle to their stopped state only on ``clk_bp`` edges while ``rst_bp_n`` is low. The testbench holds both resets
+for 16 ``clk_bp`` cycles or more, and the specification sets no minimum. Until then ``clk_fe_out`` can stand at
+either level or pulse. Release the resets in either order. ``clk_fe_out`` starts again at the third ``clk_bp``
+edge after ``rst_bp_n`` rises. Once BUS_STATUS.CORE_RESET reads 0, load the taps and both pages through the
+coefficient window, write SHIFT and set CONTROL.RUN, in that order. Repeat these steps after every core reset,
+and set RUN again after every bus reset.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. Set it while every clock is stopped. At 1 it puts every clock root on ``scan_clk``
+through its test mux, bypasses the dividers and the reset synchronizers, and holds both chip selects of every
+macro inactive. Note that ``clk_fe_out`` then carries ``scan_clk``, and the front end must ignore the ingest port
+while ``test_mode`` is 1.
+
+Shift the chains under these conditions, which the shift constraints and the scan shift testbench use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value during shift
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``scan_clk``
+     - 25 MHz
+   * - ``clk_bp``
+     - held low
+   * - ``rst_bp_n``, ``HRESETn``
+     - held high
+   * - ``HCLK``
+     - held (the testbench holds it low)
+   * - Budget of every port
+     - 10.0 ns maximum and 0 minimum from ``scan_clk``
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the three divider flip-flops are on the
+chains, 7,259 in all. The lengths below are those of the scan report of run r06, and run r02 also gave chains
+of 907 or 908 flip-flops with three lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Lockup latches
+   * - 0, 1, 2
+     - 908
+     - 1 in chain 0
+   * - 3, 4, 5, 6, 7
+     - 907
+     - 2 in chain 7
+
+A full load therefore takes 908 ``scan_clk`` cycles. The specification defines the modes func and shift only, so
+capture is not timed. The timing views are of the functional mode and have no arcs on the scan ports, so time
+your scan wiring to the shift budgets above.
+
+Views
+-----
+
+``make handoff`` builds every view from the final layout into the build folder's ``handoff`` folder and reads
+them back against the layout. The read-back compares pins, directions and shapes across the netlist, the DEF,
+the abstract, the three Liberty files and the pin order, checks that the abstract's obstruction equals the L, and
+damages one view at a time to see each damage caught. ``make handoff-check`` repeats the read-back, and ``make
+handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r06, whose
+commit the README gives, and the sign-off run's rebuilt check compares them with the views just built, the
+Liberty figures within 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - File
+     - Committed
+     - Contents
+   * - ``swath_bp.lef``
+     - yes
+     - Abstract with the size, every pin with its antenna areas, and the obstruction of the L on li1 to met5
+   * - ``swath_bp_ss_100C_1v60.lib``, ``swath_bp_tt_025C_1v80.lib``, ``swath_bp_ff_n40C_1v95.lib``
+     - yes
+     - Timing of the functional mode at each corner, with the measured ``clk_fe_out`` arc from ``clk_bp``
+   * - ``swath_bp_pins.txt``
+     - yes
+     - Pin order by edge, with the supply pins
+   * - ``swath_bp.v``
+     - no
+     - Flat netlist without tap, fill and decap cells
+   * - ``swath_bp.sdc``
+     - no
+     - The block's constraints for the top, with clocks, clock groups and port budgets
+   * - ``swath_bp.gds``
+     - no
+     - Layout with every pin shape on both the pin and the drawing datatype
+   * - ``swath_bp_CORNER.spef``
+     - no
+     - Extracted parasitics of each corner
+
+Each Liberty file is written in a session that loads only its own corner, from the functional constraints without
+their port drivers, so that your drivers take their place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Extraction rules
+   * - ss_100C_1v60
+     - sky130_fd_sc_hd ss, 1.60 V, 100 °C
+     - maximum
+   * - tt_025C_1v80
+     - sky130_fd_sc_hd tt, 1.80 V, 25 °C
+     - nominal
+   * - ff_n40C_1v95
+     - sky130_fd_sc_hd ff, 1.95 V, −40 °C
+     - minimum
+
+The SRAM macros have a typical view only, which every corner uses with 10% early and late derates, so the macro
+arcs at ss and ff are estimates. All cells and wires carry 5% derates for on-chip variation.
