@@ -34,15 +34,12 @@ export LIB_FAST = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(FAST_CORNER).lib $(MACRO_LI
 # Cells kept out
 # Probe and low-power cells as on the platform, and flip-flops with an
 # enable pin, whose scan twins are slower than a mux in front of sdfxtp.
-# Scan flip-flops come only from scan replacement. and2_0 draws its NPC up
-# to its right edge, where the NPC of a decap or buf_1 beside it broke
-# npc.2 (54 markers in run r06).
+# Scan flip-flops come only from scan replacement.
 export DONT_USE_CELLS = \
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
   sky130_fd_sc_hd__lpflow_* \
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
-  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
-  sky130_fd_sc_hd__and2_0
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
 # Synthesis
 export SYNTH_LIB_FILE = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
