@@ -34,6 +34,21 @@ set_mode func
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use [lsearch -all -inline -not -regexp $::env(DONT_USE_CELLS) {__s(e)?df}]
 
+# Swap and2_0 for and2_1
+# and2_0 draws its NPC taller than its neighbors' up to its edges, which left
+# an npc.2 notch wherever a decap or buf_1 abutted it (54 markers in run r06).
+# and2_1 has the same footprint and pins, so each swap keeps its place, and
+# the later repair here may not bring the cell back.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+    replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__and2_1
+    incr swapped
+  }
+}
+set_dont_use sky130_fd_sc_hd__and2_0
+puts "eco: $swapped and2_0 swapped for and2_1"
+
 # Extract the routes at both corners
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 proc extract_routes {} {
