@@ -8,7 +8,7 @@ to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port o
 the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
 notes.
 
-The views described here come from run r06. The project's README, section Targets and results, gives the
+The views described here come from run r07. The project's README, section Targets and results, gives the
 commit of that run and the block's open items.
 
 Placing the block
@@ -25,13 +25,13 @@ corner, and the notch lies at the northwest corner in orientation N.
      - Run
    * - Bounding box
      - 3,770.16 × 2,257.60 um (8,511,513 um²)
-     - r02, unchanged in r06
+     - r02, unchanged in r07
    * - Notch
      - 1,885.08 × 1,128.80 um, from x = 0 to 1,885.08 and y = 1,128.80 to 2,257.60
-     - r02, unchanged in r06
+     - r02, unchanged in r07
    * - Area of the L
      - 6,383,635 um²
-     - r02, unchanged in r06
+     - r02, unchanged in r07
 
 The block has no rows, supply grid or signal wiring in the notch. The abstract obstructs li1 to met5 over the L
 and leaves the notch free, so the front end can be placed and routed there. Your wiring cannot cross the L on
@@ -174,7 +174,7 @@ Insertion delay
 
 The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
 registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
-``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r06,
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r07,
 on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
 block's constraints put on every input.
 
@@ -186,16 +186,16 @@ block's constraints put on every input.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_bp``, 6,639 sinks
-     - 3.033 to 3.365
-     - 1.695 to 1.860
-     - 1.130 to 1.243
+     - 3.037 to 3.367
+     - 1.696 to 1.861
+     - 1.131 to 1.244
    * - ``clk_mem``, 386 sinks
-     - 3.260 to 3.644
-     - 1.757 to 1.960
-     - 1.158 to 1.275
+     - 3.261 to 3.638
+     - 1.760 to 1.958
+     - 1.160 to 1.275
    * - ``clk_fe``, 134 sinks
-     - 3.123 to 3.381
-     - 1.676 to 1.825
+     - 3.123 to 3.380
+     - 1.676 to 1.824
      - 1.110 to 1.212
    * - ``HCLK``, 123 sinks
      - 2.323 to 2.391
@@ -209,7 +209,7 @@ block's constraints put on every input.
 The views leave the port driver out and measure the ``clk_fe_out`` arc from a sharp edge at ``clk_bp``, so your
 own clock driver and its edge take their place. At 20 fF that arc, as the mean of early and late, is 0.38, 0.23
 and 0.15 ns shorter than the last row at ss, tt and ff. Inside the block every register pair of the three related
-clocks is within 0.41 ns at ss, except the pair from the run synchronizer into the dividers, which stays by
+clocks is within 0.43 ns at ss, except the pair from the run synchronizer into the dividers, which stays by
 design and is listed in the README.
 
 Forwarded clock and stave ingest
@@ -246,13 +246,13 @@ where you define ``clk_bp``.
 
 The relations rest on the assertions of the clock unit on the divided clocks and the assertion in ingest that
 checks each ``clk_fe`` edge against the divider phase, which every RTL simulation carries. These lines were
-checked in a static timer on a small top with the views of run r06, at every corner, with front-end registers
+checked in a static timer on a small top with the views of run r07, at every corner, with front-end registers
 on ``clk_fe_out`` at three ingest inputs and at ``stave_ready``. The setup relations move the capture of the
 inputs and of ``stave_ready`` to 48.485 ns after launch, and the hold relations bring both hold checks back to the
 launch edge. Without the hold relations, hold failed at ss by 33 ns on the inputs and 36 ns on ``stave_ready``.
 
 Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
-``stave_ready``. In that top, with the views of run r06, a front-end register clocked straight from the pin and
+``stave_ready``. In that top, with the views of run r07, a front-end register clocked straight from the pin and
 fed straight from ``stave_ready`` kept 0.89 ns of hold slack at ss, 0.44 ns at tt and 0.27 ns at ff, so a
 front-end tree longer than that needs delay on ``stave_ready``.
 
@@ -327,7 +327,7 @@ Shift the chains under these conditions, which the shift constraints and the sca
      - 10.0 ns maximum and 0 minimum from ``scan_clk``
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the three divider flip-flops are on the
-chains, 7,259 in all. The lengths below are those of the scan report of run r06, and run r02 also gave chains
+chains, 7,259 in all. The lengths below are those of the scan report of run r07, and run r02 also gave chains
 of 907 or 908 flip-flops with three lockup latches.
 
 .. list-table::
@@ -354,7 +354,7 @@ Views
 them back against the layout. The read-back compares pins, directions and shapes across the netlist, the DEF,
 the abstract, the three Liberty files and the pin order, checks that the abstract's obstruction equals the L, and
 damages one view at a time to see each damage caught. ``make handoff-check`` repeats the read-back, and ``make
-handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r06, whose
+handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r07, whose
 commit the README gives, and the sign-off run's rebuilt check compares them with the views just built, the
 Liberty figures within 1%.
 

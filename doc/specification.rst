@@ -528,7 +528,7 @@ which holds the internal clock insertion, the register and the wire to the pin.
 The ingest ports are timed from the forwarded clock at the pin, so the neighbor's 17 ns covers its
 register, its clock insertion from ``clk_fe_out`` and the abutting wire, and the block keeps 30.0 ns for a
 path of a few hundred micrometers. The plan had the clk_fe tree at the ingest registers lag the ``clk_fe_out`` pin.
-As built, the pin comes after the ingest registers (at ss 4.44 ns against 3.12 to 3.38 ns in run r06), which leaves input hold a margin of the 1.0 ns
+As built, the pin comes after the ingest registers (at ss 4.44 ns against 3.12 to 3.38 ns in run r07), which leaves input hold a margin of the 1.0 ns
 minimum and more, and takes that lag from the hold of ``stave_ready`` at the neighbor (see the integration notes).
 
 The beam and bus ports are timed from the mean clock arrival at the block's registers, as the sign-off reads
@@ -620,11 +620,12 @@ The insertion and skew report reads the routed DEF at ss and writes each branch 
 its sinks and each pair of ends with the skew range of its register pairs. ``flow/clock_balance.py`` then adds or
 takes away the fewest ``clkbuf_2`` pads (about 0.19 ns each at ss) that bring every pair and each clock's spread
 within 0.4 ns with every end 0.15 ns inside its insertion limit, and the stage routes the changed nets and
-repairs once more. In run r06 it added pads at three clk_bp, one clk_mem and one clk_fe register end and took
+repairs once more. In run r07 it added pads at three clk_bp, one clk_mem and one clk_fe register end and took
 one away from a history gate and from a merge gate, and the worst cross-clock skew at ss fell from 0.57 to
-0.41 ns.
+0.43 ns. The stage also swaps every ``and2_0`` for the ``and2_1`` of the same footprint, whose NPC layer does not
+break npc.2 beside a decap.
 
-.. list-table:: Stage delays at ss with the late derate, run r06
+.. list-table:: Stage delays at ss with the late derate, run r07
    :header-rows: 1
 
    * - Stage
@@ -650,7 +651,7 @@ one away from a history gate and from a merge gate, and the worst cross-clock sk
    * - Tree below a trunk end or a lane root
      - 0.8 to 1.3
 
-.. list-table:: Insertion delay and skew, extracted, run r06 (ns)
+.. list-table:: Insertion delay and skew, extracted, run r07 (ns)
    :header-rows: 1
 
    * - Corner
@@ -660,15 +661,15 @@ one away from a history gate and from a merge gate, and the worst cross-clock sk
      - Worst cross-clock pair
      - Least hold slack of a pair
    * - ss_100C_1v60
-     - 3.03 to 3.37
+     - 3.04 to 3.37
      - 3.26 to 3.64
      - 3.12 to 3.38
-     - 0.41
+     - 0.43
      - 0.23
    * - tt_025C_1v80
      - 1.70 to 1.86
      - 1.76 to 1.96
-     - 1.68 to 1.83
+     - 1.68 to 1.82
      - 0.24
      - 0.18
    * - ff_n40C_1v95
