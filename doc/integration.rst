@@ -122,16 +122,16 @@ share below leaves the rest to your grid up to the block's pins.
      - Left to the top
      - Source
    * - Measured, every met5 strap held at the supply over its whole length
-     - 0.5 mV (0.03%)
+     - 0.51 mV (0.03%)
      - 53.5 mV (2.97%)
-     - run r03
+     - run r07
    * - Straps fed at their ends alone
      - about 8 mV (0.44%)
      - 46 mV (2.56%)
      - derived, not measured
 
 The measured figure holds every met5 pin shape at the supply, as the sign-off's drop check feeds a block's pins,
-which a grid that joins the straps end-on does not. The derived figure takes the 105.25 mW of run r03 spread
+which a grid that joins the straps end-on does not. The derived figure takes the 105.25 mW of run r03 (106.78 mW in r07) spread
 evenly over the 6.322 mm² core (9.2 mA/mm²), 0.0178 Ω/um of strap (0.0285 Ω per square over 1.6 um) and a band
 of 27.2 um for each strap. A southern strap of
 3,761 um fed from both ends then drops r × J × P × L² / 8 = 7.9 mV, and an arm strap of 1,879 um fed from the east

@@ -70,6 +70,42 @@ core of the L.
      - 37,174
      - not rechecked
      - not rechecked
+   * - r05
+     - 42b4b82
+     - 5
+     - GDS, whole sign-off run stopped in DRC
+     - met (func, extracted)
+     - 0
+     - met in both modes; clock slew at tt and slew at ss fail
+     - 0
+     - 0 in the router's log; LVS passes, DRC not finished
+     - 36,998
+     - not rechecked
+     - 46.0% at placement
+   * - r06
+     - 55453fc
+     - 5
+     - GDS, whole sign-off run with --record
+     - +0.476 (func, extracted)
+     - 0
+     - met in both modes (+0.113 at ff)
+     - 0
+     - 0 in the router's log; DRC 54 npc.2
+     - 36,998
+     - 0.525 (after the tree and repair)
+     - 46.0% at placement
+   * - r07
+     - cee00fb
+     - 5
+     - GDS, whole sign-off run with --record
+     - +0.476 (func, extracted)
+     - 0
+     - met in both modes (+0.113 at ff)
+     - 0
+     - 0 in the router's log and in DRC
+     - 36,998
+     - 0.525 (after the tree and repair)
+     - 46.0% at placement
 
 Records
 -------
@@ -84,3 +120,9 @@ Records
   ``r03_signoff.txt`` and ``r03_clock_skew.txt``.
 * ``r04_shift_and_electrical.rst``: the fix of the shift-mode timing and electrical misses, with ``r04_timing.txt``
   and ``r04_clock_skew.txt``.
+* ``r05_tree_and_balance.rst``: the scripted clock tree, the ECO balance after routing, the run synchronizer on the
+  tree and the notch pins, and a whole run that failed on slew, with ``r05_signoff.txt`` and ``r05_clock_skew.txt``.
+* ``r06_npc.rst``: the tree with the 0.15 ns slew aim, and a whole run that failed DRC on npc.2 beside ``and2_0``,
+  with ``r06_signoff.txt`` and ``r06_clock_skew.txt``.
+* ``r07_closure.rst``: the closing layout and its whole sign-off run with ``--record``, with ``r07_signoff.txt``,
+  ``r07_clock_skew.txt`` and the sign-off record ``signoff.csv``.
