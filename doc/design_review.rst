@@ -8,6 +8,14 @@ design's own hazards. A fault was kept only with a case that shows it. Rows 1 to
 and rows 12 to 17 from a second review of the fixed plan. The specification and the interface document carry
 all the fixes.
 
+Rows 18 to 26 come from a review of the changed clock unit, in which the dividers take their run signal from a
+synchronizer on the port clock and the clk_bp domain recovers the divider phase from a clk_fe toggle. That
+review read the requirements and the changed sections of the specification (Clocks, Resets, Modes and scan)
+alone, and worked core reset entry and exit at each divider phase, releases seen one edge apart by the two
+synchronizers, the first divided edges after release, scan shift and test mode, and power-up from any divider
+state edge by edge. Rows 20 and 21 concern the bus handshake, whose outcome the interface document already
+states and which the change did not touch.
+
 Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
 ``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs
 that measured them are named in ``runs/``.
@@ -63,7 +71,8 @@ that measured them are named in ``runs/``.
        part way through a load.
      - Serious
      - In test mode each domain's reset comes straight from its port through a mux in the reset synchronizer.
-     - Scan shift simulation through every chain with alternating and all-zero patterns (planned)
+     - Scan shift simulation through every chain with alternating, all-zero and all-one patterns
+       (``make scan-shift``, in CI and in ``make signoff``)
    * - 6
      - Stopping the dividers asynchronously cut clock pulses short. ``rst_bp_n`` falling 0.3 ns after a clk_mem
        rise gave the macros a high pulse of about 0.5 ns, below their 0.978 ns minimum pulse width, and sent
@@ -167,3 +176,75 @@ that measured them are named in ``runs/``.
        corner's x. The 1.35 mm run from the pin to the unit is now part of the insertion budget, which leaves
        clk_bp 0.11 ns of margin (derived).
      - CI floorplan check (pin sides), insertion and skew report (``make clock-skew``)
+   * - 18
+     - A short core reset shortened the clk_fe low phase, as the changed plan was written. ``rst_bp_n`` low
+       across one or two ``clk_bp`` port edges stops the dividers from state 10 into 00, and with only the two
+       dividers and their run synchronizer the group cannot tell that clk_fe fell one edge ago rather than two,
+       so it restarts after one low cycle and sends a 36.4 ns clk_fe period to the front end.
+     - Serious
+     - The plan now names the third divider flip-flop, which records that clk_fe was low in the previous cycle,
+       and the divider group has five flip-flops. The dividers leave 00 only when it is set. The RTL had kept
+       it from the first clock unit.
+     - clock_pulses (pulses of 0.5 to 9 ``clk_bp`` cycles at four phases), the pulse assertions on the dividers
+       and the forwarded clock monitor in every run
+   * - 19
+     - Read literally, the scan exclusion put the new run synchronizer on a chain. Only "the dividers" were
+       named as left off, but the run synchronizer is clocked from the ``clk_bp`` port, which is held low in
+       shift, so its chain would not shift.
+     - Serious
+     - The plan names the whole divider group (five flip-flops) as off the chains. Scan replacement leaves every
+       flip-flop on the port clock as it is.
+     - Scan shift simulation through every chain (``make scan-shift``), CI floorplan check (plain flip-flops only
+       on the port clock)
+   * - 20
+     - An access waiting for the core when ``rst_bp_n`` asserts could, in one reading, hold ``HREADYOUT`` low for
+       the whole reset and then be performed after it, leaving SHIFT at a written value.
+     - Serious in that reading
+     - None needed. The interface document, section Resets, states that such an access ends with ERROR within
+       five HCLK edges unless its acknowledgement was already on the bus side, and that the core registers
+       hold their reset values. The handshake is four-phase, with request and acknowledge low at reset.
+     - core_reset (access in flight at the reset, accesses during it and in the first cycle after it)
+   * - 21
+     - A bus reset alone during a core access could, in one reading, perform the access with cleared address or
+       data.
+     - Serious in that reading
+     - None needed. The interface document, section Resets, states that a write in progress at a bus reset may
+       or may not be performed and a read's result is discarded.
+     - bus_reset
+   * - 22
+     - Read literally, the first write window after the phase locks would rise at a clk_mem rising edge.
+     - Minor
+     - The plan now says that ``write_window`` loads ``bp_phase[1]``, so it moves only at clk_mem falling edges,
+       and the partial clk_fe cycle at lock has no window. The RTL built it so.
+     - Assertion in ``clock_reset`` that the window never moves at a clk_mem rising edge, in every run
+   * - 23
+     - The phase counter needs a flag to tell waiting from running, since 00 occurs in both. A counter that
+       counts only when not at 00 sticks there and gives the macros half their request slots.
+     - Minor
+     - The plan names ``phase_valid``, cleared by the clk_bp domain reset and set at the first seen clk_fe
+       edge. The counter counts only while it is set.
+     - Assertions in ``clock_reset``: the recovered phase equals the dividers in every cycle once valid, and it
+       stays at 00 with the window closed before
+   * - 24
+     - Leaving test mode with ``rst_bp_n`` high lets the phase logic run from scan data and load requests at
+       clk_mem rising edges, and a divided root that switches back from ``scan_clk`` can give a short pulse.
+     - Minor
+     - The plan gives the exit sequence: leave test mode with both resets low, hold ``rst_bp_n`` low for at
+       least four ``clk_bp`` cycles with the clock running, and reload the coefficient macro.
+     - None. No run leaves test mode, and the scan shift simulation enters it only.
+   * - 25
+     - Read literally, the crossing rule failed for ingest's writes to the history macros, whose address and
+       data change at every clk_fe rising edge, which is also a clk_mem rising edge.
+     - Minor
+     - The plan now allows a signal that a qualifier disables at the shared edge, and says that the window
+       qualifies the history port's chip select, write enable and clock gate enable together, as the RTL does.
+     - ping_history and every run against the model, the assertion that the window never moves at a clk_mem
+       rising edge
+   * - 26
+     - A core reset pulse that no ``clk_bp`` port edge samples resets every domain but leaves the dividers and
+       ``clk_fe_out`` running, which the reset table contradicted.
+     - Minor
+     - The reset table now says so, and gives four ``clk_bp`` cycles as the least pulse that stops
+       ``clk_fe_out`` after its last full pulse. The phase recovers at the next clk_fe edge after the domains
+       run.
+     - clock_pulses (pulses of half a cycle), the phase assertions in ``clock_reset``

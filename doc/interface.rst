@@ -490,8 +490,10 @@ Core reset
        completes normally (a read then returns the value read). RUN is cleared and CONTROL writes of RUN have
        no effect. CONTROL and BUS_STATUS work as usual.
      - CORE_RESET reads 0 from the data phase after the fourth HCLK edge, and core accesses sampled from the
-       fifth edge on are served. The core registers hold their reset values and the coefficient contents are
-       undefined.
+       fifth edge on are served. A coefficient access also waits until the core has seen the first clk_fe
+       edge, about 13 ``clk_bp`` edges after release, which adds wait states to one sampled at
+       the fifth to seventh HCLK edge. The core registers hold their reset values and the coefficient contents
+       are undefined.
    * - ``irq``
      - Falls at the second HCLK edge, since IRQ_STATUS and IRQ_ENABLE clear
      - Follows IRQ_STATUS and IRQ_ENABLE

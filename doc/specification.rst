@@ -380,29 +380,47 @@ these clocks and no others. Setup is checked at ss_100C_1v60 and hold at ss_100C
 5% OCV.
 
 The dividers in ``clock_reset`` are plain flip-flops without reset, clocked from the ``clk_bp`` port ahead of
-its test mux and left off the scan chains. A two-flop synchronizer on the clk_bp tree turns ``rst_bp_n`` into
-their run signal, which the divider replica described below reads as well, so that the replica takes nothing from
-a register of the port clock. Each of the four roots passes a test mux (``clock_mux``) that selects ``scan_clk`` in test
+its test mux and left off the scan chains. Besides the divide-by-2 and divide-by-4 flip-flops there is a third
+that records that clk_fe was low in the previous cycle, for the restart rule below. A two-flop synchronizer of
+``rst_bp_n`` on the same port clock gives them their run signal. These five flip-flops form the divider group,
+whose only inputs are ``rst_bp_n`` and its own state, so no register on a clock tree launches into the group
+and no register of the group launches into a tree. Each of the four roots passes a test mux (``clock_mux``) that selects ``scan_clk`` in test
 mode. The muxes take clk_bp and HCLK from their ports and clk_mem and clk_fe from the divide-by-2 and
 divide-by-4 flip-flops. The generated clocks clk_mem and clk_fe are defined on the outputs of their test muxes, and
 ``clk_fe_out`` is the clk_fe root through a buffer. clk_mem and clk_fe rise with clk_bp, and clk_fe rises on
 every other clk_mem rise.
 
-A replica of the dividers in the clk_bp domain, ``bp_phase[1:0]``, always equals {clk_fe divider, clk_mem
-divider} and runs through 11, 10, 01, 00 from a start. In the clk_bp cycle in which it is seen, ``bp_phase[0]``
-= 0 means that the edge ending the cycle is also a clk_mem rising edge, and ``bp_phase`` = 00 means that this
-edge is also a clk_fe rising edge.
+The clk_bp domain learns the phase of the dividers through an ordinary synchronous crossing. A flip-flop on
+the clk_fe tree toggles at every clk_fe rising edge, and a clk_bp register samples it, with a second one
+behind. The two differ in exactly the clk_bp cycle that starts one clk_bp edge after a clk_fe rising edge, in
+which the dividers stand at {clk_fe, clk_mem} = 10. At the end of that cycle the flag ``phase_valid`` is set
+and the phase counter ``bp_phase[1:0]`` loads 01. While ``phase_valid`` is set the counter counts down through
+00, 11, 10, 01, and it loads 01 again at every clk_fe edge that is seen. The toggle is cleared by the clk_fe
+domain reset, and the sampling registers, the flag and the counter by the clk_bp domain reset, so after a
+core reset no change is seen until the clk_fe domain runs. Until the first clk_fe edge
+after a reset has been seen, ``phase_valid`` is 0, ``bp_phase`` stays at 00 and ``write_window`` is low. From
+then on ``bp_phase`` equals {clk_fe divider, clk_mem divider} in every clk_bp cycle, until the next core reset.
+In the clk_bp cycle in which it is seen, ``bp_phase[0]`` = 0 means that the edge ending the cycle is also a
+clk_mem rising edge, and ``bp_phase`` = 00 means that this edge is also a clk_fe rising edge.
+
+While ``bp_phase`` waits at 00, the clk_bp domain starts nothing that another clock samples. Every macro
+request and the host's offer of a coefficient cycle load only in cycles with ``bp_phase[0]`` = 1, and every
+clk_bp register that ingest samples loads only in cycles with ``bp_phase`` other than 00. Register accesses
+from the bus, which stay in the clk_bp domain, are served as usual.
 
 A signal that crosses from one of these clocks to another changes only at edges that the receiving clock
-does not sample. Every clk_bp signal that the clk_mem domain samples (macro inputs, chip selects, the
+does not sample, or is disabled at them by a qualifier that does not change there. Every clk_bp signal that the clk_mem domain samples (macro inputs, chip selects, the
 enables of the macros' clock gates and the wrappers' registers) changes only at clk_bp edges that are
 clk_mem falling edges, which end the cycles with ``bp_phase[0]`` = 1. Every clk_bp signal that ingest
 samples on clk_fe (``run``, ``switch_request``, ``filter_seq`` and ``filter_released``) comes from a clk_bp
 register that does not load in a cycle with ``bp_phase`` = 00, so it never changes at a clk_fe rising edge.
-Ingest's history writes are enabled by the clk_bp register ``write_window`` in ``clock_reset``, which is high
-exactly in the two middle clk_bp cycles of each clk_fe cycle (``bp_phase`` 10 and 01). Each write is
-therefore sampled at the clk_mem edge in the middle of the clk_fe cycle, where neither the window nor
-ingest's registers change. Hardware and RTL simulation take the value from before a shared edge, but a
+Ingest's history writes are enabled by the clk_bp register ``write_window`` in ``clock_reset``, which loads
+``bp_phase[1]`` and is therefore high exactly in the two middle clk_bp cycles of each clk_fe cycle (``bp_phase``
+10 and 01). It moves only at clk_mem falling edges, and the partial clk_fe cycle in which ``phase_valid`` is
+set has no window. The window qualifies the history port's chip select, write enable and clock gate enable
+together, so each write is sampled at the clk_mem edge in the middle of the clk_fe cycle, where neither the
+window nor ingest's registers change. At the clk_fe rising edges, where ingest's address and data do change,
+the port is disabled. Hardware and RTL simulation take the value from before a shared edge, but a
 netlist simulation without delays updates a divided clock together with the clk_bp registers, so without
 this rule a receiving register there would take the new value. Paths from clk_mem or clk_fe into clk_bp
 need no such rule.
@@ -444,8 +462,14 @@ a chain shifts.
        synchronizer passes it to the bus side as CORE_RESET, which clears RUN, holds it at 0 and answers core
        accesses with ERROR. Coefficient macro contents are undefined afterwards, so you reload the taps and
        both pages, then SHIFT, then set RUN. After release the clk_bp domain runs two clk_bp edges later, the
-       dividers restart on the third clk_bp edge, and the clk_mem and clk_fe domains run two edges of their clocks
-       after that. Ingest then accepts and drops staves until a ``stave_period`` transfer arrives with RUN high.
+       dividers restart on the third clk_bp edge (one edge earlier or later, since their synchronizer is on
+       the port clock), and the clk_mem and clk_fe domains run two edges of their clocks after that. The first
+       clk_fe edge of the running clk_fe domain is seen in the clk_bp domain two clk_bp edges later, and
+       ``bp_phase`` is valid from there, about 13 clk_bp edges after release. Ingest then accepts and drops
+       staves until a ``stave_period`` transfer arrives with RUN high. A pulse of ``rst_bp_n`` that no
+       ``clk_bp`` port edge samples resets every domain but leaves the dividers and ``clk_fe_out`` running, and
+       a pulse that one or two edges sample stops them for at least two ``clk_bp`` cycles of low clk_fe. Hold
+       ``rst_bp_n`` low for at least four ``clk_bp`` cycles to stop ``clk_fe_out`` after its last full pulse.
    * - Bus (``HRESETn``)
      - The bus registers, RUN, the handshake request and the synchronizers of the acknowledgement and the
        interrupt clear. The core-reset status keeps running through a bus reset, so CORE_RESET is current as
@@ -476,12 +500,17 @@ Modes and scan
      - 1
      - scan_clk
 
-All flip-flops except the dividers are scan flip-flops on eight chains of
+All flip-flops except the five of the divider group are scan flip-flops on eight chains of
 balanced length, stitched by placement. A chain passes from one clock tree to another only through a lockup
 latch, and no chain ends on the first stage of a synchronizer. In test mode all roots run on ``scan_clk``
 through their test muxes, so the dividers are bypassed, the domain resets come from their ports, and the macros'
 chip selects are held inactive. Each lane of both engines and each port of each macro has a clock gate
 (``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``), whose test enable is ``scan_en``.
+
+Every register but the divider group holds scan data after test mode, and a divider root that switches back from
+``scan_clk`` can give one short pulse. You therefore leave test mode with ``rst_bp_n`` and ``HRESETn`` low,
+hold ``rst_bp_n`` low for at least four ``clk_bp`` cycles with ``clk_bp`` running, and reload the coefficient
+macro, whose contents are undefined.
 
 Timing budgets
 --------------

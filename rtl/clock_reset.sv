@@ -20,25 +20,27 @@ module clock_reset (
   output logic write_window
 );
 
-  logic run;
+  logic divider_run;
   logic div2_q;
   logic div4_q;
   logic fe_low_q;
   logic restart;
-  logic phase_fe_low;
-  logic phase_restart;
+  logic fe_toggle;
+  logic fe_seen;
+  logic fe_seen_last;
+  logic fe_edge_seen;
+  logic phase_valid;
   logic core_reset_async_n;
 
-  // Synchronize run on the clk_bp tree
-  // The divider phase replica below must read run from a register on its own
-  // tree, since a launch from the port clock lands 3 ns or more ahead of the
-  // tree's registers. The dividers read it from the tree instead, a pair whose
-  // late launch leaves hold safe.
-  synchronizer u_run_sync (
-    .clk   (clk_bp_root),
+  // Synchronize run on the port clock
+  // The dividers and this synchronizer form the divider group ahead of the
+  // test muxes. Its only inputs are rst_bp_n and its own state, so no tree
+  // register launches into it.
+  synchronizer u_divider_run_sync (
+    .clk   (clk_bp),
     .rst_n (1'b1),
     .d     (rst_bp_n),
-    .q     (run)
+    .q     (divider_run)
   );
 
   // Divide the port clock
@@ -49,7 +51,7 @@ module clock_reset (
   // divided clocks rise in the same simulation step as clk_bp, so every
   // domain samples the values from before the shared edge.
   always_ff @(posedge clk_bp) begin
-    restart = run & (div4_q | fe_low_q);
+    restart = divider_run & (div4_q | fe_low_q);
     fe_low_q = ~div4_q;
     div4_q = div2_q ? div4_q : (restart & ~div4_q);
     div2_q = restart & ~div2_q;
@@ -84,21 +86,49 @@ module clock_reset (
     .clk_out (hclk_root)
   );
 
-  // Replicate divider phase
-  assign phase_restart = run & (bp_phase[1] | phase_fe_low);
+  // Toggle at every clk_fe edge
+  always_ff @(posedge clk_fe_root or negedge rst_fe_sync_n) begin
+    if (!rst_fe_sync_n) begin
+      fe_toggle <= 1'b0;
+    end else begin
+      fe_toggle <= ~fe_toggle;
+    end
+  end
 
-  always_ff @(posedge clk_bp_root) begin
-    bp_phase[0] <= phase_restart & ~bp_phase[0];
-    bp_phase[1] <= bp_phase[0] ? bp_phase[1] : (phase_restart & ~bp_phase[1]);
-    phase_fe_low <= ~bp_phase[1];
+  // Recover the divider phase on the clk_bp tree
+  // The toggle is sampled as an ordinary synchronous path. Its change shows in
+  // the cycle after a clk_fe edge, where the dividers stand at 10, so the
+  // counter loads 01 at the end of it and counts down from there.
+  assign fe_edge_seen = fe_seen ^ fe_seen_last;
+
+  always_ff @(posedge clk_bp_root or negedge rst_bp_sync_n) begin
+    if (!rst_bp_sync_n) begin
+      fe_seen <= 1'b0;
+      fe_seen_last <= 1'b0;
+      phase_valid <= 1'b0;
+      bp_phase <= 2'b00;
+    end else begin
+      fe_seen <= fe_toggle;
+      fe_seen_last <= fe_seen;
+      if (fe_edge_seen) begin
+        phase_valid <= 1'b1;
+        bp_phase <= 2'b01;
+      end else if (phase_valid) begin
+        bp_phase <= bp_phase - 2'd1;
+      end
+    end
   end
 
   // Open the history write window
   // It is high in the two middle clk_bp cycles of each clk_fe cycle (bp_phase
   // 10 and 01) and moves only at clk_mem falling edges, so a clk_fe write is
   // sampled at the clk_mem edge in the middle of the clk_fe cycle alone.
-  always_ff @(posedge clk_bp_root) begin
-    write_window <= bp_phase[1];
+  always_ff @(posedge clk_bp_root or negedge rst_bp_sync_n) begin
+    if (!rst_bp_sync_n) begin
+      write_window <= 1'b0;
+    end else begin
+      write_window <= bp_phase[1];
+    end
   end
 
   // Synchronize domain resets
@@ -152,8 +182,8 @@ module clock_reset (
   // Check divided clock pulses
   // clk_mem is high for one clk_bp cycle and low for at least one, clk_fe high
   // for two and low for at least two, and clk_fe rises only with clk_mem.
-  // The checks rest while rst_bp_n is low, because the dividers and their
-  // replica have no reset and may start in any state.
+  // The checks rest while rst_bp_n is low, because the dividers have no reset
+  // and may start in any state.
   property mem_high_single;
     @(posedge clk_bp) disable iff (!rst_bp_n) div2_q |=> !div2_q;
   endproperty
@@ -174,15 +204,44 @@ module clock_reset (
     @(posedge clk_bp) disable iff (!rst_bp_n) $rose(div4_q) |-> div2_q;
   endproperty
 
-  property phase_matches_dividers;
-    @(posedge clk_bp) disable iff (test_mode || !rst_bp_n) bp_phase === {div4_q, div2_q};
-  endproperty
-
   assert property (mem_high_single);
   assert property (fe_high_full);
   assert property (fe_high_bounded);
   assert property (fe_low_full);
   assert property (fe_rises_with_mem);
+
+`ifndef SYNTHESIS
+  // Arm the phase checks at the first clk_fe domain reset
+  // Before it the toggle holds no defined state. A random start in simulation
+  // can also leave a reset low with no falling edge while clk_fe is stopped,
+  // which keeps the toggle from clearing until the next reset.
+  logic fe_reset_seen = 1'b0;
+
+  always @(negedge rst_fe_sync_n) begin
+    fe_reset_seen <= 1'b1;
+  end
+
+  // The recovered phase equals the dividers in every cycle once it is valid
+  property phase_matches_dividers;
+    @(posedge clk_bp) disable iff (test_mode || !rst_bp_n || !fe_reset_seen)
+      phase_valid |-> bp_phase == {div4_q, div2_q};
+  endproperty
+
+  // The window never moves at a clk_mem rising edge
+  property window_still_at_mem_edge;
+    @(posedge clk_bp) disable iff (test_mode || !rst_bp_n || !fe_reset_seen)
+      phase_valid && !bp_phase[0] |=> $stable(write_window);
+  endproperty
+
+  // Nothing is seen before the dividers run
+  property phase_waits_for_clk_fe;
+    @(posedge clk_bp) disable iff (test_mode || !rst_bp_n || !fe_reset_seen)
+      !phase_valid |-> bp_phase == 2'b00 && !write_window;
+  endproperty
+
   assert property (phase_matches_dividers);
+  assert property (window_still_at_mem_edge);
+  assert property (phase_waits_for_clk_fe);
+`endif
 
 endmodule

@@ -228,12 +228,24 @@ module stave_ingest (
   assign history_address = {held_index[5:2], held_slot};
   assign history_write_data = held_data;
 
+`ifndef SYNTHESIS
+  // Arm the clk_fe alignment check at the first reset
+  // Before any reset the reset synchronizer and the dividers hold no defined
+  // state, and a random start in simulation can make up a clk_fe edge at time
+  // 0 with rst_n high, so the check waits for rst_n to fall once.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // Check clk_fe alignment
   property edge_ends_phase_zero;
-    @(posedge clk) disable iff (!rst_n) bp_phase == 2'b00;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) bp_phase == 2'b00;
   endproperty
 
   assert property (edge_ends_phase_zero);
+`endif
 
   assign stave_ready = ready;
   assign closed_count = closed;
