@@ -286,7 +286,19 @@ signoff: $(FINAL_GDS)
 	  "scan shift through every chain=$(MAKE) --no-print-directory scan-shift" \
 	  "no unknown control output after reset=$(MAKE) --no-print-directory xcheck" \
 	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
+	  "supply feed points of the final layout=$(MAKE) --no-print-directory power-sources-check" \
 	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
+
+# Feed points of the supply straps
+# The sign-off's drop check feeds VDD and VSS only at the met5 strap ends that
+# the top can reach, which the configuration includes from a generated file.
+POWER_SOURCES := signoff/$(DESIGN_NAME).sources.toml
+.PHONY: power-sources power-sources-check
+power-sources:
+	python3 scripts/power_sources.py --def $(basename $(FINAL_DB)).def --out $(POWER_SOURCES)
+
+power-sources-check:
+	python3 scripts/power_sources.py --def $(basename $(FINAL_DB)).def --out $(POWER_SOURCES) --check
 
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.

@@ -112,30 +112,60 @@ straps from above. Your grid meets them end-on in met5 at the west and east edge
 southern half and at the east edge for the arm, whose west end faces the front end in the notch.
 
 Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
-share below leaves the rest to your grid up to the block's pins.
+drop below is measured from the strap ends, so the rest is left to your grid up to those ends. The figures were
+measured on the layout of run r07 with the end feed points, by the sign-off's static drop check at the typical
+corner and the workload's power of 106.78 mW. Each rail is fed only where your grid meets it: both ends of every
+southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Drop per rail
+   * - Rail
+     - Worst drop in the block
+     - Where (um)
      - Left to the top
-     - Source
-   * - Measured, every met5 strap held at the supply over its whole length
-     - 0.51 mV (0.03%)
-     - 53.5 mV (2.97%)
-     - run r07
-   * - Straps fed at their ends alone
-     - about 8 mV (0.44%)
-     - 46 mV (2.56%)
-     - derived, not measured
+   * - ``VDD``
+     - 6.57 mV (0.36%)
+     - (2,444.9, 802.4), below the clock unit
+     - 47.4 mV (2.64%)
+   * - ``VSS``
+     - 6.57 mV (0.36%)
+     - (2,453.2, 816.0), below the clock unit
+     - 47.4 mV (2.64%)
 
-The measured figure holds every met5 pin shape at the supply, as the sign-off's drop check feeds a block's pins,
-which a grid that joins the straps end-on does not. The derived figure takes the 105.25 mW of run r03 (106.78 mW in r07) spread
-evenly over the 6.322 mm² core (9.2 mA/mm²), 0.0178 Ω/um of strap (0.0285 Ω per square over 1.6 um) and a band
-of 27.2 um for each strap. A southern strap of
-3,761 um fed from both ends then drops r × J × P × L² / 8 = 7.9 mV, and an arm strap of 1,879 um fed from the east
-end alone drops r × J × P × L² / 2 = 7.9 mV.
+The drop is highest in a band across the middle of the southern half, from about x = 1,750 to 2,500 um, where
+the straps are farthest from both edges and the clock unit and the beamformers draw most of their current. The
+arm's worst point is its southwest corner, which the met4 straps tie to that band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Power (mW)
+     - Worst drop, VDD and VSS (mV)
+     - Where (um)
+   * - Southern half, west of x = 1,885
+     - 30.2, of which 20.2 in the four history SRAMs
+     - 6.33 and 6.37
+     - x = 1,885, at the middle of the straps
+   * - Southern half, east of x = 1,885
+     - 40.8
+     - 6.57 and 6.57
+     - (2,445, 802) and (2,453, 816)
+   * - Northeast arm
+     - 35.8, of which 18.8 in the five SRAMs
+     - 6.44 and 6.42
+     - (2,111, 1,129) and (2,049, 1,140)
+
+Before this measurement, the drop for the same feed was estimated at 7.9 mV from the power spread evenly over the
+core and from met5 alone, with a band of 27.2 um for each strap (0.0178 Ω/um over 1.6 um). The power of each
+region matches that even spread within 1%. The measured drop is lower because the met1 rails, five of each net
+under every strap, run east-west too (0.052 Ω/um together) and carry about a quarter of the current along the
+straps wherever there are rows. The met4 straps also share the current between neighboring straps and between the
+arm and the southern half. The uneven current along x works the other way, because it gathers near the middle of
+the southern straps, and with met5 alone it would raise the southern estimate to 9.4 mV. Of the measured drop,
+about 0.5 mV lies in the met4 straps, met1 rails and vias below met5 (0.51 mV in run r07 with every strap held at
+the supply along its whole length).
 
 Clocks
 ------

@@ -1,6 +1,6 @@
 # Swath beam processor sign-off
 
-include = "signoff/swath_bp.limits.toml"
+include = ["signoff/swath_bp.limits.toml", "signoff/swath_bp.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -34,6 +34,9 @@ built = "$build/swath_bp/handoff/swath_bp_*.lib"
 committed = "views/swath_bp_pins.txt"
 built = "$build/swath_bp/handoff/swath_bp_pins.txt"
 
+# The supplies are fed only at the met5 strap ends that the top reaches (the
+# west and east edges, and the east edge alone for the arm), listed in the
+# included sources file that make power-sources writes from the final DEF
 [power]
 workload = "test=workload"
 
