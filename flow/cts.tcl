@@ -448,8 +448,13 @@ create_ndr -name clock_trunk -spacing *2
 foreach net [get_nets -of_objects [get_pins -of_objects $placed_by_hand -filter "direction == output"]] {
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
+# The port's own 0.47 mm from the pin to its buffer gets the same rule. Left
+# to the router, it took 0.094 pF in one layout and 0.064 pF in another over
+# the same track, from its neighbors alone, and the slower edge made every
+# clock 0.15 ns later at ss.
 create_ndr -name clock_port -spacing *2 -width *2
 assign_ndr -ndr clock_port -net [get_full_name [get_nets -of_objects [get_pins u_clock_reset.u_bp_mux.u_cell/A0]]]
+assign_ndr -ndr clock_port -net [get_full_name [get_nets -of_objects [get_ports clk_bp]]]
 
 # Repair timing at both corners
 # Setup is repaired at the slow corner and hold at both, each with a margin
