@@ -15,7 +15,7 @@ HANDOFF_TEXT := $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS
   $(HANDOFF)/$(DESIGN_NAME)_pins.txt
 HANDOFF_VIEWS := $(HANDOFF_TEXT) $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).sdc $(HANDOFF)/$(DESIGN_NAME).gds
 PYTHON_EXE ?= python3
-.PHONY: handoff handoff-check handoff-views
+.PHONY: handoff handoff-check handoff-views handoff-top
 
 # Libraries and extraction rules of each corner
 HANDOFF_LIBS_$(SLOW_CORNER) = $(LIB_SLOW)
@@ -87,7 +87,7 @@ $(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff_gds.sha
 CHECK_HANDOFF = $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) \
   --design $(DESIGN_NAME) --corners $(HANDOFF_CORNERS) $(if $(HANDOFF_PLACED),--placed) --self-test
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) handoff-top
 	@mkdir -p $(OUT)/reports
 	$(CHECK_HANDOFF) 2>&1 | tee $(OUT)/reports/handoff_check.txt
 
@@ -99,3 +99,90 @@ handoff-check:
 handoff-views: $(HANDOFF_TEXT)
 	@mkdir -p views
 	cp $(HANDOFF_TEXT) views/
+
+# Views test top
+# A small top places the abstract, routes to every block pin, meets the
+# supply straps with a ring and times the three Liberty views against the
+# block's own timing on its extracted wires. Each stage saves its database
+# and reruns only when its stamp changes. The test runs on 4 threads.
+HANDOFF_TOP := $(OUT)/handoff_top
+HANDOFF_TOP_CASE := tests/cases/top_views
+HANDOFF_TOP_THREADS := 4
+HANDOFF_TOP_ENV = THREADS=$(HANDOFF_TOP_THREADS) CASE_DIR=$(HANDOFF_TOP_CASE) BLOCK_LEF=$(HANDOFF)/$(DESIGN_NAME).lef
+$(HANDOFF_TOP)/%: private NUM_CORES = $(HANDOFF_TOP_THREADS)
+
+STAMP_FILES_handoff_top_floorplan := $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_TOP_CASE)/floorplan.tcl \
+  $(HANDOFF_TOP_CASE)/top_views.v
+STAMP_FILES_handoff_top_power := $(HANDOFF_TOP)/1_floorplan.odb $(HANDOFF_TOP_CASE)/power.tcl
+STAMP_FILES_handoff_top_place := $(HANDOFF_TOP)/2_power.odb $(HANDOFF_TOP_CASE)/place.tcl
+STAMP_FILES_handoff_top_route := $(HANDOFF_TOP)/3_place.odb $(HANDOFF_TOP_CASE)/route.tcl
+STAMP_FILES_handoff_top_checks := $(HANDOFF_TOP)/4_route.odb $(HANDOFF_TOP_CASE)/check_routes.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_handoff_top_$(corner) := $(HANDOFF_TOP)/4_route.odb \
+  $(HANDOFF)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_LIBS_$(corner)) $(HANDOFF_TOP_CASE)/timing.tcl \
+  $(HANDOFF_TOP_CASE)/interfaces.tcl $(HANDOFF_TOP_CASE)/top_views.sdc \
+  $(RC_RULES_DIR)/rules.openrcx.sky130A.$(HANDOFF_RULES_$(corner)).calibre))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_handoff_top_block_$(corner) := $(HANDOFF_TOP)/top_$(corner).txt \
+  $(HANDOFF_DB) $(HANDOFF)/$(DESIGN_NAME)_$(corner).spef $(HANDOFF_LIBS_$(corner)) $(MACRO_LEFS) constraints/func.sdc \
+  $(HANDOFF_TOP_CASE)/block_timing.tcl $(HANDOFF_TOP_CASE)/interfaces.tcl))
+$(STAMPS)/handoff_top_floorplan.sha: $(HANDOFF)/$(DESIGN_NAME).lef
+$(STAMPS)/handoff_top_power.sha: $(HANDOFF_TOP)/1_floorplan.odb
+$(STAMPS)/handoff_top_place.sha: $(HANDOFF_TOP)/2_power.odb
+$(STAMPS)/handoff_top_route.sha: $(HANDOFF_TOP)/3_place.odb
+$(STAMPS)/handoff_top_checks.sha: $(HANDOFF_TOP)/4_route.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(STAMPS)/handoff_top_$(corner).sha: $(HANDOFF_TOP)/4_route.odb \
+  $(HANDOFF)/$(DESIGN_NAME)_$(corner).lib))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(STAMPS)/handoff_top_block_$(corner).sha: $(HANDOFF_TOP)/top_$(corner).txt \
+  $(HANDOFF_DB) $(HANDOFF)/$(DESIGN_NAME)_$(corner).lib $(MACRO_LEFS)))
+
+# Floorplan, ring, placement and routes of the top
+define handoff_top_stage
+	@mkdir -p $(LOGS) $(HANDOFF_TOP)
+	@echo "handoff-top: $(notdir $(2)) from $(notdir $(1))"
+	$(HANDOFF_TOP_ENV) IN_DB=$(3) OUT_DB=$(2) $(LAYOUT) $(1) 2>&1 | tee $(LOGS)/handoff_top_$(notdir $(basename $(2))).log
+	@test -s $(2)
+endef
+
+$(HANDOFF_TOP)/1_floorplan.odb: $(STAMPS)/handoff_top_floorplan.sha
+	$(call handoff_top_stage,$(HANDOFF_TOP_CASE)/floorplan.tcl,$@,)
+
+$(HANDOFF_TOP)/2_power.odb: $(STAMPS)/handoff_top_power.sha
+	$(call handoff_top_stage,$(HANDOFF_TOP_CASE)/power.tcl,$@,$(HANDOFF_TOP)/1_floorplan.odb)
+
+$(HANDOFF_TOP)/3_place.odb: $(STAMPS)/handoff_top_place.sha
+	$(call handoff_top_stage,$(HANDOFF_TOP_CASE)/place.tcl,$@,$(HANDOFF_TOP)/2_power.odb)
+
+$(HANDOFF_TOP)/4_route.odb: $(STAMPS)/handoff_top_route.sha
+	$(call handoff_top_stage,$(HANDOFF_TOP_CASE)/route.tcl,$@,$(HANDOFF_TOP)/3_place.odb)
+
+# Router markers, reached pins and opens
+$(HANDOFF_TOP)/route_checks.txt: $(STAMPS)/handoff_top_checks.sha
+	@echo "handoff-top: routing checks"
+	$(HANDOFF_TOP_ENV) IN_DB=$(HANDOFF_TOP)/4_route.odb REPORT=$@.new $(LAYOUT) $(HANDOFF_TOP_CASE)/check_routes.tcl 2>&1 \
+	  | tee $(LOGS)/handoff_top_checks.log
+	mv $@.new $@
+
+# Timing of the top and of the block at each corner
+# Each corner is a session of its own with only that corner's libraries,
+# and the block's session takes the top's loads on its ports.
+$(HANDOFF_TOP)/top_%.txt: $(STAMPS)/handoff_top_%.sha
+	@echo "handoff-top: timing of the top at $*"
+	$(HANDOFF_TOP_ENV) CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" BLOCK_LIB=$(HANDOFF)/$(DESIGN_NAME)_$*.lib \
+	  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(HANDOFF_RULES_$*).calibre IN_DB=$(HANDOFF_TOP)/4_route.odb \
+	  RESULTS=$@.new $(LAYOUT) $(HANDOFF_TOP_CASE)/timing.tcl 2>&1 | tee $(LOGS)/handoff_top_$*.log
+	mv $@.new $@
+
+$(HANDOFF_TOP)/block_%.txt: $(STAMPS)/handoff_top_block_%.sha
+	@echo "handoff-top: own timing of the block at $*"
+	$(HANDOFF_TOP_ENV) CORNER=$* CORNER_LIBS="$(HANDOFF_LIBS_$*)" BLOCK_DB=$(HANDOFF_DB) \
+	  BLOCK_SPEF=$(HANDOFF)/$(DESIGN_NAME)_$*.spef SDC_FILE=constraints/func.sdc TOP_RESULTS=$(HANDOFF_TOP)/top_$*.txt \
+	  RESULTS=$@.new $(LAYOUT) $(HANDOFF_TOP_CASE)/block_timing.tcl 2>&1 | tee $(LOGS)/handoff_top_block_$*.log
+	mv $@.new $@
+
+# Every check of the top
+handoff-top: $(HANDOFF_TOP)/route_checks.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/top_$(corner).txt \
+  $(HANDOFF_TOP)/block_$(corner).txt)
+	@mkdir -p $(OUT)/reports
+	@echo "handoff-top: comparing the timing"
+	python3 $(HANDOFF_TOP_CASE)/compare_timing.py --work $(HANDOFF_TOP) --corners $(HANDOFF_CORNERS) \
+	  --report $(OUT)/reports/handoff_top_timing.txt
+	@cat $(HANDOFF_TOP)/route_checks.txt

@@ -108,6 +108,74 @@ def rectangles(outline):
     return [(x0, y0, x1, y1) for (y0, y1), spans in bands for x0, x1 in spans]
 
 
+# Half width of a pin's channel: half the minimum width of a wire plus the
+# kit's spacing to metal wider than 3 um, which the router gives an
+# obstruction
+CHANNEL_HALF_WIDTH = {"met1": 0.35, "met2": 0.35, "met3": 0.55, "met4": 0.55}
+CHANNEL_LENGTH_LIMIT = 1.0
+
+
+def channels(outline, pins, scale):
+    """Give each pin that stands inside the outline a channel from its outer face to the outline."""
+    edges = [(outline[i], outline[(i + 1) % len(outline)]) for i in range(len(outline))]
+    found = []
+    for name, pin in sorted(pins.items()):
+        if pin["use"] != "SIGNAL":
+            continue
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+            ways = []
+            for (ax, ay), (bx, by) in edges:
+                if ay == by and min(ax, bx) <= centre_x <= max(ax, bx):
+                    if ay >= y1:
+                        ways.append((ay - y1, "north", ay))
+                    if ay <= y0:
+                        ways.append((y0 - ay, "south", ay))
+                elif ax == bx and min(ay, by) <= centre_y <= max(ay, by):
+                    if ax >= x1:
+                        ways.append((ax - x1, "east", ax))
+                    if ax <= x0:
+                        ways.append((x0 - ax, "west", ax))
+            if not ways:
+                fail(f"pin {name} faces no edge of the outline")
+            length, way, edge = min(ways)
+            if length == 0:
+                continue
+            if length > CHANNEL_LENGTH_LIMIT * scale:
+                fail(f"pin {name} stands {length / scale:g} um inside the outline, over the "
+                     f"{CHANNEL_LENGTH_LIMIT:g} um that a channel may cut")
+            if layer not in CHANNEL_HALF_WIDTH:
+                fail(f"pin {name} stands inside the outline on {layer}, which has no channel width")
+            half = round(CHANNEL_HALF_WIDTH[layer] * scale)
+            if way in ("north", "south"):
+                box = (round(centre_x) - half, min(edge, y1 if way == "north" else y0), round(centre_x) + half,
+                       max(edge, y1 if way == "north" else y0))
+            else:
+                box = (min(edge, x1 if way == "east" else x0), round(centre_y) - half,
+                       max(edge, x1 if way == "east" else x0), round(centre_y) + half)
+            found.append((name, layer, box))
+    return found
+
+
+def subtract(boxes, cut):
+    """Cut a rectangle out of a list of rectangles."""
+    u0, v0, u1, v1 = cut
+    pieces = []
+    for x0, y0, x1, y1 in boxes:
+        if u0 >= x1 or u1 <= x0 or v0 >= y1 or v1 <= y0:
+            pieces.append((x0, y0, x1, y1))
+            continue
+        if v0 > y0:
+            pieces.append((x0, y0, x1, v0))
+        if v1 < y1:
+            pieces.append((x0, v1, x1, y1))
+        if u0 > x0:
+            pieces.append((x0, max(y0, v0), u0, min(y1, v1)))
+        if u1 < x1:
+            pieces.append((u1, max(y0, v0), x1, min(y1, v1)))
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--abstract", required=True, help="abstract written by the layout tool")
@@ -144,6 +212,20 @@ def main():
     if unread:
         print(f"handoff_lef: inputs without gate area: {', '.join(unread)}", flush=True)
 
+    # Cut a channel from each pin that stands inside the outline
+    # The router counts any obstruction on a pin's way out as a short, so a
+    # pin inside the L (the ingest pins stand just inside the notch edge) is
+    # reached only through a gap in its layer's obstruction. The channel
+    # runs from the pin to the outline, wide enough for a minimum-width wire
+    # at the spacing to wide metal, and the block has no metal there because
+    # its own router kept that clearance to the outline. The read-back check
+    # looks for metal in each channel in the GDS.
+    cuts = channels(outline, def_pins, scale)
+    obstruction = {}
+    for name, layer, box in cuts:
+        obstruction.setdefault(layer, rectangles(outline))
+        obstruction[layer] = subtract(obstruction[layer], box)
+
     # Rewrite the abstract
     output = [f"# {design} abstract, written by flow/handoff_lef.py from the layout tool's abstract and "
               f"{Path(args.def_file).name}"]
@@ -169,7 +251,7 @@ def main():
                 output.append("  OBS")
                 for name in obstruction_layers:
                     output.append(f"    LAYER {name} ;")
-                    for x0, y0, x1, y1 in rectangles(outline):
+                    for x0, y0, x1, y1 in obstruction.get(name, rectangles(outline)):
                         output.append("      RECT " + " ".join(micron_text(v, scale) for v in (x0, y0, x1, y1)) + " ;")
                 output.append("  END")
             elif not re.match(r"(RECT|POLYGON)\b", stripped):
@@ -221,7 +303,8 @@ def main():
     Path(args.out).write_text("\n".join(output) + "\n")
     print(f"handoff_lef: wrote {args.out}: {len(seen)} pins, {len(antenna) - filled} with the abstract's antenna "
           f"areas, {filled} with those of the DEF's cells, outline in {len(rectangles(outline))} rectangles on "
-          f"{len(obstruction_layers)} layers", flush=True)
+          f"{len(obstruction_layers)} layers, {len(cuts)} pin channels on "
+          f"{', '.join(sorted({layer for _, layer, _ in cuts})) or 'no layer'}", flush=True)
 
 
 if __name__ == "__main__":

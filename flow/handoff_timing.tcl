@@ -89,8 +89,10 @@ close $lib_in
 # Once the clock tree is built, the model gives clk_fe_out no arc from clk_bp,
 # which the top needs to place the forwarded clock's edges. The arc is
 # measured here instead, as the clock's arrival at the pin over a range of
-# pin loads, early and late, each edge counted from the clk_bp rising edge
-# that launches it.
+# clk_bp transitions and pin loads, each edge counted from the clk_bp rising
+# edge that launches it. The transition counts, as it sets the delay of the
+# clk_bp port buffer, and a top driver's slow edge lengthens the arc by more
+# than the top's wires do.
 set forwarded clk_fe_out
 set master clk_bp
 set pin_pattern [string map [list NAME $forwarded] {\n    pin\("NAME"\) \{\n(?:      [^\n]*\n)*?(    \}\n)}]
@@ -98,52 +100,64 @@ if {![regexp -indices $pin_pattern $text group closing]} {
   error "handoff: no pin group of $forwarded in the model"
 }
 if {![string match "*timing()*" [string range $text {*}$group]]} {
+
+  # Measure without the derates
+  # The model's delay arcs carry no derate (only its checks do), and a top
+  # applies its own derates to every delay arc of the block. An arc measured
+  # with the derates would have them counted twice, so they are removed, and
+  # early and late arrival must then agree.
+  unset_timing_derate
+  set transitions {0 0.05 0.1 0.2 0.35 0.5}
   set loads {0.005 0.02 0.05 0.1 0.2 0.3}
   set fall_edge [expr {[get_property [get_clocks $forwarded] period] / 2.0}]
   set port [get_ports $forwarded]
-  foreach load $loads {
-    set_load $load $port
-    with_output_to_variable arrivals {
-      report_arrival -digits 5 $port
+  foreach transition $transitions {
+    set_input_transition $transition [get_ports $master]
+    set rows {}
+    foreach load $loads {
+      set_load $load $port
+      with_output_to_variable arrivals {
+        report_arrival -digits 5 $port
+      }
+      with_output_to_variable slews {
+        report_slews -digits 5 $port
+      }
+      if {![regexp [string map [list NAME $forwarded] {\(NAME \^\) r (\S+):(\S+)}] $arrivals - rise_early rise_late]
+          || ![regexp [string map [list NAME $forwarded] {\(NAME v\) r \S+ f (\S+):(\S+)}] $arrivals - fall_early fall_late]
+          || ![regexp [string map [list NAME $forwarded] {NAME \^ \S+:(\S+) v \S+:(\S+)}] $slews - rise_slew fall_slew]} {
+        error "handoff: no arrival or slew of $forwarded at a load of $load pF:\n$arrivals$slews"
+      }
+      if {abs($rise_late - $rise_early) > 0.001 || abs($fall_late - $fall_early) > 0.001} {
+        error "handoff: early and late arrival of $forwarded differ without derates at a load of $load pF:\n$arrivals"
+      }
+      dict lappend rows rise [format %.5f $rise_late]
+      dict lappend rows fall [format %.5f [expr {$fall_late - $fall_edge}]]
+      dict lappend rows rise_slew [format %.5f $rise_slew]
+      dict lappend rows fall_slew [format %.5f $fall_slew]
     }
-    with_output_to_variable slews {
-      report_slews -digits 5 $port
+    dict for {key row} $rows {
+      lappend table($key) "\"[join $row ,]\""
     }
-    if {![regexp [string map [list NAME $forwarded] {\(NAME \^\) r (\S+):(\S+)}] $arrivals - rise_early rise_late]
-        || ![regexp [string map [list NAME $forwarded] {\(NAME v\) r \S+ f (\S+):(\S+)}] $arrivals - fall_early fall_late]
-        || ![regexp [string map [list NAME $forwarded] {NAME \^ \S+:(\S+) v \S+:(\S+)}] $slews - rise_slew fall_slew]} {
-      error "handoff: no arrival or slew of $forwarded at a load of $load pF:\n$arrivals$slews"
-    }
-    lappend table(rise_early) [format %.5f $rise_early]
-    lappend table(rise_late) [format %.5f $rise_late]
-    lappend table(fall_early) [format %.5f [expr {$fall_early - $fall_edge}]]
-    lappend table(fall_late) [format %.5f [expr {$fall_late - $fall_edge}]]
-    lappend table(rise_slew) [format %.5f $rise_slew]
-    lappend table(fall_slew) [format %.5f $fall_slew]
+    puts "handoff: $forwarded from $master without derates at a $transition ns transition,\
+      rise [dict get $rows rise] ns, fall [dict get $rows fall] ns"
   }
-  puts "handoff: $forwarded from $master, late rise $table(rise_late) ns, late fall $table(fall_late) ns"
 
-  # Write one group for the early times and one for the late
-  # The model marks its early groups with an sdf_cond, and these follow it.
-  set groups "      /* arc measured by flow/handoff_timing.tcl, as the model gave none */\n"
-  foreach side {early late} {
-    append groups "      timing() {\n        related_pin : \"$master\";\n        timing_type : rising_edge;\n"
-    if {$side eq "early"} {
-      append groups "        sdf_cond : \"1'b1\";\n"
-    }
-    foreach {table_name key} [list cell_rise rise_$side rise_transition rise_slew \
-                                    cell_fall fall_$side fall_transition fall_slew] {
-      append groups "        $table_name\(${forwarded}_load) {\n          values(\"[join $table($key) ,]\");\n        }\n"
-    }
-    append groups "      }\n"
+  # Write the arc as one group
+  set groups "      /* arc measured by flow/handoff_timing.tcl without derates, as the model gave none */\n"
+  append groups "      timing() {\n        related_pin : \"$master\";\n        timing_type : rising_edge;\n"
+  set next_row ", \\\n"
+  foreach {table_name key} {cell_rise rise rise_transition rise_slew cell_fall fall fall_transition fall_slew} {
+    append groups "        $table_name\(${forwarded}_arc) {\n          values([join $table($key) $next_row]);\n        }\n"
   }
+  append groups "      }\n"
   set text [string replace $text {*}$closing "$groups    \}\n"]
   set cell_start [string first "\n  cell (" $text]
   if {$cell_start < 0} {
     error "handoff: no cell group in the model"
   }
-  set template "\n  lu_table_template(${forwarded}_load) {\n    variable_1 : total_output_net_capacitance;\n"
-  append template "    index_1(\"[join $loads ,]\");\n  }"
+  set template "\n  lu_table_template(${forwarded}_arc) {\n    variable_1 : input_net_transition;\n"
+  append template "    variable_2 : total_output_net_capacitance;\n"
+  append template "    index_1(\"[join $transitions ,]\");\n    index_2(\"[join $loads ,]\");\n  }"
   set text [string replace $text $cell_start $cell_start "$template\n"]
 }
 

@@ -115,6 +115,11 @@ def read_def(path):
 
 def same_region(polygon, shapes):
     """True where the union of the rectangles and polygons covers exactly the outline."""
+    return same_cover([polygon], shapes)
+
+
+def same_cover(regions, shapes):
+    """True where the union of the shapes covers exactly the union of the regions."""
     def inside(point, vertices):
         x, y = point
         crossings = 0
@@ -129,15 +134,79 @@ def same_region(polygon, shapes):
         x0, y0, x1, y1 = shape
         return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
 
+    regions = [corners(shape) for shape in regions]
     shapes = [corners(shape) for shape in shapes]
-    xs = sorted({x for x, _ in polygon} | {x for shape in shapes for x, _ in shape})
-    ys = sorted({y for _, y in polygon} | {y for shape in shapes for _, y in shape})
+    xs = sorted({x for shape in regions + shapes for x, _ in shape})
+    ys = sorted({y for shape in regions + shapes for _, y in shape})
     for left, right in zip(xs, xs[1:]):
         for bottom, top in zip(ys, ys[1:]):
             centre = ((left + right) / 2, (bottom + top) / 2)
-            if inside(centre, polygon) != any(inside(centre, shape) for shape in shapes):
+            if any(inside(centre, shape) for shape in regions) != any(inside(centre, shape) for shape in shapes):
                 return False
     return True
+
+
+# Channels of the pins inside the outline
+# A pin that stands inside the outline is reached through a channel in its
+# layer's obstruction, from its outer face straight to the nearest edge,
+# as wide as a minimum-width wire at the kit's spacing to wide metal.
+CHANNEL_HALF_WIDTH = {"met1": 0.35, "met2": 0.35, "met3": 0.55, "met4": 0.55}
+
+
+def pin_channels(layout):
+    scale = layout["scale"]
+    outline = layout["outline"]
+    edges = list(zip(outline, outline[1:] + outline[:1]))
+    found = []
+    for name, pin in layout["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            ways = []
+            for (ax, ay), (bx, by) in edges:
+                if ay == by and min(ax, bx) <= middle_x <= max(ax, bx):
+                    ways += [(ay - y1, (y1, ay), "y")] if ay >= y1 else []
+                    ways += [(y0 - ay, (ay, y0), "y")] if ay <= y0 else []
+                elif ax == bx and min(ay, by) <= middle_y <= max(ay, by):
+                    ways += [(ax - x1, (x1, ax), "x")] if ax >= x1 else []
+                    ways += [(x0 - ax, (ax, x0), "x")] if ax <= x0 else []
+            if not ways or min(ways)[0] == 0:
+                continue
+            _, (low, high), axis = min(ways)
+            half = round(CHANNEL_HALF_WIDTH.get(layer, 0) * scale)
+            if axis == "y":
+                box = (round(middle_x) - half, low, round(middle_x) + half, high)
+            else:
+                box = (low, round(middle_y) - half, high, round(middle_y) + half)
+            found.append((name, layer, box))
+    return found
+
+
+def l_rectangles(outline):
+    """Cut a rectilinear outline into rectangles, one per band between its y values."""
+    ys = sorted({y for _, y in outline})
+    edges = list(zip(outline, outline[1:] + outline[:1]))
+    boxes = []
+    for low, high in zip(ys, ys[1:]):
+        middle = (low + high) / 2
+        crossings = sorted(ax for (ax, ay), (bx, by) in edges if ax == bx and min(ay, by) < middle < max(ay, by))
+        boxes += [(x0, low, x1, high) for x0, x1 in zip(crossings[0::2], crossings[1::2])]
+    return boxes
+
+
+def cut_out(boxes, cut):
+    u0, v0, u1, v1 = cut
+    pieces = []
+    for x0, y0, x1, y1 in boxes:
+        if u0 >= x1 or u1 <= x0 or v0 >= y1 or v1 <= y0:
+            pieces.append((x0, y0, x1, y1))
+            continue
+        pieces += [(x0, y0, x1, v0)] if v0 > y0 else []
+        pieces += [(x0, v1, x1, y1)] if v1 < y1 else []
+        pieces += [(x0, max(y0, v0), u0, min(y1, v1))] if u0 > x0 else []
+        pieces += [(u1, max(y0, v0), x1, min(y1, v1))] if u1 < x1 else []
+    return pieces
 
 
 # LEF abstract
@@ -438,10 +507,19 @@ def check_views(paths, args, results, cache):
                       f"SIZE {lef['size'][0] / scale:g} x {lef['size'][1] / scale:g} um, DIEAREA box "
                       f"{(max(xs) - min(xs)) / scale:g} x {(max(ys) - min(ys)) / scale:g} um")
         layers = lef["obstructions"]
-        unequal = sorted(layer for layer, shapes in layers.items() if not same_region(layout["outline"], shapes))
-        results.check("lef outline", layers and not unequal and OUTLINE_LAYERS <= set(layers),
+        channels = pin_channels(layout)
+        unsized = sorted({layer for _, layer, _ in channels if layer not in CHANNEL_HALF_WIDTH})
+        expected = {}
+        for _, layer, box in channels:
+            expected[layer] = cut_out(expected.get(layer, l_rectangles(layout["outline"])), box)
+        unequal = sorted(layer for layer, shapes in layers.items()
+                         if not (same_cover(expected[layer], shapes) if layer in expected
+                                 else same_region(layout["outline"], shapes)))
+        results.check("lef outline", layers and not unequal and not unsized and OUTLINE_LAYERS <= set(layers),
                       f"obstructions on {len(layers)} layers equal the DIEAREA polygon of {len(layout['outline'])} "
-                      f"points; unequal on {unequal}, metal missing {sorted(OUTLINE_LAYERS - set(layers))}")
+                      f"points less {len(channels)} pin channels on {sorted({layer for _, layer, _ in channels})}; "
+                      f"unequal on {unequal}, metal missing {sorted(OUTLINE_LAYERS - set(layers))}, "
+                      f"channel width unknown on {unsized}")
         bare = sorted(name for name, pin in lef_signals.items() if name in netlist and (
             netlist[name] == "input" and layout["loads"].get(signal_pins.get(name, {}).get("net"), 0) > 0
             and pin["antenna"].get("ANTENNAGATEAREA", 0) <= 0
@@ -628,6 +706,18 @@ def check_gds(gds, design, layout, results):
                   f"every DEF pin shape is drawn on datatypes {PIN_DATATYPE} and {DRAWING_DATATYPE}; "
                   f"uncovered {uncovered[:5]}")
 
+    # Look for metal in the pin channels of the abstract
+    channels = pin_channels(layout)
+    filled = []
+    for name, layer, (x0, y0, x1, y1) in channels:
+        box = db.Region(db.Box(round(x0 / scale), round(y0 / scale), round(x1 / scale), round(y1 / scale)))
+        for datatype in (PIN_DATATYPE, DRAWING_DATATYPE):
+            index = gds.find_layer(METAL_GDS[layer], datatype) if layer in METAL_GDS else None
+            if layer not in METAL_GDS or index is not None and not (box & db.Region(top.shapes(index))).is_empty():
+                filled.append(f"{name} {layer}/{datatype}")
+    results.check("gds pin channels", not filled,
+                  f"{len(channels)} channels of the abstract hold no metal of the layout; filled {filled[:5]}")
+
 
 def strip_pin_copies(gds, design, layout):
     """Remove the drawing-datatype shapes that equal a signal pin, as an unpatched GDS would lack them."""
@@ -651,9 +741,17 @@ def strip_pin_copies(gds, design, layout):
 
 
 # Damaged copies, each of which must fail
-def damages(corners):
+def damages(corners, layout):
     slow = f"lib {corners[0]}"
-    return {
+    closed = {}
+    channels = pin_channels(layout) if isinstance(layout, dict) else []
+    if channels:
+        name, layer, box = channels[0]
+        rect = " ".join(f"{value / layout['scale']:g}" for value in box)
+        closed[f"LEF channel of {name} closed"] = ("lef", lambda text: re.sub(
+            rf"(^  OBS\n.*?^    LAYER {layer} ;\n)", lambda match: match.group(1) + f"      RECT {rect} ;\n", text,
+            count=1, flags=re.S | re.M))
+    return closed | {
         "LEF pin stave_valid removed": ("lef", lambda text: re.sub(
             r"^  PIN stave_valid\n.*?^  END stave_valid\n", "", text, flags=re.S | re.M)),
         "LEF obstruction over the notch": ("lef", lambda text: re.sub(
@@ -711,7 +809,7 @@ def main():
         baseline = set(results.failed())
         print("check_handoff: damaging one view at a time", flush=True)
         with tempfile.TemporaryDirectory() as scratch:
-            for number, (label, (key, damage)) in enumerate(damages(args.corners).items()):
+            for number, (label, (key, damage)) in enumerate(damages(args.corners, layout).items()):
                 try:
                     text = read_text(paths[key])
                 except Unreadable as error:
@@ -726,6 +824,22 @@ def main():
                 results.check(f"damaged: {label}", damaged != text and caught,
                               f"caught by {', '.join(caught)}" if caught else "not caught")
                 copy.unlink()
+
+            # Draw metal into a pin channel of the GDS
+            channels = pin_channels(layout) if gds is not None else []
+            if channels:
+                import klayout.db as db
+                pin_name, layer, (x0, y0, x1, y1) = channels[0]
+                scale = layout["scale"] * gds.dbu
+                index = gds.layer(METAL_GDS[layer], DRAWING_DATATYPE)
+                shape = gds.cell(args.design).shapes(index).insert(
+                    db.Box(round(x0 / scale), round(y0 / scale), round(x1 / scale), round(y1 / scale)))
+                trial = Results(quiet=True)
+                check_gds(gds, args.design, layout, trial)
+                caught = [name for name in trial.failed() if name not in baseline]
+                results.check(f"damaged: GDS metal in the channel of {pin_name}", caught,
+                              f"caught by {', '.join(caught)}" if caught else "not caught")
+                gds.cell(args.design).shapes(index).erase(shape)
 
             # Take the pin copies off the drawing datatype of the GDS
             if gds is not None:
