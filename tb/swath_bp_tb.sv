@@ -46,6 +46,7 @@ module swath_bp_tb;
   localparam int RESET_ACCESS_ROOM = 8;
   localparam int DOMAIN_RELEASE_CYCLES = 32;
   localparam int STATUS_LIMIT = 16;
+  localparam int BEAM_WAIT_CYCLES = 20000;
   localparam int POLL_LIMIT = 20000;
   localparam int WATCHDOG_CYCLES = 50000;
   localparam int RUN_LIMIT_MS = 20;
@@ -624,8 +625,22 @@ module swath_bp_tb;
       default: assert_offset = 0.1;
     endcase
     in_flight_fits = low_cycles * period_ns >= (RESET_ABORT_EDGES + RESET_ACCESS_ROOM) * HCLK_PERIOD_NS;
-    $display("bench: core reset %0d in %0d cycles for %0d cycles, from cycle %0d", core_resets, wait_cycles,
-             low_cycles, cycle);
+
+    // Count a mid-traffic reset from the start of a sample's beams
+    // The reset then falls while the merger sends, so a clk_bp domain that
+    // the reset misses shows on the beam port.
+    if (mid_traffic) begin
+      fork
+        wait (beam_valid === 1'b1);
+        begin
+          repeat (BEAM_WAIT_CYCLES) @(posedge clk_bp);
+          fail($sformatf("no beam within %0d cycles before a mid-traffic core reset", BEAM_WAIT_CYCLES));
+        end
+      join_any
+      disable fork;
+    end
+    $display("bench: core reset %0d in %0d cycles for %0d cycles, from cycle %0d%s", core_resets, wait_cycles,
+             low_cycles, cycle, mid_traffic ? " (counted from a beam on the port)" : "");
 
     fork
 
@@ -678,6 +693,11 @@ module swath_bp_tb;
 
     await_core_reset_status(1'b0, STATUS_LIMIT, "after core reset");
     host_check(CONTROL, OKAY, 32'h1, 32'h0, "RUN after core reset");
+
+    // Check that the core registers were cleared
+    if ((config_image[0][31:0] & 32'h0F0F) == 32'h0)
+      fail("core reset case with SHIFT 0, which cannot show that the reset cleared it");
+    host_check(SHIFT, OKAY, 32'h0F0F, 32'h0, "SHIFT after core reset");
     configure();
   endtask
 
