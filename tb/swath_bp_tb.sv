@@ -47,6 +47,7 @@ module swath_bp_tb;
   localparam int DOMAIN_RELEASE_CYCLES = 32;
   localparam int STATUS_LIMIT = 16;
   localparam int BEAM_WAIT_CYCLES = 20000;
+  localparam int CORE_SERVED_EDGE = 5;
   localparam int POLL_LIMIT = 20000;
   localparam int WATCHDOG_CYCLES = 50000;
   localparam int RUN_LIMIT_MS = 20;
@@ -687,14 +688,16 @@ module swath_bp_tb;
         accesses_in_core_reset(forced_access);
         wait (rst_bp_n === 1'b1);
         access_after_core_reset(forced_access);
+        if (!forced_access)
+          tap_change_after_core_reset();
       end
 
     join
 
     await_core_reset_status(1'b0, STATUS_LIMIT, "after core reset");
-    host_check(CONTROL, OKAY, 32'h1, 32'h0, "RUN after core reset");
 
     // Check that the core registers were cleared
+    host_check(CONTROL, OKAY, 32'h1, 32'h0, "RUN after core reset");
     if ((config_image[0][31:0] & 32'h0F0F) == 32'h0)
       fail("core reset case with SHIFT 0, which cannot show that the reset cleared it");
     host_check(SHIFT, OKAY, 32'h0F0F, 32'h0, "SHIFT after core reset");
@@ -825,6 +828,29 @@ module swath_bp_tb;
                      sampled, response_name(response), waits));
     $display("bench: coefficient write sampled at HCLK edge %0d after core reset got %s with %0d wait states",
              sampled, response_name(response), waits);
+  endtask
+
+  // Change a tap word at the first HCLK edge that the core serves
+  // The request reaches the core while it has only just recovered the
+  // divider phase, and a coefficient access on a wrong phase is lost or
+  // repeated.
+  task automatic tap_change_after_core_reset();
+    logic response;
+    logic [31:0] data;
+    int waits;
+
+    while (hclk_edges - reset_release_edge < CORE_SERVED_EDGE - 2)
+      @(posedge HCLK);
+    @(posedge HCLK);
+    #(DRIVE_DELAY_NS);
+    ahb_drive_time = $realtime;
+    ahb_access(1'b1, COEFF_BASE, SIZE_WORD, ~coefficient_image[0][31:0], response, data, waits);
+    if (sample_edge - reset_release_edge != CORE_SERVED_EDGE || response !== OKAY)
+      fail($sformatf("tap write sampled at HCLK edge %0d after core reset got %s", sample_edge - reset_release_edge,
+                     response_name(response)));
+    host_check(COEFF_BASE, OKAY, 32'hFFFFFFFF, ~coefficient_image[0][31:0], "first tap read after core reset");
+    $display("bench: tap write sampled at HCLK edge %0d after core reset took %0d wait states", CORE_SERVED_EDGE,
+             waits);
   endtask
 
   // Bus reset in mid-traffic
