@@ -7,6 +7,8 @@ import sys
 PAD_DELAY = 0.19
 MOST_ADDED = 3
 CAP = {}
+LIMIT = {}
+SKEW_LIMIT = 0.6
 TARGET = [0.4]
 
 
@@ -30,12 +32,18 @@ def read_plan(path):
 
 
 def cost(ends, pairs, delta):
-    """Insertion excess, skew above the target, pad changes, then worst skew and squares above 0.3 ns."""
-    excess = 0.0
+    """Excess over the limits, then over the aims, pad changes, worst skew and squares above 0.3 ns.
+
+    The limits are the specification's insertion delays and 0.6 ns of skew, and the aims keep a margin inside
+    them. A move that brings an end under its aim never pays for a pair over the skew limit.
+    """
+    over_limit = 0.0
+    over_aim = 0.0
     low, high = {}, {}
     for name, (clock, _, least, most) in ends.items():
         shift = PAD_DELAY * delta[name]
-        excess += max(0.0, most + shift - CAP[clock])
+        over_limit += max(0.0, most + shift - LIMIT[clock])
+        over_aim += max(0.0, most + shift - CAP[clock])
         low[clock] = min(low.get(clock, 99.0), least + shift)
         high[clock] = max(high.get(clock, -99.0), most + shift)
     worst = max(high[clock] - low[clock] for clock in low)
@@ -45,8 +53,10 @@ def cost(ends, pairs, delta):
         skew = max(abs(least + shift), abs(most + shift))
         worst = max(worst, skew)
         squares += max(0.0, skew - 0.3) ** 2
+    over_limit += max(0.0, worst - SKEW_LIMIT)
+    over_aim += max(0.0, worst - TARGET[0])
     changes = sum(abs(value) for value in delta.values())
-    return (round(excess, 4), round(max(0.0, worst - TARGET[0]), 4), changes, round(worst, 4), round(squares, 6))
+    return (round(over_limit, 4), round(over_aim, 4), changes, round(worst, 4), round(squares, 6))
 
 
 def main():
@@ -58,15 +68,15 @@ def main():
     parser.add_argument("--target", type=float, default=0.4)
     args = parser.parse_args()
     TARGET[0] = args.target
-    CAP.update({"clk_bp": args.insertion_bp - args.margin, "clk_mem": args.insertion_divided - args.margin,
-                "clk_fe": args.insertion_divided - args.margin})
+    LIMIT.update({"clk_bp": args.insertion_bp, "clk_mem": args.insertion_divided, "clk_fe": args.insertion_divided})
+    CAP.update({name: limit - args.margin for name, limit in LIMIT.items()})
     ends, pairs = read_plan(args.plan)
 
     # Improve by single pad moves until none helps
     delta = {name: 0 for name in ends}
     best = cost(ends, pairs, delta)
-    print(f"clock_balance: {len(ends)} ends, {len(pairs)} pairs, before: insertion excess {best[0]:.3f} ns, "
-          f"worst skew or spread {best[3]:.3f} ns", file=sys.stderr)
+    print(f"clock_balance: {len(ends)} ends, {len(pairs)} pairs, before: {best[0]:.3f} ns over the limits, "
+          f"{best[1]:.3f} ns over the aims, worst skew or spread {best[3]:.3f} ns", file=sys.stderr)
     for _ in range(500):
         found = None
         for name, (_, pads, _, _) in ends.items():
@@ -83,8 +93,8 @@ def main():
             break
         best, name, step = found
         delta[name] += step
-    print(f"clock_balance: after: insertion excess {best[0]:.3f} ns, worst skew or spread {best[3]:.3f} ns, "
-          f"{best[2]} pad changes", file=sys.stderr)
+    print(f"clock_balance: after: {best[0]:.3f} ns over the limits, {best[1]:.3f} ns over the aims, worst skew or "
+          f"spread {best[3]:.3f} ns, {best[2]} pad changes", file=sys.stderr)
 
     # Print the changes for the layout script
     print(" ".join(f"{{{name}}} {value}" for name, value in sorted(delta.items()) if value))

@@ -119,6 +119,28 @@ proc cluster {insts count} {
   lsearch -all -inline -not $groups {}
 }
 
+# Split instances into groups no wider than a spread, from count groups up
+# The half perimeter of a group's box is its spread. Seeded k-means can leave
+# a group empty and let its neighbours grow wide, so the count rises until
+# every group fits, at most to twice the first count.
+proc cluster_within {insts count spread} {
+  for {set trial $count} {$trial <= 2 * $count} {incr trial} {
+    set groups [cluster $insts $trial]
+    set widest 0.0
+    foreach group $groups {
+      set xs [lmap inst $group {lindex [center $inst] 0}]
+      set ys [lmap inst $group {lindex [center $inst] 1}]
+      set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    }
+    if {$widest <= $spread} {
+      break
+    }
+  }
+  puts [format "cts: %d register groups from %d seeds, widest %.0f um" [llength $groups] $trial $widest]
+  return $groups
+}
+
 # Push a point out of any macro, toward the side it is nearest
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -146,14 +168,18 @@ proc clear_of_macros {x y} {
 # with a clkbuf_16 at the root and one more per trunk_pitch, which keeps the
 # slew under 0.45 ns at ss on the routed wires. The last buffer drives the
 # loads, and for registers its net is where the tree builder starts.
+# A branch up to 80 um over the pitch keeps one stage: a beam lane at 1,643
+# um got a second trunk buffer and became the latest clk_bp end, 3.50 ns at
+# ss once routed and 0.14 ns behind the next lane.
 set trunk_pitch 1600.0
+set trunk_allowance 80.0
 proc branch {name loads root_xy} {
-  global block trunk_pitch
+  global block trunk_pitch trunk_allowance
   lassign [centroid [lmap pin $loads {$block findInst [get_full_name [get_cells -of_objects $pin]]}]] tx ty
   lassign [clear_of_macros $tx $ty] tx ty
   lassign $root_xy rx ry
   set length [expr {abs($tx - $rx) + abs($ty - $ry)}]
-  set segments [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set segments [expr {max(1, int(ceil(($length - $trunk_allowance) / $trunk_pitch)))}]
   set best {}
   foreach order {xy yx} {
     set points {}
@@ -234,10 +260,10 @@ set built_nets {}
 set ends {}
 set placed_by_hand {}
 set early_length $trunk_pitch
-foreach {clock mux clusters} {
-  clk_bp u_bp_mux 8
-  clk_mem u_mem_mux 6
-  clk_fe u_fe_mux 3
+foreach {clock mux clusters region_spread} {
+  clk_bp u_bp_mux 8 Inf
+  clk_mem u_mem_mux 6 900
+  clk_fe u_fe_mux 3 900
 } {
   set root_net [get_nets -of_objects [get_pins u_clock_reset.$mux.u_cell/X]]
   set root_xy [center [$block findInst u_clock_reset.$mux.u_cell]]
@@ -317,8 +343,13 @@ foreach {clock mux clusters} {
   }
 
   # Tap the registers by region
+  # A divided clock's groups stay within 900 um of half perimeter. On one
+  # layout a clk_mem group of 69 registers spread over 1.4 mm next to an
+  # empty one, and its tree was the latest divided end, 0.3 ns behind the
+  # others once routed, which set the pace for every pad. clk_bp groups
+  # are padded below the divided ends and may spread wider.
   set index 0
-  foreach group [cluster [dict keys $registers] $clusters] {
+  foreach group [cluster_within [dict keys $registers] $clusters $region_spread] {
     set pins [concat {*}[lmap inst $group {dict get $registers $inst}]]
     set trunk [branch ${clock}_region_$index [get_pins $pins] $root_xy]
     lappend [expr {[lindex $trunk 3] > $early_length ? "early" : "late"}] [lindex $trunk 2]

@@ -28,7 +28,10 @@ SE_SOUTH = 200.0
 INGEST_STRIP = 60.0
 
 # Utilization of the L, with the cell area after scan and room for the tree
+# The half height of the outline was sized at this utilization from the
+# first synthesis at five lanes, and is frozen since the RTL freeze.
 UTILIZATION = 0.46
+FROZEN_HALF_HEIGHT = 1128.80
 CELL_AREA_PLAN = 0.6e6
 TREE_AND_REPAIR = 0.05
 
@@ -167,8 +170,19 @@ def main():
         print(f"floorplan: the {max(stacks, key=stacks.get)} stack sets the height, not the utilization")
         half_height = max(stacks.values())
     rows = -(-(half_height - 2 * MARGIN_Y) // ROW_HEIGHT)
-    half_height = round(rows * ROW_HEIGHT + 2 * MARGIN_Y, 3)
+    sized_height = round(2 * (rows * ROW_HEIGHT + 2 * MARGIN_Y), 3)
+
+    # Keep the outline of the RTL freeze
+    # The sizing above gave this height from the first synthesis, and the
+    # outline then became a limit. Later netlists keep it, so the utilization
+    # moves a little instead, within the floorplan check's band.
+    if max(stacks.values()) > FROZEN_HALF_HEIGHT:
+        sys.exit(f"floorplan: the {max(stacks, key=stacks.get)} stack needs {max(stacks.values()):.2f} um, over the "
+                 f"frozen half height {FROZEN_HALF_HEIGHT:.2f} um")
+    half_height = FROZEN_HALF_HEIGHT
     height = round(2 * half_height, 3)
+    print(f"floorplan: frozen height {height:.2f} um, against {sized_height:.2f} um at "
+          f"{UTILIZATION:.0%} for this netlist")
 
     die = [(0, 0), (width, 0), (width, height), (half_width, height), (half_width, half_height), (0, half_height)]
     core = [(MARGIN_X, MARGIN_Y), (width - MARGIN_X, MARGIN_Y), (width - MARGIN_X, height - MARGIN_Y),
