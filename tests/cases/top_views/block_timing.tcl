@@ -60,6 +60,11 @@ set forwarded [get_ports clk_fe_out]
 puts $results "arrival clk_fe_out [get_property $forwarded arrival_min_rise] [get_property $forwarded arrival_max_rise]"
 
 # Write each interface port's worst slack
+# Clock reconvergence pessimism is left in, as the views leave it in. Taken
+# back, it picks a pin's worst path by a figure that the views cannot carry:
+# at ss one ingest pin's worst path then ended at a register whose shared
+# clock path was 25 ps shorter than that of the path the view kept.
+set sta_crpr_enabled 0
 source $::env(CASE_DIR)/interfaces.tcl
 dict for {group names} $interfaces {
   foreach port [get_ports $names] {

@@ -105,10 +105,9 @@ def main():
         say(f"  clk_fe_out mean of early and late: top {seen_mean:.3f} ns, block {own_mean:.3f} ns")
 
         # Compare each pin's slack
-        # The block's own timing takes back the clock reconvergence
-        # pessimism of the clock path that launch and capture share inside
-        # the block, which no view can carry, so the top's slack is expected
-        # lower by that much, less what the top takes back itself.
+        # The block's own timing leaves its clock reconvergence pessimism in,
+        # as the views do, so the top's slack is expected higher by only what
+        # the top takes back on its own clock paths.
         say(f"  {'interface':28s} {'check':5s} {'pins':>4s} {'top':>8s} {'block':>8s} "
             f"{'shift':>7s} {'residual':>8s} {'limit':>6s}")
         for group, title in INTERFACES:
