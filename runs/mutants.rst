@@ -106,3 +106,63 @@ Seven mutants still survive. Each is listed with the reason no run catches it.
      - No output changes from any start state. The read data register is held in reset while the flag could hold a
        stale value, and the flag reloads from the port enable, which is low after a core reset, at the first two
        clk_mem edges after the release, before the memory domain leaves reset.
+
+Clock unit
+----------
+
+The clock unit changed in commit 0de6435: the dividers take their run signal from a synchronizer on the port clock,
+and the clk_bp domain recovers the divider phase from a flip-flop that toggles on clk_fe. The sign-off's draw of 50
+mutants reaches few places in one module, so five more draws were made with
+``signoff run signoff/swath_bp.toml --only mutants --seed N -j 4`` for N = 1 to 5, on the sources of 0de6435 (the
+RTL of the layout) with the bench of that commit. Such a draw is a review and not the sign-off's bar. Draws 2 and 5
+met the bar and draws 1, 3 and 4 did not (24, 24 and 22 of 30 over all modules). Only the mutants in the clock
+unit (``clock_reset``, ``synchronizer``, ``reset_synchronizer``, ``clock_mux`` and the clock gates) were analysed.
+The survivors of the other modules in these draws (40 in all, some of them drawn more than once) are not analysed here, and stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - Clock unit mutants
+     - Caught
+     - Set aside or proved equal
+     - Survived
+   * - 1 to 5
+     - 31
+     - 20
+     - 3 set aside (clock gate enables and test enables), 1 proved equal (an acknowledge synchronizer never reset)
+     - 7 (6 distinct): one now caught by a better test (below), five listed with their reasons
+
+The survivor ``reset_synchronizer.sv:13``: ``u_clock_reset.u_bp_reset.second_stage`` is never reset (draw 1) kept the whole clk_bp domain
+out of reset while ``rst_bp_n`` was low, which no run showed because no core reset fell while a beam was on the
+port. Commit a5e525a now counts each mid-traffic core reset from a beam on the port, and the bench then fails on
+``beam_valid`` high in the reset (coeff_in_reset and clock_pulses, checked on a copy of the RTL with that mutant
+and with the RTL's assertions taken out, as the mutant check takes them out). Commit af3821c adds a tap write at
+the first HCLK edge that the core serves after a core reset, read back at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Surviving clock unit mutant (draw)
+     - Why it survives
+   * - ``clock_reset.sv:126``: ``write_window`` inverted (1)
+     - The window then opens in the two cycles around each clk_fe edge instead of the two between them, and the
+       history write is sampled one clk_mem edge later, at the clk_fe edge, with the same address and data, since
+       RTL simulation takes the values from before that edge. No output changes. Only a netlist simulation
+       without delays would show it, as the specification's section Clocks explains, and the gate simulation of
+       the sign-off runs on the real netlist.
+   * - ``clock_reset.sv:104``: ``bp_phase[1]`` stuck at 1 (2)
+     - ``bp_phase[1]`` only keeps registers that clk_fe samples from loading at a clk_fe edge and shapes the write
+       window. Stuck at 1 they load at that edge as well, and the window stays open, but RTL simulation takes the
+       values from before the edge, so every sample and write is the same. No output changes.
+   * - ``clock_reset.sv:104``: ``fe_seen`` never reset, and ``fe_seen`` inverted (4)
+     - Both make the phase counter lock in the first clk_bp cycle after a core reset on a phase that may be wrong,
+       until the first real clk_fe edge relocks it about ten cycles later. Nothing in the core acts on the phase
+       in that window: the filter and merger are idle after a reset, and a coefficient access cannot reach the core
+       before about the tenth clk_bp cycle (HCLK edge 5 and the synchronizer). Such an access stands until it is
+       granted, which is then on the relocked phase. The tap write at HCLK edge 5 (af3821c) takes effect with both
+       mutants, run on copies of the RTL with the RTL's assertions taken out. The assertions in ``clock_reset``,
+       which every RTL simulation carries, catch both, since the recovered phase then differs from the dividers.
+   * - ``clock_mux.sv:10``: scan_clk input of the clk_bp test mux stuck at 1 (1 and 3)
+     - It changes only test mode, which no bench run enters. The scan shift simulation shifts through every chain
+       on the placed netlist instead.
