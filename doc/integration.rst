@@ -8,7 +8,7 @@ to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port o
 the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
 notes.
 
-The views described here come from run r07. The project's README, section Targets and results, gives the
+The views described here come from run r08. The project's README, section Targets and results, gives the
 commit of that run and the block's open items.
 
 Placing the block
@@ -25,17 +25,18 @@ corner, and the notch lies at the northwest corner in orientation N.
      - Run
    * - Bounding box
      - 3,770.16 × 2,257.60 um (8,511,513 um²)
-     - r02, unchanged in r07
+     - r02, unchanged in r08
    * - Notch
      - 1,885.08 × 1,128.80 um, from x = 0 to 1,885.08 and y = 1,128.80 to 2,257.60
-     - r02, unchanged in r07
+     - r02, unchanged in r08
    * - Area of the L
      - 6,383,635 um²
-     - r02, unchanged in r07
+     - r02, unchanged in r08
 
 The block has no rows, supply grid or signal wiring in the notch. The abstract obstructs li1 to met5 over the L
 and leaves the notch free, so the front end can be placed and routed there. Your wiring cannot cross the L on
-any layer and goes around it.
+any layer and goes around it. The only openings are 0.70 um wide channels in the met2 obstruction, one from each
+ingest pin to the notch edge (see Pins), which the block keeps free of metal.
 
 Pins
 ~~~~
@@ -113,9 +114,11 @@ southern half and at the east edge for the arm, whose west end faces the front e
 
 Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
 drop below is measured from the strap ends, so the rest is left to your grid up to those ends. The figures were
-measured on the layout of run r07 with the end feed points, by the sign-off's static drop check at the typical
-corner and the workload's power of 106.78 mW. Each rail is fed only where your grid meets it: both ends of every
-southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``).
+measured in run r08 by the sign-off's static drop check at the typical corner, with the workload's power of
+106.28 mW (45.10 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for
+each 512x32 and 3 mW for each 256x32 macro). Each rail is fed only where your grid meets it: both ends of every
+southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``), as ``make
+power-sources`` writes them from the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -125,47 +128,44 @@ southern strap and the east end of every strap of the arm (123 points on ``VDD``
      - Where (um)
      - Left to the top
    * - ``VDD``
-     - 6.57 mV (0.36%)
-     - (2,444.9, 802.4), below the clock unit
-     - 47.4 mV (2.64%)
+     - 6.40 mV (0.36%)
+     - (2,086.8, 813.3), in the southern half east of the inner corner
+     - 47.6 mV (2.64%)
    * - ``VSS``
-     - 6.57 mV (0.36%)
-     - (2,453.2, 816.0), below the clock unit
-     - 47.4 mV (2.64%)
+     - 6.49 mV (0.36%)
+     - (2,474.3, 816.0), below the clock unit
+     - 47.5 mV (2.64%)
 
-The drop is highest in a band across the middle of the southern half, from about x = 1,750 to 2,500 um, where
-the straps are farthest from both edges and the clock unit and the beamformers draw most of their current. The
+The drop is highest in a band across the middle of the southern half, from about x = 1,850 to 2,500 um, where the
+straps are farthest from both edges and the clock unit and the filter lanes draw much of their current. The
 arm's worst point is its southwest corner, which the met4 straps tie to that band.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Power (mW)
      - Worst drop, VDD and VSS (mV)
      - Where (um)
    * - Southern half, west of x = 1,885
-     - 30.2, of which 20.2 in the four history SRAMs
-     - 6.33 and 6.37
-     - x = 1,885, at the middle of the straps
+     - 6.28 and 6.30
+     - (1,865, 982) and (1,865, 979), at its east side
    * - Southern half, east of x = 1,885
-     - 40.8
-     - 6.57 and 6.57
-     - (2,445, 802) and (2,453, 816)
+     - 6.40 and 6.49
+     - (2,087, 813) and (2,474, 816)
    * - Northeast arm
-     - 35.8, of which 18.8 in the five SRAMs
-     - 6.44 and 6.42
-     - (2,111, 1,129) and (2,049, 1,140)
+     - 6.27 and 6.30
+     - (2,059, 1,134) and (2,029, 1,137)
 
 Before this measurement, the drop for the same feed was estimated at 7.9 mV from the power spread evenly over the
-core and from met5 alone, with a band of 27.2 um for each strap (0.0178 Ω/um over 1.6 um). The power of each
-region matches that even spread within 1%. The measured drop is lower because the met1 rails, five of each net
-under every strap, run east-west too (0.052 Ω/um together) and carry about a quarter of the current along the
-straps wherever there are rows. The met4 straps also share the current between neighboring straps and between the
-arm and the southern half. The uneven current along x works the other way, because it gathers near the middle of
-the southern straps, and with met5 alone it would raise the southern estimate to 9.4 mV. Of the measured drop,
-about 0.5 mV lies in the met4 straps, met1 rails and vias below met5 (0.51 mV in run r07 with every strap held at
-the supply along its whole length).
+core and from met5 alone, with a band of 27.2 um for each strap (0.0178 Ω/um over 1.6 um). On the layout of run
+r07 the power of each region matched that even spread within 1%, and the end-fed drop measured 6.57 mV. The
+measured drop is lower because the met1 rails, five of each net under every strap, run east-west too (0.052 Ω/um
+together) and carry about a quarter of the current along the straps wherever there are rows. The met4 straps
+also share the current between neighboring straps and between the arm and the southern half. The uneven current
+along x works the other way, because it gathers near the middle of the southern straps, and with met5 alone it
+would raise the southern estimate to 9.4 mV. These splits come from a hand calculation with sheet resistances,
+not from a run. About 0.5 mV of the drop lies in the met4 straps, met1 rails and vias below met5 (0.51 mV in run
+r07 with every strap held at the supply along its whole length).
 
 Clocks
 ------
@@ -204,7 +204,7 @@ Insertion delay
 
 The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
 registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
-``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r07,
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r08,
 on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
 block's constraints put on every input.
 
@@ -216,31 +216,31 @@ block's constraints put on every input.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_bp``, 6,639 sinks
-     - 3.037 to 3.367
-     - 1.696 to 1.861
-     - 1.131 to 1.244
+     - 2.991 to 3.377
+     - 1.655 to 1.872
+     - 1.111 to 1.253
    * - ``clk_mem``, 386 sinks
-     - 3.261 to 3.638
-     - 1.760 to 1.958
-     - 1.160 to 1.275
-   * - ``clk_fe``, 134 sinks
-     - 3.123 to 3.380
-     - 1.676 to 1.824
-     - 1.110 to 1.212
+     - 3.164 to 3.556
+     - 1.718 to 1.933
+     - 1.136 to 1.260
+   * - ``clk_fe``, 135 sinks
+     - 3.203 to 3.411
+     - 1.719 to 1.821
+     - 1.134 to 1.189
    * - ``HCLK``, 123 sinks
-     - 2.323 to 2.391
-     - 1.300 to 1.342
-     - 0.873 to 0.900
+     - 2.469 to 2.534
+     - 1.389 to 1.436
+     - 0.928 to 0.965
    * - ``clk_fe_out`` at its pin
-     - 4.439
-     - 2.423
-     - 1.607
+     - 4.494
+     - 2.445
+     - 1.616
 
-The views leave the port driver out and measure the ``clk_fe_out`` arc from a sharp edge at ``clk_bp``, so your
-own clock driver and its edge take their place. At 20 fF that arc, as the mean of early and late, is 0.38, 0.23
-and 0.15 ns shorter than the last row at ss, tt and ff. Inside the block every register pair of the three related
-clocks is within 0.43 ns at ss, except the pair from the run synchronizer into the dividers, which stays by
-design and is listed in the README.
+The views leave the port driver out, so your own clock driver takes its place. The ``clk_fe_out`` arc from
+``clk_bp`` is one table over the transition at ``clk_bp`` and the load on ``clk_fe_out``, without derates, so
+your timer applies its own. In the views test top, with a ``buf_4`` on ``clk_bp`` and the stand-in front end's
+31 fF on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r08). Inside the block every
+register pair of the three related clocks is within 0.39 ns at ss, 0.22 ns at tt and 0.16 ns at ff.
 
 Forwarded clock and stave ingest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,16 +275,19 @@ where you define ``clk_bp``.
    set_multicycle_path -hold -start 3 -through [get_pins u_swath_bp/stave_ready] -to [get_clocks clk_fe_out]
 
 The relations rest on the assertions of the clock unit on the divided clocks and the assertion in ingest that
-checks each ``clk_fe`` edge against the divider phase, which every RTL simulation carries. These lines were
-checked in a static timer on a small top with the views of run r07, at every corner, with front-end registers
-on ``clk_fe_out`` at three ingest inputs and at ``stave_ready``. The setup relations move the capture of the
+checks each ``clk_fe`` edge against the divider phase, which every RTL simulation carries. These lines are
+part of the views test top (``tests/cases/top_views``, run by ``make handoff``), whose stand-in front end has
+a register on ``clk_fe_out`` at every ingest input and at ``stave_ready``. They were first checked in a smaller
+top with the views of run r07. The setup relations move the capture of the
 inputs and of ``stave_ready`` to 48.485 ns after launch, and the hold relations bring both hold checks back to the
 launch edge. Without the hold relations, hold failed at ss by 33 ns on the inputs and 36 ns on ``stave_ready``.
 
 Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
-``stave_ready``. In that top, with the views of run r07, a front-end register clocked straight from the pin and
-fed straight from ``stave_ready`` kept 0.89 ns of hold slack at ss, 0.44 ns at tt and 0.27 ns at ff, so a
-front-end tree longer than that needs delay on ``stave_ready``.
+``stave_ready``, and that the block's budget gives the front end a minimum of 1.0 ns on its side. With that
+budget the block keeps 1.27, 1.07 and 1.00 ns of hold slack on ``stave_ready`` at ss, tt and ff. In the views
+test top of run r08, with 5% OCV, the stand-in's capture register clocked straight from the pin and fed straight
+from ``stave_ready``, with none of the 1.0 ns, kept 0.32, 0.08 and 0.01 ns. Your front end must therefore add
+its 1.0 ns minimum, or delay on ``stave_ready``, beyond its own clock insertion.
 
 Bus clock
 ~~~~~~~~~
@@ -356,9 +359,9 @@ Shift the chains under these conditions, which the shift constraints and the sca
    * - Budget of every port
      - 10.0 ns maximum and 0 minimum from ``scan_clk``
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the three divider flip-flops are on the
-chains, 7,259 in all. The lengths below are those of the scan report of run r07, and run r02 also gave chains
-of 907 or 908 flip-flops with three lockup latches.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the five of the divider group are on
+the chains, 7,260 in all. The lengths below are those of the scan report of run r08, and runs r02 and r07 also
+gave chains of 907 or 908 flip-flops with three lockup latches.
 
 .. list-table::
    :header-rows: 1
@@ -366,10 +369,10 @@ of 907 or 908 flip-flops with three lockup latches.
    * - Chains
      - Flip-flops each
      - Lockup latches
-   * - 0, 1, 2
+   * - 0, 1, 2, 3
      - 908
      - 1 in chain 0
-   * - 3, 4, 5, 6, 7
+   * - 4, 5, 6, 7
      - 907
      - 2 in chain 7
 
@@ -382,9 +385,12 @@ Views
 
 ``make handoff`` builds every view from the final layout into the build folder's ``handoff`` folder and reads
 them back against the layout. The read-back compares pins, directions and shapes across the netlist, the DEF,
-the abstract, the three Liberty files and the pin order, checks that the abstract's obstruction equals the L, and
-damages one view at a time to see each damage caught. ``make handoff-check`` repeats the read-back, and ``make
-handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r07, whose
+the abstract, the three Liberty files and the pin order, checks that the abstract's obstruction equals the L less
+the pin channels and that the GDS has no metal in a channel, and damages one view at a time to see each damage
+caught (55 checks). It then runs the views test top, which places the abstract in a slightly larger die, routes
+every pin, meets the straps with a ring and times the three Liberty files against the block's own timing
+(``tests/cases/top_views/README.rst``). ``make handoff-check`` repeats the read-back, and ``make
+handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r08, whose
 commit the README gives, and the sign-off run's rebuilt check compares them with the views just built, the
 Liberty figures within 1%.
 
@@ -397,10 +403,12 @@ Liberty figures within 1%.
      - Contents
    * - ``swath_bp.lef``
      - yes
-     - Abstract with the size, every pin with its antenna areas, and the obstruction of the L on li1 to met5
+     - Abstract with the size, every pin with its antenna areas, and the obstruction of the L on li1 to met5, with
+       a channel from each ingest pin to the notch edge
    * - ``swath_bp_ss_100C_1v60.lib``, ``swath_bp_tt_025C_1v80.lib``, ``swath_bp_ff_n40C_1v95.lib``
      - yes
-     - Timing of the functional mode at each corner, with the measured ``clk_fe_out`` arc from ``clk_bp``
+     - Timing of the functional mode at each corner, with the measured ``clk_fe_out`` arc from ``clk_bp`` (one
+       derate-free table over the ``clk_bp`` transition and the load)
    * - ``swath_bp_pins.txt``
      - yes
      - Pin order by edge, with the supply pins

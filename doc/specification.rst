@@ -557,7 +557,7 @@ which holds the internal clock insertion, the register and the wire to the pin.
 The ingest ports are timed from the forwarded clock at the pin, so the neighbor's 17 ns covers its
 register, its clock insertion from ``clk_fe_out`` and the abutting wire, and the block keeps 30.0 ns for a
 path of a few hundred micrometers. The plan had the clk_fe tree at the ingest registers lag the ``clk_fe_out`` pin.
-As built, the pin comes after the ingest registers (at ss 4.44 ns against 3.12 to 3.38 ns in run r07), which leaves input hold a margin of the 1.0 ns
+As built, the pin comes after the ingest registers (at ss 4.49 ns against 3.20 to 3.41 ns in run r08), which leaves input hold a margin of the 1.0 ns
 minimum and more, and takes that lag from the hold of ``stave_ready`` at the neighbor (see the integration notes).
 
 The beam and bus ports are timed from the mean clock arrival at the block's registers, as the sign-off reads
@@ -631,11 +631,14 @@ skew report (``make clock-skew``) judges the result at ss, tt and ff on the extr
 The tree stage (``flow/cts.tcl``) builds the fixed part:
 
 * ``clk_bp`` enters on the south edge below the clock unit. A ``clkbuf_16`` 350 um below the unit drives the
-  dividers (``dfxtp_4``) and the clk_bp test mux. The three test muxes are ``mux2_8``.
-* From each test mux a trunk of ``clkbuf_16``, one buffer per 1.6 mm or less, runs to every lane gate, to every
-  macro gate (gates within 250 um share one) and to each of the clusters of the remaining registers (eight on
-  clk_bp, six on clk_mem and three on clk_fe). A trunk runs along x or y first, whichever crosses fewer
-  macros. Trunks longer than 1.6 mm start at the mux, the shorter ones behind a root ``clkbuf_16``, which
+  divider group (the dividers are ``dfxtp_4``) and the clk_bp test mux. The wires from the pin to that buffer and
+  from the buffer to the unit have double width and spacing. The three test muxes are ``mux2_8``.
+* From each test mux a trunk of ``clkbuf_16``, one buffer per 1.6 mm (a branch up to 80 um longer keeps one
+  stage), runs to every lane gate, to every macro gate (gates within 250 um share one) and to each of the
+  clusters of the remaining registers (eight on clk_bp, at least six on clk_mem and three on clk_fe). A cluster
+  of a divided clock spans at most 900 um of half perimeter, and more clusters are made until each does,
+  because a wide one gets a slow tree that sets the pace for every pad. A trunk runs along x or y first,
+  whichever crosses fewer macros. Trunks longer than 1.6 mm start at the mux, the shorter ones behind a root ``clkbuf_16``, which
   delays them by about the same as the extra stage of the long ones. Trunk nets have double spacing and are
   held from later repair.
 * A macro's clock gate stands beside the macro's clock pin, and a lane's gate at the centre of the lane's
@@ -647,12 +650,12 @@ The tree stage (``flow/cts.tcl``) builds the fixed part:
 Routing adds 0.15 to 0.4 ns at ss, unevenly, so the ECO stage (``flow/eco.tcl``) balances the routed layout.
 The insertion and skew report reads the routed DEF at ss and writes each branch end with the latency range of
 its sinks and each pair of ends with the skew range of its register pairs. ``flow/clock_balance.py`` then adds or
-takes away the fewest ``clkbuf_2`` pads (about 0.19 ns each at ss) that bring every pair and each clock's spread
-within 0.4 ns with every end 0.15 ns inside its insertion limit, and the stage routes the changed nets and
-repairs once more. In run r07 it added pads at three clk_bp, one clk_mem and one clk_fe register end and took
-one away from a history gate and from a merge gate, and the worst cross-clock skew at ss fell from 0.57 to
-0.43 ns. The stage also swaps every ``and2_0`` for the ``and2_1`` of the same footprint, whose NPC layer does not
-break npc.2 beside a decap.
+takes away the fewest ``clkbuf_2`` pads (about 0.19 ns each at ss) that meet the limits first (insertion 3.5 and
+4.0 ns, skew 0.6 ns), then the aims (every pair and each clock's spread within 0.4 ns, every end 0.15 ns inside
+its insertion limit), and the stage routes the changed nets and repairs once more. In run r08 it added pads at
+two clk_bp register ends and one clk_fe register end and took one away from a history gate, and the worst skew
+or spread at ss fell from 0.50 to 0.39 ns. The stage also swaps every ``and2_0`` for the ``and2_1`` of the same
+footprint, whose NPC layer does not break npc.2 beside a decap.
 
 .. list-table:: Stage delays at ss with the late derate, run r07
    :header-rows: 1
@@ -680,7 +683,7 @@ break npc.2 beside a decap.
    * - Tree below a trunk end or a lane root
      - 0.8 to 1.3
 
-.. list-table:: Insertion delay and skew, extracted, run r07 (ns)
+.. list-table:: Insertion delay and skew, extracted, run r08 (ns)
    :header-rows: 1
 
    * - Corner
@@ -690,29 +693,29 @@ break npc.2 beside a decap.
      - Worst cross-clock pair
      - Least hold slack of a pair
    * - ss_100C_1v60
-     - 3.04 to 3.37
-     - 3.26 to 3.64
-     - 3.12 to 3.38
-     - 0.43
-     - 0.23
+     - 2.99 to 3.38
+     - 3.16 to 3.56
+     - 3.20 to 3.41
+     - 0.39
+     - 0.31
    * - tt_025C_1v80
-     - 1.70 to 1.86
-     - 1.76 to 1.96
-     - 1.68 to 1.82
-     - 0.24
-     - 0.18
+     - 1.66 to 1.87
+     - 1.72 to 1.93
+     - 1.72 to 1.82
+     - 0.22
+     - 0.22
    * - ff_n40C_1v95
-     - 1.13 to 1.24
-     - 1.16 to 1.28
-     - 1.11 to 1.21
-     - 0.18
-     - 0.14
+     - 1.11 to 1.25
+     - 1.14 to 1.26
+     - 1.13 to 1.19
+     - 0.16
+     - 0.15
 
-One register pair stays outside the skew limit by design. The dividers sit ahead of the tree (0.65 ns at ss)
-and need a run signal, and the divider replica on the tree must start from the same run, so the run
-synchronizer on the tree launches into the dividers. That pair has 2.5 ns of skew at ss, 1.4 ns at tt and
-1.0 ns at ff. It launches late, so its hold slack is 0.87 ns at ss and 0.24 ns at ff, and it is timed as an
-ordinary single-cycle path with 7.1 ns of setup slack at ss. It stands in the sign-off pending list with these figures.
+No register pair joins the divider group and a tree, so every pair of registers between clk_bp, clk_mem and
+clk_fe is judged against the 0.6 ns limit, and the divider group itself (0.65 ns at ss) only sets the roots. The
+crossing that recovers the divider phase, from the clk_fe toggle to its clk_bp sampling register, is one of the
+745 pairs from clk_fe to clk_bp, with 0.04, 0.08 and 0.08 ns of skew and 1.30, 0.56 and 0.30 ns of hold slack at
+ss, tt and ff.
 
 Floorplan
 ---------
@@ -885,8 +888,9 @@ of a placed design gives the figure that counts.
 As built (``flow/pdn.tcl``), straps of 1.6 um run at a 27.2 um pitch on met4 and met5, so that every row piece of
 29 um or more gets both a VDD and a VSS strap, and the met5 straps run out to the west and east edges, where a
 top grid can meet them. Fed only at their ends, 100 mW spread over the L drops about 8 mV per rail on met5
-(derived). Sign-off's static analysis, which feeds the block over all its met5 pins, read 0.5 mV (0.03%) in run
-r03.
+(derived). The sign-off's static analysis, fed at the strap ends that a top grid can reach, read 6.49 mV (0.36%)
+in run r08, and fed over all its met5 pins it read 0.5 mV (0.03%) in run r03. The integration notes give where
+the drop lies and why it is below the derived figure.
 
 Fixed names
 -----------

@@ -27,6 +27,10 @@ drawn over all modules and 14 of 20 more in control logic.
      - 26 of 30
      - 17 of 20
      - PASS
+   * - 9b8b22c (run r08)
+     - 27 of 30
+     - 16 of 20
+     - PASS
 
 The first run failed before any mutant, for the reason that ``netlist_race.rst`` records. At 2d82613 one survivor
 held bit 2 of the ping count at 0, which no case could show because none had more than three pings. The workload
@@ -70,7 +74,8 @@ are not among them, and the mutant check runs without assertions.
 Survivors
 ---------
 
-Seven mutants still survive. Each is listed with the reason no run catches it.
+The draws at b98269f and at 9b8b22c (run r08) leave the mutants below. Each is listed with the reason no run
+catches it. The first row was drawn at b98269f only, the last at 9b8b22c only, and the others in both.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +111,10 @@ Seven mutants still survive. Each is listed with the reason no run catches it.
      - No output changes from any start state. The read data register is held in reset while the flag could hold a
        stale value, and the flag reloads from the port enable, which is low after a core reset, at the first two
        clk_mem edges after the release, before the memory domain leaves reset.
+   * - ``ping_sequencer.sv:392``: ``~bp_phase[0]`` stuck at 1 in the host grant
+     - At b98269f the mutant check's own proof showed that it changes no output, and the place was drawn again.
+       The host grant and the offer that feeds it have not changed since, but at 9b8b22c the proof did not finish
+       within its minute, so the mutant counts as a survivor. No better test was written for it.
 
 Clock unit
 ----------

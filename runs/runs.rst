@@ -107,6 +107,19 @@ core of the L.
      - 0.525 (after the tree and repair)
      - 46.0% at placement
 
+   * - r08
+     - 9b8b22c
+     - 5
+     - GDS, whole sign-off run with --record, then --release
+     - +1.041 (func, extracted)
+     - 0
+     - met in both modes (+0.117 at ff)
+     - 0
+     - 0 in the router's log and in DRC
+     - 37,572
+     - 0.524 (after the tree and repair)
+     - 46.0% at placement
+
 Records
 -------
 
@@ -126,3 +139,6 @@ Records
   with ``r06_signoff.txt`` and ``r06_clock_skew.txt``.
 * ``r07_closure.rst``: the closing layout and its whole sign-off run with ``--record``, with ``r07_signoff.txt``,
   ``r07_clock_skew.txt`` and the sign-off record ``signoff.csv``.
+* ``r08_clock_unit.rst``: the clock unit without the divider pair, the five layouts that the insertion and skew report
+  took, the views in a test top, the IR drop at the strap ends, and the recorded and release sign-off runs, with
+  ``r08_signoff.txt``, ``r08_release.txt``, ``r08_clock_skew.txt`` and ``r08_top_views.txt``.
