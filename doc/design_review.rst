@@ -14,7 +14,8 @@ review read the requirements and the changed sections of the specification (Cloc
 alone, and worked core reset entry and exit at each divider phase, releases seen one edge apart by the two
 synchronizers, the first divided edges after release, scan shift and test mode, and power-up from any divider
 state edge by edge. Rows 20 and 21 concern the bus handshake, whose outcome the interface document already
-states and which the change did not touch.
+states and which the change did not touch. Every run, assertion and check named for rows 18 to 26 passed in run
+r08.
 
 Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
 ``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs

@@ -324,11 +324,22 @@ Against r07 the record in ``signoff.csv`` changed in setup slack (+0.476 to +1.0
 +0.117 ns), cells after synthesis (37,485 to 37,572), power (106.78 to 106.28 mW) and wire length (3.27 to 3.22
 m).
 
-RELEASE_RESULT
+Then ``signoff run signoff/swath_bp.toml --release -D build=build`` ran in the same checkout on the same layout
+(51 minutes, ``r08_release.txt``). With the release bars applied and the record check comparing every figure
+with ``signoff.csv``, it gives the same verdict, with nothing open.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS swath_bp: 31 passed; not applicable: frozen, levels, faults
 
 Not run or open
 ---------------
 
+* As the sign-off's notes say, DRC does not look inside the kit's SRAM macros and did not check density, the
+  gate and RTL comparisons hold scan_en and test_mode at 0, 800 of the 22,491 compare points of the RTL check
+  rest on random cycles, and the two hold cuts of ``constraints/shift.sdc`` rest on their written reasons and on
+  the scan enable tree and scan shift checks.
 * The views test top has no DRC, LVS, antenna or IR drop check of its own, and its front end is a stand-in whose
   own slack is reported and not judged.
 * The mutant review draws over the clock unit left 40 survivors in other modules unanalysed (``mutants.rst``).
