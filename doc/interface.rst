@@ -226,7 +226,9 @@ after such a stall the queued beams can leave in consecutive clk_bp cycles. Each
 ranks 0 to 255 in order,
 and samples leave in the order in which they opened. ``beam_ping`` is the ping count of the beam's sample,
 that is the number of ``stave_period`` transfers written since the last core reset up to the one that began
-its ping. The first ping after a reset is therefore 1, and the count wraps at 16 bits.
+its ping. The first ping after a reset is therefore 1, and the count wraps at 16 bits. From release 1.2 the
+transfer of the beam with index 255 also marks its sample as sent, in SAMPLE_SENT and SAMPLES_SENT (see
+Registers).
 
 AHB-Lite port
 -------------
@@ -245,14 +247,14 @@ address or an unmapped address gets the two-cycle ERROR response, and the transf
    * - 0x000 to 0x004
      - CONTROL, BUS_STATUS
      - HCLK registers, zero wait states
-   * - 0x040 to 0x058
-     - Core registers
+   * - 0x040 to 0x05C
+     - Core registers (0x040 to 0x058 in release 1.1)
      - Handshake into the clk_bp domain
    * - 0x800 to 0xFFC
      - Coefficient window, word HADDR[10:2]
      - Handshake, then coefficient macro port 0
    * - All other addresses
-     - Unmapped
+     - Unmapped, and 0x05C too in release 1.1
      - ERROR
 
 Registers
@@ -314,19 +316,42 @@ core registers and the coefficient window answer ERROR while BUS_STATUS.CORE_RES
      - rw1c
      - 0x0
      - [0] INDEX_ERROR, set when the error count moves. [1] PAGE_SWITCHED, set when a switch takes effect.
-       Writing 1 clears a bit.
+       [2] SAMPLE_SENT (release 1.2), set when the beam with index 255 of a swath sample is transferred on
+       the beam port. Writing 1 clears a bit.
    * - 0x058
      - IRQ_ENABLE
      - rw
      - 0x0
-     - [1:0] Enables for the IRQ_STATUS bits
+     - [2:0] Enables for the IRQ_STATUS bits ([1:0] in release 1.1)
+   * - 0x05C
+     - SAMPLES_SENT (release 1.2)
+     - ro
+     - 0x0
+     - [15:0] Swath samples whose beam with index 255 has been transferred since the last core reset,
+       wrapping
 
 The reset column gives the value after both resets. CONTROL and BUS_STATUS belong to the bus reset, all core
 registers to the core reset. IDLE is 1 when RUN, as seen in the core, is 0, no sample is open and every closed
 sample has left the output. A page is busy, and its bit set, when IDLE is 0 and the page is active, or a switch
 to it is pending, or a sample that has opened and not finished in the beamformer uses it. Both busy bits read
-0 while IDLE is 1. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered in the core and synchronized to
-HCLK.
+0 while IDLE is 1. ``irq`` is high when any bit is set in both IRQ_STATUS and IRQ_ENABLE (the OR over the bits of
+their AND), registered in the core and synchronized to HCLK.
+
+ECO 1 of release 1.2 adds SAMPLE_SENT, bit 2 of IRQ_ENABLE and SAMPLES_SENT, so that the SoC's DMA driver can
+tell when a swath sample has left the block and whether it missed one. Release 1.1 has none of them. Its
+IRQ_STATUS[2] and IRQ_ENABLE[2] read 0 and ignore writes, and 0x05C is unmapped and gets ERROR.
+
+SAMPLE_SENT and SAMPLES_SENT move one ``clk_bp`` edge after the transfer of the beam with index 255. If that
+beam is transferred at edge T, SAMPLE_SENT sets and SAMPLES_SENT increments at edge T + 1, and with
+IRQ_ENABLE[2] at 1 the core's registered interrupt level is high from T + 2. ``irq`` and BUS_STATUS.IRQ follow
+it at the second HCLK edge after T + 2, or the third when the change falls within the synchronizer's
+resolution window. Every sample that reaches the output is counted, including one closed as invalid by an
+index error, since it also gives 256 beams. SAMPLE_SENT stays set until you clear it, so one interrupt can cover
+several samples, and SAMPLES_SENT tells you how many were sent. At the 12 kHz stave rate the count wraps every
+65,536 / 12,000 = 5.46 s. Read it at least every 5 s, which leaves room for samples that drain after a stall,
+to detect a missed sample. In the interrupt handler, clear SAMPLE_SENT first and then read SAMPLES_SENT, so that
+a sample sent between the two accesses sets the bit again and is not lost. A core reset between two reads
+restarts the count, and IRQ_ENABLE[2] then reads 0, which tells you that the difference is not valid.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -443,8 +468,12 @@ Requests that meet
    * - ``beam_ready`` held low
      - The merger stalls. Once both merge buffer halves are full the beamformer waits, then the filter, and
        finally ingest holds a transfer with ``stave_ready`` low. No data is lost.
+   * - ``beam_ready`` held low while the beam with index 255 is offered (release 1.2)
+     - SAMPLE_SENT and SAMPLES_SENT wait for the transfer, however long the stall, and move one ``clk_bp`` edge
+       after it.
    * - A write of 1 to an IRQ_STATUS bit and a new event for it in the same cycle
-     - The bit stays set.
+     - The bit stays set. For SAMPLE_SENT (release 1.2) the clearing write meets the event when the core
+       performs it at the ``clk_bp`` edge after the transfer of the beam with index 255.
    * - RUN cleared while a sample is open
      - The sample completes and all closed samples are sent. A transfer that would open a sample after RUN has
        reached ingest is dropped and ingest loses synchronization. Whether a transfer accepted within a few
@@ -452,7 +481,8 @@ Requests that meet
    * - RUN set and a ``stave_period`` transfer
      - A ``stave_period`` accepted after RUN has reached ingest synchronizes it. One accepted within a few
        clk_bp cycles of the write may be dropped.
-   * - A read of INDEX_ERRORS, PING_COUNT, IRQ_STATUS or CORE_STATUS while it changes
+   * - A read of INDEX_ERRORS, PING_COUNT, SAMPLES_SENT (release 1.2), IRQ_STATUS or CORE_STATUS while it
+       changes
      - The value of one clk_bp cycle between the request reaching the core and its acknowledgement. The order
        against transfers in that window is free.
 
@@ -481,8 +511,11 @@ Core reset
        fourth. Transfers are then accepted and dropped until a ``stave_period`` arrives with RUN high, and RUN
        stays 0 until you set it.
    * - Beam output
-     - ``beam_valid`` falls at once. Beams not yet transferred are lost.
-     - ``beam_valid`` stays low until a sample that opened after the reset reaches the output.
+     - ``beam_valid`` falls at once. Beams not yet transferred are lost. In release 1.2 a sample cut by the
+       reset is therefore never counted in SAMPLES_SENT and does not set SAMPLE_SENT. This holds even when its
+       beam with index 255 was transferred at the last ``clk_bp`` edge before the reset.
+     - ``beam_valid`` stays low until a sample that opened after the reset reaches the output. In release 1.2
+       SAMPLES_SENT starts at 0 and counts only samples that opened after the reset.
    * - AHB-Lite
      - CORE_RESET reads 1 from the data phase after the second HCLK edge. Core and coefficient accesses sampled
        from the third edge on get ERROR with one wait state. An access already waiting for the core ends with
@@ -493,7 +526,7 @@ Core reset
        fifth edge on are served. A coefficient access also waits until the core has seen the first clk_fe
        edge, about 13 ``clk_bp`` edges after release, which adds wait states to one sampled at
        the fifth to seventh HCLK edge. The core registers hold their reset values and the coefficient contents
-       are undefined.
+       are undefined. In release 1.2 SAMPLES_SENT, SAMPLE_SENT and IRQ_ENABLE[2] are among them, at 0.
    * - ``irq``
      - Falls at the second HCLK edge, since IRQ_STATUS and IRQ_ENABLE clear
      - Follows IRQ_STATUS and IRQ_ENABLE
@@ -524,7 +557,9 @@ Bus reset
        and ingest loses synchronization.
      - Staves are dropped until a ``stave_period`` arrives with RUN set again.
    * - Beam output
-     - All closed samples are still sent in full.
+     - All closed samples are still sent in full. In release 1.2 the bus reset leaves SAMPLES_SENT,
+       SAMPLE_SENT and IRQ_ENABLE[2] as they are, except through a core write already in progress, which
+       may or may not be performed, and these samples are counted and set SAMPLE_SENT as usual.
      - Unaffected
    * - ``irq``
      - 0

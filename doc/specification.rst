@@ -892,6 +892,212 @@ top grid can meet them. Fed only at their ends, 100 mW spread over the L drops a
 in run r08, and fed over all its met5 pins it read 0.5 mV (0.03%) in run r03. The integration notes give where
 the drop lies and why it is below the derived figure.
 
+ECO 1
+-----
+
+Release 1.2 adds an event per swath sample, so that the SoC's DMA driver can tell when a sample has left the
+block and whether it missed one. It is made as a functional ECO on the routed layout of release 1.1, whose RTL,
+constraints and flow scripts stay frozen, so that ``make final`` still rebuilds that layout. The new registers,
+their timing and their behavior in resets are given in the interface document, sections Registers, Requests that
+meet and Resets. This section is the plan of the ECO. It was written and reviewed before the RTL change, and the
+figures that only a run can give come from the run named in each case.
+
+Logic change
+~~~~~~~~~~~~
+
+The event comes from a register that exists. The merger's last-beam register ``done`` is set at the clk_bp edge
+at which the beam with index 255 is transferred (``beam_valid`` and ``beam_ready`` high, ``beam_index`` 255) and
+is high for the next cycle. It is already the sequencer's ``merge_done`` input, which advances the count of
+samples finished by the merger. The ping sequencer gains three registers, all on clk_bp and cleared by the core
+reset, 18 flip-flops in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Register
+     - Bits
+     - At a clk_bp edge
+   * - ``irq_status[2]``
+     - 1
+     - Set while ``merge_done`` is high. Otherwise a host write of 1 to bit 2 of register index 5 clears it.
+   * - ``irq_enable[2]``
+     - 1
+     - Loads bit 2 of a host write to register index 6
+   * - ``samples_sent``
+     - 16
+     - Increments, wrapping, while ``merge_done`` is high
+
+The status bit and the count therefore move one clk_bp edge after ``done`` is set, and ``core_irq``, still a
+register, follows one edge later as the OR of three status and enable pairs. The read multiplexer returns
+``{16'd0, samples_sent}`` for register index 7, which read 0 before, and bit 2 of indexes 5 and 6. A write to
+index 7 is ignored and answered OKAY, as for every read-only register, so the write refusal and ``host_error``
+are unchanged.
+
+On the bus side, the AHB register block decides on HCLK which words reach the core. The upper bound of the core
+register range moves from 0x058 to 0x05C (word 0x016 to 0x017). This is one comparison constant and adds no
+flip-flop. Every new register is on clk_bp, and ``core_irq`` still crosses to HCLK through its two-flop
+synchronizer, so the change adds no clock-domain crossing.
+
+The RTL, reference model and testbench change is the patch ``eco/eco1.patch``, which ``make eco-sources``
+applies to a copy of the frozen sources. The frozen testbench keeps 0x05C among its unmapped addresses, so the
+sign-off of release 1.1 still checks its ERROR response. In the patched testbench, 0x060 takes its place.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Registers
+     - Unit and clock
+     - Change of the fan-in cone
+   * - ``irq_status[2]``, ``irq_enable[2]``, ``samples_sent[15:0]``
+     - Ping sequencer, clk_bp
+     - New, 18 flip-flops
+   * - ``core_irq``
+     - Ping sequencer, clk_bp
+     - Three status and enable pairs instead of two
+   * - ``host_read_data[15:0]``
+     - Ping sequencer, clk_bp
+     - Read multiplexer with index 7 and bit 2 of indexes 5 and 6
+   * - ``state[1]``, ``read_select[1:0]``
+     - AHB register block, HCLK
+     - Core register range up to 0x05C
+
+The ECO stage finds these registers itself (``scripts/eco_cones.py``). It gives the frozen and the patched
+synthesis netlists the same 65,536 random values at every register output and input port, and compares every
+register input. An input that differs on any vector has changed. An input that agrees on every vector is then
+proved equal or different by an SMT solver, for every register of the two changed units and every register that
+reads one of their registers, since only those can change. The run of this plan found the 20 changed inputs of
+the table and the 18 new registers, 17 of the inputs by simulation and 3 in the AHB register block by proof
+(among 954 proved). A register that changes its cell type, an output port whose function changes or a proof
+that ends undecided stops the stage.
+
+The cells added are every gate of the new cones, the 18 flip-flops, and what the repairs add. The patched
+netlist gives 298 cone gates, so 316 cells before any repair. The plan allows one repair buffer for each new
+gate, since the cones' start points lie across the southeast quadrant and the cones come without the frozen
+layout's buffers, and 5% more for hold buffers, antenna diodes and antenna loads: at most 650. The cells
+removed are the gates of the frozen cones that no other register uses, with the buffers that the frozen layout
+put on them. The frozen netlist has 247 gates in the cones of the changed inputs, and the plan allows one
+buffer for every four of them: at most 310. These two bounds are the sign-off goals on cells_added and
+cells_removed.
+
+ECO flow
+~~~~~~~~
+
+The ECO runs as stages of its own on the final routed database of release 1.1 (``make eco``), and each stage
+saves a database with its DEF. It does not repeat the clock balance stage of the frozen flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Steps
+   * - Synthesis
+     - The patched RTL with the frozen synthesis script, libraries, excluded cells and constraints. The
+       sign-off's equivalence check compares the ECO's layout with this netlist.
+   * - Cones
+     - The comparison above, which writes the new gates, their connections and start points as data for the
+       next stage.
+   * - Logic (``10_eco1_logic``)
+     - Creates the cone gates and the new registers as scan flip-flops (sdfrtp_1), joins each start point to
+       the database's net by the register or port name, and moves each changed register input to its new
+       cone. A register output keeps its net. An input port is taken behind its input buffer and any hold
+       buffer after it, so every pin keeps one load and its antenna area. Gates left with no load are then
+       swept, with the antenna diodes on their nets.
+   * - Placement (``11_eco1_place``)
+     - Takes out the fill and decoupling cells. Each new cell starts at the middle of its placed neighbours.
+       Each new flip-flop takes the clock, reset and scan enable nets of the nearest register of its unit that
+       shares its clock and reset in the patched netlist, as long as that clk_bp leaf net stays within the
+       largest sink count of the frozen tree (30). It then goes into a scan chain in front of a clk_bp scan
+       flip-flop whose predecessor is on clk_bp too, so no lockup latch is needed, one on its own leaf net
+       where it can, else the nearest. A chain takes one more only while every chain stays within 1% of the
+       mean length, which the scan check allows. The new cells are legalized with every start cell locked.
+   * - Routing (``12_eco1_route``)
+     - Takes the wires off every net that gained or lost a pin, routes them, extracts both corners and
+       repairs slew, load, setup (0.4 ns margin) and hold (0.05 ns) with every start cell and every untouched
+       net held, so that only new cells are sized and buffers go only on touched nets. The repair's cells are
+       legalized with the start cells locked and routed. Antennas are repaired for up to three rounds. A new
+       cell that took the name of a swept cell is renamed.
+   * - Final
+     - The frozen final stage script: fill, supply connections, checks, the DEF, netlist and SPEF of each
+       corner, and the timing report. The GDS is merged as for the frozen layout.
+
+The ping sequencer and the bus registers stand at the south edge of the southeast quadrant (see Floorplan), with
+the HCLK mux and reset synchronizer beside the bus registers. Every changed register belongs to these two units,
+and the new cells are placed among them. ``merge_done`` gains loads in the sequencer and is rerouted with the
+other changed nets.
+
+The base of release 1.1 has no spare cells, so this ECO changes the base layers where its new cells stand
+(diffusion, poly, li1 and the met1 of the cells). A later ECO can keep the base only if the base carries spare
+gates and spare scan flip-flops. They are placed after global placement with their inputs tied and spread near
+the logic that is likely to change. The spare gates are set dont_touch, and the spare flip-flops are left free,
+because a dont_touch flip-flop stops the clock tree builder, which means that a sweep such as the one here must
+pass them over. Such an ECO rewires spares on met1 to met4 only, and its sign-off keeps base_layers. Adding them
+needs a new base, since the frozen flow has no step for them.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/swath_bp_eco1.toml``, with the same limits as the frozen
+design. It reads the patched sources and the ECO's synthesis netlist, so its equivalence checks compare the
+ECO's layout with the patched RTL. Its [frozen] table compares the ECO's layout with the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Entry
+     - Value
+     - Reason
+   * - start
+     - The final routed database of release 1.1, as ``make final`` rebuilds it
+     - The layout that the ECO changes
+   * - keep
+     - ports, pins, pin_order, outline
+     - The abstract, the pin order and the SoC's pin plan stay valid
+   * - keep
+     - placement
+     - No start cell moves. Fill is not counted.
+   * - keep
+     - clock_tree
+     - The tree's cells, places and sinks stay, so its balance holds
+   * - except
+     - The 18 added flip-flops
+     - New sinks of the clk_bp tree, which clock_tree counts
+   * - except
+     - The swept cells, by name from the logic stage
+     - A removed start cell counts under placement
+
+``make eco-frozen`` writes the except list into the configuration from the logic stage's cell list, and
+``make eco-frozen-check`` fails when the two differ. The netlist, the logic and the base layers are not kept.
+These may differ from the start:
+
+* the netlist and the logic, because the function changes
+* the new cells and their wires
+* the wires of changed nets and of the neighbours that the router moves
+* fill
+* the base layers (diffusion, poly, li1 and the met1 of the new cells) where new cells stand
+
+The project's own checks are repeated on the ECO's layout by ``make eco-checks``:
+
+* insertion and skew at ss, tt and ff, with the new flip-flops among the clk_bp sinks (6,657 against 6,639 in
+  run r08)
+* floorplan and scan targets
+* scan enable tree
+* scan shift through every chain at its new length
+* four-state reset of the ECO's netlist
+* supply feed points from the ECO's DEF, and the IR drop in the sign-off
+* hand-off views with their read-back, and the views test top
+
+The hand-off becomes the ECO's layout. The LEF and the pin order stay as they are, since ports, pins and outline
+are kept, and the rebuilt check shows them equal to release 1.1. The Liberty files are rebuilt from the new
+layout, and the block SDC is unchanged. The Liberty files of release 1.1 stay in ``views/release_1.1``, where
+the sign-off of release 1.1 compares them.
+
 Fixed names
 -----------
 
