@@ -156,10 +156,10 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
   $(foreach name,$(MACRO_NAMES),$(MACRO_VIEW_DIR)/gds/$(name).gds)
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 SKEW_RUNS := ss_100C_1v60:LIB_SLOW:max ff_n40C_1v95:LIB_FAST:min tt_025C_1v80:LIB_TYPICAL:nom
-.PHONY: cts route eco final clock-skew final-picture
+.PHONY: cts route balance final clock-skew final-picture
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
-eco: $(ECO_DB)
+balance: $(ECO_DB)
 final: $(FINAL_GDS)
 STAMP_FILES_cts := $(LAYOUT_FILES) $(DPL_DB) flow/cts.tcl
 STAMP_FILES_route := $(LAYOUT_FILES) $(CTS_DB) flow/route.tcl constraints/shift.sdc
@@ -266,6 +266,7 @@ test:
 	python3 scripts/ci_summary.py --report $(OUT)/reports/ci_steps.txt \
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
+	  "sign-off of the ECO 1 patched sources ($(SIGNOFF_ECO_CI_ONLY))=$(MAKE) --no-print-directory eco-bench" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
 	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
@@ -324,3 +325,7 @@ include tools/xcheck.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# ECO 1 on the routed database of release 1.1
+SIGNOFF_ECO_CI_ONLY ?= lock,design,bench
+include flow/eco1.mk

@@ -82,7 +82,7 @@ def read_def(path):
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", block)
-        net = re.search(r"\+ NET (\S+)", block).group(1)
+        net = re.search(r"\+ NET (\S+)", block).group(1).replace("\\", "")
         if layer and place:
             x = int(place.group(1)) / scale
             y = int(place.group(2)) / scale
@@ -94,7 +94,8 @@ def read_def(path):
     nets = {}
     wire_layers = {}
     for block in re.findall(r"^\s*- (.*?);\s*$", section(text, "NETS"), re.S | re.M):
-        name = block.split()[0]
+        # A routed DEF escapes brackets in net names, which the pins' NET fields don't
+        name = block.split()[0].replace("\\", "")
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
         wire_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", block))
 
@@ -402,7 +403,17 @@ def main():
                 polarity[out] = polarity[net] ^ flip
                 frontier.append(out)
     scan_en_nets = {net for net, inverted in polarity.items() if not inverted}
-    port_clock = port_net.get("clk_bp")
+    # After the clock tree the port reaches the dividers through buffers
+    port_clocks = {port_net.get("clk_bp")}
+    frontier = list(port_clocks)
+    while frontier:
+        net = frontier.pop()
+        for instance, pin in loads.get(net, []):
+            if pin == "A" and (PASS_THROUGH.match(components[instance][0]) or INVERTER.match(components[instance][0])):
+                out = pin_net.get((instance, "X")) or pin_net.get((instance, "Y"))
+                if out and out not in port_clocks:
+                    port_clocks.add(out)
+                    frontier.append(out)
     plain, off_enable, scan_flops, port_clocked = [], [], [], []
     for name, (master, *_) in components.items():
         if re.search(r"__s(e)?df\w+$", master):
@@ -410,7 +421,7 @@ def main():
             if pin_net.get((name, "SCE")) not in scan_en_nets:
                 off_enable.append(name)
         elif re.search(r"__e?df\w+$", master):
-            if pin_net.get((name, "CLK")) == port_clock:
+            if pin_net.get((name, "CLK")) in port_clocks:
                 port_clocked.append(name)
             else:
                 plain.append(name)
@@ -432,21 +443,24 @@ def main():
         seen = set()
         broken = []
         def next_hop(net, index):
-            """Follow buffers and lockup latches from a net to the next scan input or the scan output,
-            counting the latches passed."""
-            frontier, visited, found = [(net, 0)], {net}, []
+            """Follow buffers, inverter pairs and lockup latches from a net to the next scan input or the
+            scan output, counting the latches passed. A stage reached through an odd number of
+            inverters is not a next stage."""
+            frontier, visited, found = [(net, 0, 0)], {net}, []
             while frontier:
-                current, latches = frontier.pop()
-                if current == port_net.get(f"scan_out[{index}]"):
-                    found.append(("out", None, latches))
-                found += [("flop", flop, latches) for flop in scd_of.get(current, [])]
+                current, latches, inverted = frontier.pop()
+                if inverted % 2 == 0:
+                    if current == port_net.get(f"scan_out[{index}]"):
+                        found.append(("out", None, latches))
+                    found += [("flop", flop, latches) for flop in scd_of.get(current, [])]
                 for instance, pin in loads.get(current, []):
                     master = components[instance][0]
-                    if (PASS_THROUGH.match(master) and pin == "A") or (LOCKUP.match(master) and pin == "D"):
-                        out = pin_net.get((instance, "X")) or pin_net.get((instance, "Q"))
+                    if (PASS_THROUGH.match(master) and pin == "A") or (LOCKUP.match(master) and pin == "D") \
+                            or (INVERTER.match(master) and pin == "A"):
+                        out = pin_net.get((instance, "X")) or pin_net.get((instance, "Q")) or pin_net.get((instance, "Y"))
                         if out and out not in visited:
                             visited.add(out)
-                            frontier.append((out, latches + (pin == "D")))
+                            frontier.append((out, latches + (pin == "D"), inverted + bool(INVERTER.match(master))))
             return found
 
         def clock_root(flop):
