@@ -9,10 +9,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from swath_model import (BEAMS, COEFF_BASE, CONTROL, CORE_STATUS, INDEX_ERRORS, IRQ_ENABLE, IRQ_STATUS,
-                         PAGE_SWITCH, PING_COUNT, RANK_BASE, SECTORS, SHIFT, STAVES, STEP_BASE, TAPS, BUS_STATUS,
-                         STATUS_ACTIVE_PAGE, STATUS_IDLE, STATUS_PAGE0_BUSY, STATUS_PAGE1_BUSY,
-                         STATUS_SWITCH_PENDING, SwathModel, pack_iq, pack_ranks, pack_steps, pack_taps, unpack_iq)
+from swath_model import (BEAMS, COEFF_BASE, CONTROL, CORE_STATUS, ERROR, INDEX_ERRORS, IRQ_ENABLE,
+                         IRQ_PAGE_SWITCHED, IRQ_STATUS, PAGE_SWITCH, PING_COUNT, RANK_BASE, SECTORS, SHIFT, STAVES,
+                         STEP_BASE, TAPS, BUS_STATUS, STATUS_ACTIVE_PAGE, STATUS_IDLE, STATUS_PAGE0_BUSY,
+                         STATUS_PAGE1_BUSY, STATUS_SWITCH_PENDING, SwathModel, pack_iq, pack_ranks, pack_steps, pack_taps, unpack_iq)
 
 OP_STAVE = 0
 OP_HOST_WRITE = 1
@@ -25,6 +25,9 @@ OP_END = 15
 
 # clk_fe cycles for RUN to reach the core
 RUN_SETTLE_GAP = 32
+
+# clk_fe cycles for a closed sample to leave the output
+DRAIN_GAP = 2500
 
 # Levels that give a few percent of saturated beams at these shifts
 STAVE_AMPLITUDE = 4000
@@ -158,6 +161,11 @@ class Case:
         response, data = self.model.host_read(address)
         self.commands.append((OP_HOST_READ << 60) | (address << 48) | (response << 40) | data)
 
+    # Record a write that must get ERROR where the model cannot tell the state
+    # on its own. A refused write changes nothing, so the model skips it.
+    def refused_write(self, address, data):
+        self.commands.append((OP_HOST_WRITE << 60) | (address << 48) | (ERROR << 40) | (data & 0xFFFFFFFF))
+
     def poll(self, address, mask, value):
         self.model.poll(address, mask, value)
         self.commands.append((OP_POLL << 60) | (address << 48) | ((mask & 0xFFFF) << 16) | (value & 0xFFFF))
@@ -230,6 +238,7 @@ def backpressure():
 
 def core_reset():
     case = Case("core_reset", 1003)
+    case.host_write(IRQ_ENABLE, IRQ_PAGE_SWITCHED)
 
     # second ping on page 1
     case.source.new_ping()
@@ -325,6 +334,7 @@ def page_switch():
     case.host_write(coeff_address(STEP_BASE + 20), rng.getrandbits(32))
     case.host_write(coeff_address(STEP_BASE + 128 + 20), rng.getrandbits(32))
     case.poll(CORE_STATUS, STATUS_PAGE0_BUSY | STATUS_ACTIVE_PAGE | STATUS_SWITCH_PENDING, STATUS_ACTIVE_PAGE)
+    case.host_write(coeff_address(9), rng.getrandbits(32))
     rewrite_page(case, 0)
 
     # switch interrupt
@@ -358,7 +368,10 @@ def ping_history():
     case.ping(2)
     case.ping(2)
 
-    # stave 20 arrives as 25, then the error slot falls through all 32 taps
+    # stave 20 arrives as 25 once most slots hold this ping, then the error
+    # slot falls through all 32 taps
+    for _ in range(10):
+        case.sample()
     words = case.source.next_sample()
     case.staves(words, list(range(20)) + list(range(25, STAVES)))
     for _ in range(32):
@@ -385,12 +398,16 @@ def lost_stave():
     case.staves(words, [0, 1, 2] + list(range(4, STAVES)))
     case.sample()
 
+    # two restarts in a row, the second as the first is written
+    words = case.source.next_sample()
+    case.staves(words, list(range(10)) + [5, 2] + list(range(3, STAVES)))
+
     # stave 63 lost at the end of a ping
     words = case.source.next_sample()
     case.staves(words, range(63))
     case.ping(2)
 
-    case.poll(INDEX_ERRORS, 0xFFFF, 3)
+    case.poll(INDEX_ERRORS, 0xFFFF, case.model.index_errors)
     case.host_read(INDEX_ERRORS)
     case.poll(PING_COUNT, 0xFFFF, 2)
     case.host_read(PING_COUNT)
@@ -402,6 +419,10 @@ def lost_stave():
 def coeff_in_reset():
     case = Case("coeff_in_reset", 1008)
     case.ping(2)
+
+    # page 1 writes meet the table reads of page 0
+    for word in case.rng.sample(range(128), 96):
+        case.host_write(coeff_address(STEP_BASE + 128 + word), case.rng.getrandbits(32))
 
     # page 1 is unused, so it takes a write in mid-ping
     marked = STEP_BASE + 128 + 5
@@ -476,9 +497,22 @@ def bus_errors():
     case.host_write(coeff_address(7), rng.getrandbits(32))
     case.host_write(coeff_address(STEP_BASE + 1), rng.getrandbits(32))
 
-    # stop, then change taps, shifts and both pages
+    # stop with a sample open once the output has drained, which completes
+    case.gap(DRAIN_GAP)
+    words = case.source.next_sample()
+    case.staves(words, range(20))
     case.host_write(CONTROL, 0)
+    case.gap(RUN_SETTLE_GAP)
+
+    # IDLE stays 0 while the sample is open
+    case.refused_write(SHIFT, 0x0905)
+    case.staves(words, range(20, STAVES))
     case.poll(CORE_STATUS, STATUS_IDLE | STATUS_PAGE0_BUSY | STATUS_PAGE1_BUSY, STATUS_IDLE)
+
+    # a sample start with RUN low loses synchronization
+    case.sample()
+
+    # change taps, shifts and both pages
     case.host_write(SHIFT, 0xF907)
     case.host_read(SHIFT)
     for word in rng.sample(range(128), 8):
@@ -488,6 +522,9 @@ def bus_errors():
     rewrite_page(case, 1)
     case.host_write(CONTROL, 1)
     case.gap(RUN_SETTLE_GAP)
+
+    # dropped until the next period stave
+    case.sample()
 
     # an index error raises irq
     case.ping(1)
@@ -499,8 +536,31 @@ def bus_errors():
     case.host_write(IRQ_STATUS, 1)
     case.poll(BUS_STATUS, 2, 0)
     case.host_read(IRQ_STATUS)
+
+    # unscaled beams just above the negative limit
+    case.host_write(CONTROL, 0)
+    case.poll(CORE_STATUS, STATUS_IDLE | STATUS_PAGE0_BUSY | STATUS_PAGE1_BUSY, STATUS_IDLE)
+    case.host_write(SHIFT, 0)
+    for word, data in enumerate(pack_taps(pass_through_taps())):
+        case.host_write(coeff_address(word), data)
+    case.host_write(coeff_address(STEP_BASE), 0)
+    case.host_write(CONTROL, 1)
+    case.gap(RUN_SETTLE_GAP)
+    case.staves(limit_sample(), range(STAVES), period=True)
     case.end()
     return case
+
+
+# Tap 0 of every sector passes the newest sample through
+def pass_through_taps():
+    return [[(1, 0)] + [(0, 0)] * (TAPS - 1) for _ in range(SECTORS)]
+
+
+# Stave 0 always has phase 0, so every beam weighs it by 127 in I and Q. With
+# stave 0 alone, both parts of every beam are 127 x -258 = -32766, two above
+# the negative limit.
+def limit_sample():
+    return [pack_iq(-258, -258)] + [0] * (STAVES - 1)
 
 
 CASES = {

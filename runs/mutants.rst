@@ -114,7 +114,8 @@ catches it. The first row was drawn at b98269f only, the last at 9b8b22c only, a
    * - ``ping_sequencer.sv:392``: ``~bp_phase[0]`` stuck at 1 in the host grant
      - At b98269f the mutant check's own proof showed that it changes no output, and the place was drawn again.
        The host grant and the offer that feeds it have not changed since, but at 9b8b22c the proof did not finish
-       within its minute, so the mutant counts as a survivor. No better test was written for it.
+       within its minute, so the mutant counts as a survivor. A proof of the project's own now shows it, see
+       section Host grant proof below.
 
 Clock unit
 ----------
@@ -126,7 +127,7 @@ mutants reaches few places in one module, so five more draws were made with
 RTL of the layout) with the bench of that commit. Such a draw is a review and not the sign-off's bar. Draws 2 and 5
 met the bar and draws 1, 3 and 4 did not (24, 24 and 22 of 30 over all modules). Only the mutants in the clock
 unit (``clock_reset``, ``synchronizer``, ``reset_synchronizer``, ``clock_mux`` and the clock gates) were analysed.
-The survivors of the other modules in these draws (40 in all, some of them drawn more than once) are not analysed here, and stay open.
+The survivors of the other modules in these draws are analysed in section Other modules below.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,261 @@ the first HCLK edge that the core serves after a core reset, read back at once.
    * - ``clock_mux.sv:10``: scan_clk input of the clk_bp test mux stuck at 1 (1 and 3)
      - It changes only test mode, which no bench run enters. The scan shift simulation shifts through every chain
        on the placed netlist instead.
+
+Other modules
+-------------
+
+The five review draws of section Clock unit also left 40 survivors in the other modules, 39 of them distinct
+(``beamformer.sv:353`` was drawn in draws 2 and 3). Each was run again on the netlist of its draw
+(``mutants/mutated.v`` as the mutant check writes it, with the start options and run order of its ``.log.cmd``
+files), first with the bench of 9b8b22c, where all 40 survived again, and then with the bench of this change. A
+second bench, which prints every output of the block at each change, was run against the unmutated netlist for
+each of them to find which outputs a mutant moves and in which run. Twelve are now caught. The other 27 are
+listed with the reason no output shows them.
+
+.. list-table:: Caught by a better test
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Change
+     - Run that fails, and why
+   * - ``ping_sequencer.sv:369`` (1)
+     - ``ingest_run`` stuck at 1 in its hold path
+     - bus_errors. A sample start with RUN low is then kept, so IDLE stays 0 and the SHIFT write after it gets
+       ERROR.
+   * - ``ping_sequencer.sv:230`` (1)
+     - case match of CORE_STATUS stuck at 1
+     - bus_errors. PAGE_SWITCH then reads CORE_STATUS (0x8) instead of 0. The bench now reads PAGE_SWITCH while
+       CORE_STATUS is not 0.
+   * - ``beam_lane.sv:74`` (2)
+     - bit 1 of lane 0's ``result_q`` inverted
+     - bus_errors. The new last sample of that run gives every beam I = Q = −32766 at BEAM_SHIFT 0, and lane 0
+       then sends 0x80028000.
+   * - ``ping_sequencer.sv:398`` (3)
+     - ``~table_read_enable`` stuck at 1 in ``coeff_p0_write``
+     - coeff_in_reset. Its 96 new writes to page 1 meet the beamformer's table reads of page 0, and the mutant
+       writes the host word over the table word being read.
+   * - ``stave_ingest.sv:143`` (3)
+     - ``next_synced`` held at 1 when a sample start meets RUN low
+     - bus_errors. A sample sent after RUN is set again, without a ``stave_period``, is then kept instead of
+       dropped.
+   * - ``ahb_regs.sv:93`` (3)
+     - ``phase_size`` loads while HREADY is low
+     - bus_reset. The bench now idles with HSIZE byte behind the transfer held across the bus reset, and the
+       mutant serves that transfer with the idle cycle's size.
+   * - ``stave_ingest.sv:132`` (4)
+     - the error step of a held write dropped when a restart closes a sample in the same cycle
+     - lost_stave. Indexes 5 and 2 after 9 give two restarts in a row, and INDEX_ERRORS stays one short, so its
+       poll runs out.
+   * - ``stave_ingest.sv``, ``next_valid`` (4)
+     - bit 14 of the slot mask inverted
+     - ping_history. The skipped index now comes in the fifteenth sample of a ping, after slot 14 is written, and
+       the mutant clears slot 14 with it.
+   * - ``ping_sequencer.sv:198`` (5)
+     - ``sample_open`` left out of IDLE
+     - bus_errors. A SHIFT write with RUN low and a sample open, after the output has drained, gets OKAY.
+   * - ``ping_sequencer.sv:316`` (5)
+     - ``core_irq`` never reset
+     - core_reset. With IRQ_ENABLE set, ``irq`` is high when the core reset falls, and it is still high at the
+       third HCLK edge of the reset.
+   * - ``ping_sequencer.sv:224`` (5)
+     - ``host_taps`` stuck at 0
+     - page_switch. A tap write while page 1 is active and page 0 free gets OKAY.
+   * - ``beamformer.sv:132`` (5)
+     - negative limit of the Q saturation moved to −32764
+     - bus_errors, in the same last sample as ``beam_lane.sv:74``.
+
+The new last sample of bus_errors passes tap 0 of every sector through at FILTER_SHIFT and BEAM_SHIFT 0 and
+carries one nonzero stave, stave 0, at −258 in I and Q. Stave 0 always has phase 0, so every beam weighs it by 127.
+The new refused SHIFT write of that run is recorded by the case generator without the model, because the model
+does not track IDLE while a sample is open. The interface gives that write ERROR (section Registers).
+
+.. list-table:: Survivors that no output shows
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Change
+     - Why it survives
+   * - ``filter_lane.sv:33`` (1)
+     - Q of bit 20 of lane 4's ``next_sample`` inverted
+     - The inverted output also feeds the register's hold path, so the bit toggles once between its load at
+       schedule sector 3 and its use at sector 1, and reads true again at that use.
+   * - ``beamformer.sv:413`` (1)
+     - ``unload_last`` stuck at 1 in ``select_last``
+     - With five lanes the last round holds beam 255 alone, so its first result is its last.
+   * - ``swath_merger.sv:185`` (1)
+     - ``!busy && start`` stuck at 1 for ``beam_ping``
+     - ``beam_ping`` then loads ``merge_start_ping`` at every edge. That value changes only at the edge where
+       ``merge_start`` rises, and the start comes only while the merger is idle, so ``beam_ping`` is the same in
+       every cycle.
+   * - ``matched_filter.sv:396`` (1)
+     - the ``bp_phase[0]`` branch value of ``write_pair`` inverted
+     - ``write_pair`` then toggles in the other clk_bp cycle of each clk_mem cycle. It is read only in cycles with
+       ``bp_phase[0]`` high, and capture always falls 13 cycles after a round end, in a cycle with ``bp_phase[0]``
+       low, so it has the right value in every such cycle.
+   * - ``matched_filter.sv:350`` (2)
+     - bit 4 of ``base + lane`` inverted in the lane enable
+     - ``base + lane`` is at most 64, and inverting its bit 4 never moves it across 64.
+   * - ``sram_512x32.sv:70`` (2), ``sram_256x32.sv:70`` (5)
+     - ``p1_read_data`` never reset
+     - The register keeps a stale word across a core reset, and every reader loads port 1 data only after a read
+       of its own (an invalid history slot loads zero and issues no read).
+   * - ``ping_sequencer.sv:181`` (2)
+     - ``beam_ready`` inverted for ``beam_start_page``
+     - The page then tracks ``tag_page[beam_started]`` except in the start cycle, where it keeps the value
+       loaded one edge before, which is the same tag. The beamformer reads the page only at its start.
+   * - ``beamformer.sv:353`` (2 and 3)
+     - the sum stage term inverted in the lane clock enable
+     - Operand tokens stay two clk_bp cycles, so a valid sum stage always has a valid product or accumulate stage
+       for the same lane. The lane clock then only runs more, in cycles whose results no unload reads. Only power
+       shows it.
+   * - ``beam_lane.sv:75`` (2)
+     - ``result_load`` stuck at 1 in lane 0
+     - Lane 0's result then follows the accumulator at every lane clock, but lane 0 is unloaded at the first edge
+       after its result loads, and that edge samples the value from before it.
+   * - ``stave_ingest.sv:168`` (3)
+     - saturation value of INDEX_ERRORS 0x7FFF
+     - It shows only after 65,536 index errors. Every closed sample passes the filter in about 3,300 clk_bp
+       cycles, so at 31 errors a sample this takes about 7 million cycles, far beyond the bench's time.
+   * - ``swath_merger.sv:171`` (3)
+     - ``beam_index`` never reset
+     - After a reset ``beam_index`` keeps its old value until the first sample starts, which loads 0, while
+       ``beam_valid`` is low. The interface document does not state the beam port's data, index and ping while
+       ``beam_valid`` is low, so the bench does not check them.
+   * - ``beamformer.sv:228`` (3)
+     - ``issue_table`` never reset
+     - After a reset one stale table token can capture a step or rank into a lane. The first sample's FILL reloads
+       every lane's step, and each round reads its ranks before it unloads.
+   * - ``beamformer.sv:208`` (3)
+     - ``read_index[3]`` stuck at 1 outside FILL and ROUNDS
+     - In DRAIN the index only feeds disabled sector reads and tokens marked invalid, and the next start clears it.
+   * - ``swath_merger.sv:103`` (3)
+     - ``reading`` set to 1 at the start of a sample
+     - It skips only the wait for pending writes before the first read, as ``swath_merger.sv:94`` above, and that
+       wait is never needed.
+   * - ``matched_filter.sv:292`` (3)
+     - ``capture`` never reset
+     - The reset holds the countdown at 0, so ``capture`` loads 0 at the first clk_bp edge of a reset. The domain
+       reset lasts at least two clk_bp edges because of its synchronizer.
+   * - ``matched_filter.sv:287`` (4)
+     - last release value 66 instead of 64
+     - Ingest compares the release with stave indexes of at most 63, which both values exceed.
+   * - ``sram_256x32.sv:63`` (4)
+     - ``read_pending1`` stuck at 1
+     - The read register then reloads at every clk_mem edge, from a macro output that holds while its gated clock
+       is stopped. After a reset it can hold a stale word, which no reader takes before a read of its own.
+   * - ``matched_filter.sv:381`` (4)
+     - ``write_active`` never reset
+     - A reset during a write-out lets it run on after the reset and write ten stale words into a sector buffer
+       half. The first filter pass after the reset rewrites every word of that half before the beamformer reads
+       it.
+   * - ``ping_sequencer.sv:125`` (4)
+     - bit 10 of the ping tag of sequence 7 stuck at 0
+     - It needs a ping count of 1,024 or more, which is 1,024 closed samples of about 3,300 cycles each.
+   * - ``matched_filter.sv:262`` (4)
+     - Q of ``tap_read_address[0]`` inverted
+     - The bit toggles in the cycle before each clk_mem rising edge, so the macro reads the other tap word there.
+       A copy of the RTL with this change fails the workload run on its first beam in Verilator. The mutant check
+       simulates the RTL as Yosys reads it, where clk_mem rises after the clk_bp registers have loaded at a shared
+       edge (see the record Netlist simulation and the divided clocks), so the macro takes the toggled bit, which
+       is the right one again. No test can show it there.
+   * - ``matched_filter.sv:182`` (4)
+     - ``last_round`` stuck at 0 in the term that stops ``running``
+     - After the last round ``busy`` falls 34 cycles after the round end, at schedule sector 1, and the schedule
+       stops there. ``running`` stays high and only keeps the same history and tap reads and the lane clocks going
+       until the next launch. No capture or write follows.
+   * - ``stave_ingest.sv:102`` (4)
+     - ``held_starts`` stuck at 1 for ``next_slot``
+     - A held stave that starts no sample carries the slot it was accepted in, and the slot moves only at the
+       write of a starting stave, which cannot come between, since one transfer is held at a time.
+   * - ``ping_sequencer.sv:176`` (4)
+     - bit 1 of ``filter_started`` inverted
+     - The count then differs from the filter's in every other cycle, and in those cycles ``filter_ready`` is 0.
+       A filter start is at most one cycle late and never early, with the same sequence number. No output changed
+       in any run.
+   * - ``ping_sequencer.sv:380`` (5)
+     - ``host_state == HOST_IDLE`` stuck at 0 in ``coeff_request_rise``
+     - The first offer of a coefficient access comes one clk_bp cycle later, which adds at most one wait state.
+       In the workload run on the draw 5 netlist the 512 coefficient writes took 6 to 8 wait states without the
+       mutant and 7 to 8 with it. The interface gives ranges, and the bench holds every access to the longest
+       one (27 HCLK cycles).
+   * - ``beamformer.sv:332`` (5)
+     - ``accumulate_token.valid`` stuck at 1
+     - Only valid tokens carry ``last_stave``, so ``result_load`` is unchanged, and the lane clocks only run more.
+   * - ``beamformer.sv:304`` (5)
+     - ``memory_edge`` stuck at 1 for ``operand_round_end``
+     - The register then also loads at clk_mem falling edges, from ``await_read``, which changes only at those
+       same edges, so it loads the value it already holds.
+
+The draws were then repeated with the bench of this change, as
+``signoff run signoff/swath_bp.toml --only mutants --seed N -j 4`` on the same RTL, and the default draw with it.
+Draw 4 still misses the bar over all modules. Each of its six survivors there is listed above or in section Clock
+unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+   * - 1
+     - 24 of 30
+     - 26 of 30
+     - 17 of 20
+     - 18 of 20
+   * - 2
+     - 26 of 30
+     - 27 of 30
+     - 17 of 20
+     - 17 of 20
+   * - 3
+     - 24 of 30
+     - 26 of 30
+     - 15 of 20
+     - 16 of 20
+   * - 4
+     - 22 of 30
+     - 24 of 30
+     - 16 of 20
+     - 16 of 20
+   * - 5
+     - 26 of 30
+     - 28 of 30
+     - 16 of 20
+     - 18 of 20
+   * - default
+     - 27 of 30 (run r08)
+     - 27 of 30
+     - 16 of 20 (run r08)
+     - 16 of 20
+
+With this bench, ``signoff run signoff/swath_bp.toml --only design,bench,coverage`` passed, with 10.3 s of RTL
+simulation for the twelve runs (9.2 s for the bench of 9b8b22c on the same machine), 99.3% of lines and 98.5% of
+branches. All twelve runs also passed from the simulator's random start with seeds 1, 2, 4 and 5, with the RTL's
+assertions in.
+
+The coefficient writes of the workload run on the draw 5 netlist also show a gap in the interface document. Back
+to back, 119 of the 512 writes took 6 wait states without a mutant, one fewer than the lower bound that section
+Wait states gives for a coefficient write within four HCLK cycles of another core access.
+
+Host grant proof
+----------------
+
+``ping_sequencer.sv:392`` (``~bp_phase[0]`` stuck at 1 in the host grant) is now answered by a proof of the
+sequencer alone, ``tests/formal/grant_phase.sh``. It writes a copy of the sequencer without that term, ties both
+copies to the same inputs, and proves with SymbiYosys (engine ``abc pdr``, RTL read by ``read_slang``) that every
+output is equal in every cycle after a common core reset. The inputs are free except two, which follow the blocks
+that drive them. ``bp_phase`` holds 00 after a reset until the first clk_fe edge and then counts down by one
+every cycle, as in the clock unit, and ``table_read_enable`` loads only in cycles with ``bp_phase[0]`` high, as in
+the beamformer. The proof passes in 11 s. With ``--broken`` the copy also drops the table read from the grant, and
+the proof fails with a counterexample at step 4. The mutant check still counts the mutant as a survivor of the
+default draw, because its own proof, on the whole block, does not finish within its minute.
+
+The offer and the table read both load at clk_mem falling edges and hold for the two clk_bp cycles that follow.
+An access waiting with an offer is therefore decided in the first of them, and the second adds no grant.
+
+You run the proof with ``tests/formal/grant_phase.sh FOLDER``. It needs ``sby``, ``yosys`` with ``read_slang`` and
+``yosys-abc``, and it prints PROOF PASS or PROOF FAIL and exits non-zero on a failure, a missing tool or a time-out
+of ten minutes.

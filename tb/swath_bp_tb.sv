@@ -21,6 +21,7 @@ module swath_bp_tb;
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] BUS_STATUS = 12'h004;
   localparam logic [11:0] CORE_STATUS = 12'h040;
+  localparam logic [11:0] PAGE_SWITCH = 12'h044;
   localparam logic [11:0] SHIFT = 12'h048;
   localparam logic [11:0] IRQ_ENABLE = 12'h058;
   localparam logic [11:0] COEFF_BASE = 12'h800;
@@ -142,6 +143,7 @@ module swath_bp_tb;
   longint sample_edge;
   longint done_edge;
   logic coefficient_error_seen;
+  logic [2:0] idle_size;
 
   int ahb_transfers;
   int ahb_errors;
@@ -387,7 +389,7 @@ module swath_bp_tb;
     HADDR = '0;
     HTRANS = 2'b00;
     HWRITE = 1'b0;
-    HSIZE = SIZE_WORD;
+    HSIZE = idle_size;
   endtask
 
   // One transfer from its address phase, started at a drive point
@@ -896,6 +898,9 @@ module swath_bp_tb;
     HRESETn = 1'b1;
     ahb_drive_time = $realtime;
     bus_release_edge = hclk_edges;
+
+    // Idle with a byte size behind the held transfer, which keeps the size of its own address phase
+    idle_size = SIZE_BYTE;
     if (test_name == "coeff_in_reset") begin
       first_access = "coefficient read";
       run_expected = 1'b0;
@@ -910,6 +915,7 @@ module swath_bp_tb;
       if (response !== OKAY)
         fail("CONTROL write at the first edge after bus reset got ERROR");
     end
+    idle_size = SIZE_WORD;
     if (sample_edge - bus_release_edge != 1)
       fail("bench missed the first HCLK cycle after bus reset");
     $display("bench: %s sampled at the first edge after bus reset got OKAY with %0d wait states", first_access,
@@ -1012,6 +1018,7 @@ module swath_bp_tb;
     #(DRIVE_DELAY_NS);
     ahb_drive_time = $realtime;
     host_check(CONTROL, OKAY, 32'h1, 32'h1, "RUN after a write without HSEL");
+    check_write_only_register();
 
     // Address phase stretched by another slave
     other_slave_wait = 1'b1;
@@ -1042,6 +1049,19 @@ module swath_bp_tb;
     host_check(IRQ_ENABLE, OKAY, 32'h3, 32'h2, "IRQ_ENABLE after a stretched address phase");
     host_write(IRQ_ENABLE, 32'h0, OKAY, "IRQ_ENABLE restore");
     $display("bench: IDLE, unselected and stretched transfers handled");
+  endtask
+
+  // PAGE_SWITCH reads 0 while CORE_STATUS is not 0
+  task automatic check_write_only_register();
+    logic response;
+    logic [31:0] status;
+
+    host_read(CORE_STATUS, response, status);
+    if (response !== OKAY || status === 32'h0)
+      fail($sformatf("CORE_STATUS read before the PAGE_SWITCH read got %s with %s", response_name(response),
+                     hex32(status)));
+    host_check(PAGE_SWITCH, OKAY, 32'hFFFFFFFF, 32'h0, "PAGE_SWITCH read");
+    $display("bench: PAGE_SWITCH read 0 with CORE_STATUS %s", hex32(status));
   endtask
 
   task automatic expect_error(input logic write, input logic [11:0] address, input logic [2:0] size,
@@ -1228,6 +1248,7 @@ module swath_bp_tb;
     done_edge = 0;
     reset_release_time = 0.0;
     other_slave_wait = 1'b0;
+    idle_size = SIZE_WORD;
     scan_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
