@@ -252,6 +252,13 @@ early: $(STITCH_DB)
 floorplan-check: $(STITCH_DB)
 	python3 scripts/check_floorplan.py $(basename $(STITCH_DB)).def
 
+# Proof of the host grant phase
+# The sequencer's grant ignores the first clk_bp cycle of a clk_mem cycle
+# only through the table read, which the proof shows on a copy without it.
+.PHONY: grant-proof
+grant-proof:
+	sh tests/formal/grant_phase.sh $(OUT)/formal/grant_phase
+
 # Reference model
 model-test:
 	python3 model/test_model.py
@@ -267,6 +274,8 @@ test:
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
 	  "sign-off of the ECO 1 patched sources ($(SIGNOFF_ECO_CI_ONLY))=$(MAKE) --no-print-directory eco-bench" \
+	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
+	  "proof of the ECO 1 sample count=$(MAKE) --no-print-directory eco-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
 	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
@@ -276,8 +285,9 @@ test:
 
 # Full sign-off
 # Every stage from synthesis to GDS, the project's own checks and the whole
-# sign-off run, all of them whatever fails, since their failures are the
-# next work. SIGNOFF_ARGS passes --record or --release to the sign-off run.
+# sign-off run, then the same for ECO 1 on that layout, all of them whatever
+# fails, since their failures are the next work. SIGNOFF_ARGS passes --record
+# or --release to both sign-off runs.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(OUT)/reports
 	python3 scripts/ci_summary.py --keep-going --report $(OUT)/reports/signoff_steps.txt \
@@ -288,7 +298,10 @@ signoff: $(FINAL_GDS)
 	  "no unknown control output after reset=$(MAKE) --no-print-directory xcheck" \
 	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
 	  "supply feed points of the final layout=$(MAKE) --no-print-directory power-sources-check" \
-	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
+	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)" \
+	  "ECO 1 layout on the final database=$(MAKE) --no-print-directory eco" \
+	  "ECO 1 own checks on its layout=$(MAKE) --no-print-directory eco-checks" \
+	  "ECO 1 sign-off=signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
 
 # Feed points of the supply straps
 # The sign-off's drop check feeds VDD and VSS only at the met5 strap ends that

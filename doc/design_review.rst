@@ -17,6 +17,16 @@ state edge by edge. Rows 20 and 21 concern the bus handshake, whose outcome the 
 states and which the change did not touch. Every run, assertion and check named for rows 18 to 26 passed in run
 r08.
 
+Rows 27 to 33 come from a review of ECO 1 of release 1.2, which read the requirements, the changed sections of
+the interface document (beam output, AHB-Lite port, Registers, Requests that meet, Resets) and the plan in the
+specification's section ECO 1 alone. It worked a clearing write meeting a set, a read of SAMPLES_SENT in the
+cycle in which it moves, a core reset in mid-sample, a bus reset alone while samples drain, ``beam_ready`` held
+low over beam 255, the first access after each reset, scan shift over the new flip-flops, the count's wrap, the
+``irq`` level across its synchronizer, and the ECO flow against its [frozen] table. It also noted gaps that are
+not faults: the driver's order of clearing and reading, the margin on the wrap time, and whether the LEF really
+stays equal. The interface document now gives the handler's order and reads the count at least every 5 s, and
+the rebuilt check compares the ECO's LEF with that of release 1.1.
+
 Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
 ``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs
 that measured them are named in ``runs/``.
@@ -249,3 +259,51 @@ that measured them are named in ``runs/``.
        ``clk_fe_out`` after its last full pulse. The phase recovers at the next clk_fe edge after the domains
        run.
      - clock_pulses (pulses of half a cycle), the phase assertions in ``clock_reset``
+   * - 27
+     - The ECO flow had no timing repair. A new flip-flop in a chain after a neighbour on another leaf net, or a
+       new cone with long unbuffered wires, can fail hold at ff or setup at ss with no step to fix it.
+     - Serious
+     - The routing stage extracts the routed ECO and repairs slew, load, setup and hold with every start cell
+       and untouched net held, then legalizes and routes the repair's cells. A new flip-flop goes in front of
+       a scan flip-flop on its own leaf net where it can.
+     - Timing of the ECO's sign-off (slack in both modes at ss, tt and ff) and the final stage's report
+   * - 28
+     - The size goals counted only new gates with no equal in the frozen netlist, while the flow copies whole
+       cones and sweeps the old ones, so the measured cells_added would break a goal set that way.
+     - Serious
+     - The goals count whole cones from the netlists before the layout: 298 cone gates and 18 flip-flops plus
+       one repair buffer per gate and 5% (at most 650 added), and the 247 gates of the frozen cones plus one
+       buffer in four (at most 310 removed).
+     - The goals check of the ECO's sign-off
+   * - 29
+     - Each of the 16 counter flip-flops could pick the same leaf net, which gains 16 sinks with no permitted
+       repair under a kept clock tree.
+     - Serious
+     - A new flip-flop takes the nearest register's leaf net only while that net stays within the largest sink
+       count of the frozen tree (30 sinks).
+     - ``make eco-checks``, insertion and skew at ss, tt and ff with the new sinks
+   * - 30
+     - The start database is filled, so placing new cells with every start cell locked finds no free site.
+     - Minor
+     - The placement stage takes out fill and decoupling cells, and the final stage fills again. The [frozen]
+       placement check does not count fill.
+     - The frozen check of the ECO's sign-off
+   * - 31
+     - "``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE", read literally, raises ``irq`` on an enable alone.
+     - Minor
+     - The interface document says that ``irq`` is high when a bit is set in both.
+     - Patched bench: bus_errors (an enable alone leaves ``irq`` low, bit 2 alone raises it) and the end check
+       of every run
+   * - 32
+     - A clearing write whose request is already in the core when the bus reset falls still clears
+       SAMPLE_SENT, which "the bus reset leaves it as it is" denied.
+     - Minor
+     - The bus reset table now excepts a core write already in progress, which may or may not be performed.
+     - Patched bench: bus_reset keeps IRQ_ENABLE and the count across a bus reset with no write in flight
+   * - 33
+     - The plan changed the testbench in place, so the sign-off of release 1.1 would no longer check the
+       ERROR response at 0x05C.
+     - Minor
+     - The RTL, model and bench changes are the patch in ``eco/``, applied to a copy. The frozen bench keeps
+       0x05C among its unmapped addresses, and the patched bench uses 0x060.
+     - bus_errors in both benches, which CI runs on the frozen sources and on the patched copy

@@ -416,7 +416,7 @@ data phase.
      - 8 to 11
    * - Coefficient write, OKAY
      - 5 to 8
-     - 7 to 11
+     - 6 to 11
    * - Coefficient write, ERROR
      - 6 to 9
      - 8 to 11

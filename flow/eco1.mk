@@ -134,6 +134,13 @@ eco-frozen-check: $(ECO_LOGIC_DB)
 eco-handoff-views:
 	$(ECO_MAKE) handoff-views
 
+# Proof of the sample count on the patched copy
+# The bench cannot send 65,536 samples, so the count's upper bits and wrap
+# rest on this proof.
+.PHONY: eco-proof
+eco-proof: $(ECO_DESIGN)
+	python3 $(ECO_SOURCES)/tests/formal/samples_sent_proof.py
+
 # Sign-off of the patched sources
 eco-bench: $(ECO_DESIGN)
 	signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) --only $(SIGNOFF_ECO_CI_ONLY)

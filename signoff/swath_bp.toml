@@ -26,8 +26,10 @@ gds = "$build/swath_bp/final/swath_bp.gds"
 committed = "views/swath_bp.lef"
 built = "$build/swath_bp/handoff/swath_bp.lef"
 
+# Release 1.2 hands over the Liberty files of ECO 1's layout, so those of this
+# layout stay in their own folder
 [[rebuilt]]
-committed = "views/swath_bp_*.lib"
+committed = "views/release_1.1/swath_bp_*.lib"
 built = "$build/swath_bp/handoff/swath_bp_*.lib"
 
 [[rebuilt]]
