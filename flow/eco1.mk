@@ -134,6 +134,17 @@ eco-frozen-check: $(ECO_LOGIC_DB)
 eco-handoff-views:
 	$(ECO_MAKE) handoff-views
 
+# Picture of the ECO's layout
+# The open tools draw the routed DEF off screen, with the ECO's new cells
+# highlighted, once whole and once around the new cells.
+.PHONY: eco-picture
+eco-picture: $(ECO_OUT)/final/$(DESIGN_NAME).png
+
+$(ECO_OUT)/final/$(DESIGN_NAME).png: $(ECO_FINAL_DB) flow/eco1_picture.tcl
+	DEF=$(basename $(ECO_FINAL_DB)).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/eco1_picture.tcl
+	@test -s $@ && test -s $(basename $@)_cells.png
+
 # Proof of the sample count on the patched copy
 # The bench cannot send 65,536 samples, so the count's upper bits and wrap
 # rest on this proof.

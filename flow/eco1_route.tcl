@@ -46,6 +46,15 @@ foreach entry [concat $eco_cells $eco_registers] {
   dict set new_insts $inst 1
 }
 
+# Note the start cells before any routing
+# The global router's antenna repair adds cells of its own, which are new.
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_insts $inst]} {
+    dict set start_insts $inst 1
+  }
+}
+
 # Take the wires off the touched nets
 # Every net that gained or lost a pin in the logic or placement step is
 # routed again. All other wires stay.
@@ -97,15 +106,12 @@ report_worst_slack -min
 
 # Repair the new paths
 # Every start cell and every net that the ECO left alone is held, so the
-# repair sizes only new cells and adds buffers on the touched nets. The new cones start where the synthesis put them, far from some
-# of their start points, and the long wires need buffers.
+# repair sizes only new cells and adds buffers on the touched nets. The new
+# cones start far from some of their start points, and the long wires need
+# buffers.
 set held {}
-set start_insts [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $new_insts $inst]} {
-    dict set start_insts $inst 1
-  }
-  if {![dict exists $new_insts $inst] && ![$inst isDoNotTouch]} {
+foreach inst [dict keys $start_insts] {
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
