@@ -39,4 +39,4 @@ set area [lmap value [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] -
   [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
   [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]] {ord::dbu_to_microns $value}]
 puts "picture: new cells within $area"
-save_image -area $area -resolution 1.5 [file rootname $::env(IMAGE)]_cells.png
+save_image -area $area -resolution 2.5 [file rootname $::env(IMAGE)]_cells.png
