@@ -292,8 +292,9 @@ that measured them are named in ``runs/``.
      - "``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE", read literally, raises ``irq`` on an enable alone.
      - Minor
      - The interface document says that ``irq`` is high when a bit is set in both.
-     - Patched bench: bus_errors (an enable alone leaves ``irq`` low, bit 2 alone raises it) and the end check
-       of every run
+     - Patched bench: bus_errors (SAMPLE_SENT with its enable alone raises ``irq``, and masking or clearing it
+       drops ``irq``) and the end check of every run that ``irq`` is the OR over the bits of IRQ_STATUS AND
+       IRQ_ENABLE
    * - 32
      - A clearing write whose request is already in the core when the bus reset falls still clears
        SAMPLE_SENT, which "the bus reset leaves it as it is" denied.

@@ -943,6 +943,31 @@ The RTL, reference model and testbench change is the patch ``eco/eco1.patch``, w
 applies to a copy of the frozen sources. The frozen testbench keeps 0x05C among its unmapped addresses, so the
 sign-off of release 1.1 still checks its ERROR response. In the patched testbench, 0x060 takes its place.
 
+The patched testbench keeps the twelve runs and adds its checks to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behavior
+     - Runs that check it in the patched testbench
+   * - SAMPLE_SENT set, cleared by a write of 1, and ``irq`` with its enable
+     - bus_errors, backpressure (both seeds), ping_history, and an end check in every run that ``irq`` is the OR
+       over the bits of IRQ_STATUS AND IRQ_ENABLE
+   * - A set meeting a clearing write in one clk_bp cycle
+     - ping_history, which releases beam 255 at each of the four clk_bp edges around the write
+   * - SAMPLES_SENT across several samples with ``beam_ready`` stalls
+     - backpressure (both seeds), against the bench's own count of transfers of beam 255, and the final count of
+       every run
+   * - The count's upper bits and its wrap
+     - A proof of the sequencer (``make eco-proof``), since no run sends 65,536 samples
+   * - 0x05C mapped, read-only, and sizes other than a word refused
+     - bus_errors, which uses 0x060 as its unmapped word
+   * - Core reset alone and in mid-sample, and the first access after it
+     - core_reset (both seeds), clock_pulses and coeff_in_reset
+   * - Bus reset alone, and the first access after it
+     - bus_reset
+
 Changed registers
 ~~~~~~~~~~~~~~~~~
 
