@@ -120,6 +120,32 @@ core of the L.
      - 0.524 (after the tree and repair)
      - 46.0% at placement
 
+   * - r09
+     - 7588281 (ECO stages on the final database of r08)
+     - 5
+     - ECO 1 layout, whole sign-off run of ``swath_bp_eco1``
+     - +1.040 (func, extracted)
+     - 0
+     - met in both modes (+0.120 at ff)
+     - 0
+     - 0 in the router's log and in DRC
+     - 36,867 (patched RTL)
+     - 0.527 (after the ECO)
+     - 46.0% at placement, unchanged
+
+   * - r10
+     - d364c7d
+     - 5
+     - GDS of release 1.1 and of ECO 1, both whole sign-off runs with --record, then --release of ECO 1
+     - +1.041 (release 1.1), +1.040 (ECO 1)
+     - 0
+     - met in both modes at both levels
+     - 0
+     - 0 in the router's log and in DRC at both levels
+     - 37,572 (release 1.1), 36,867 (ECO 1)
+     - 0.524 (release 1.1), 0.527 (ECO 1)
+     - 46.0% at placement, unchanged
+
 Records
 -------
 
@@ -142,3 +168,7 @@ Records
 * ``r08_clock_unit.rst``: the clock unit without the divider pair, the five layouts that the insertion and skew report
   took, the views in a test top, the IR drop at the strap ends, and the recorded and release sign-off runs, with
   ``r08_signoff.txt``, ``r08_release.txt``, ``r08_clock_skew.txt`` and ``r08_top_views.txt``.
+* ``r09_eco1.rst``: ECO 1 on the routed database of release 1.1, how the stage finds the changed registers, the
+  layout trials, the before-and-after table and the sign-off of both levels, with ``r09_eco1_unpatched.txt``,
+  ``r10_signoff.txt``, ``r10_release.txt``, ``r10_eco1_clock_skew.txt``, ``r10_eco1_top_views.txt`` and the
+  pictures ``r10_eco1_routed.png`` and ``r10_eco1_cells.png``.
