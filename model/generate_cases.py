@@ -13,6 +13,7 @@ from swath_model import (BEAMS, COEFF_BASE, CONTROL, CORE_STATUS, ERROR, INDEX_E
                          IRQ_PAGE_SWITCHED, IRQ_STATUS, PAGE_SWITCH, PING_COUNT, RANK_BASE, SECTORS, SHIFT, STAVES,
                          STEP_BASE, TAPS, BUS_STATUS, STATUS_ACTIVE_PAGE, STATUS_IDLE, STATUS_PAGE0_BUSY,
                          STATUS_PAGE1_BUSY, STATUS_SWITCH_PENDING, SwathModel, pack_iq, pack_ranks, pack_steps, pack_taps, unpack_iq)
+from swath_model import IRQ_SAMPLE_SENT, SAMPLES_SENT
 
 OP_STAVE = 0
 OP_HOST_WRITE = 1
@@ -238,7 +239,7 @@ def backpressure():
 
 def core_reset():
     case = Case("core_reset", 1003)
-    case.host_write(IRQ_ENABLE, IRQ_PAGE_SWITCHED)
+    case.host_write(IRQ_ENABLE, IRQ_PAGE_SWITCHED | IRQ_SAMPLE_SENT)
 
     # second ping on page 1
     case.source.new_ping()
@@ -259,6 +260,8 @@ def core_reset():
     case.gap(RUN_SETTLE_GAP)
     case.host_read(SHIFT)
     case.host_read(IRQ_ENABLE)
+    case.host_read(IRQ_STATUS)
+    case.host_read(SAMPLES_SENT)
     case.ping(3)
 
     # counts restart from zero
@@ -267,6 +270,8 @@ def core_reset():
     case.host_read(PING_COUNT)
     case.poll(INDEX_ERRORS, 0xFFFF, 0)
     case.host_read(INDEX_ERRORS)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
+    case.host_read(SAMPLES_SENT)
     case.host_read(IRQ_STATUS)
     case.end()
     return case
@@ -274,7 +279,7 @@ def core_reset():
 
 def bus_reset():
     case = Case("bus_reset", 1004)
-    case.host_write(IRQ_ENABLE, 1)
+    case.host_write(IRQ_ENABLE, 1 | IRQ_SAMPLE_SENT)
     case.ping(2)
     words = case.source.next_sample()
     case.staves(words, range(20))
@@ -287,12 +292,15 @@ def bus_reset():
     case.host_read(CONTROL)
     case.host_read(SHIFT)
     case.host_read(IRQ_ENABLE)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
+    case.host_read(SAMPLES_SENT)
 
-    # the pending switch and the ping count survive
+    # the pending switch and the counts survive
     case.ping(3)
     case.poll(PING_COUNT, 0xFFFF, 2)
     case.host_read(PING_COUNT)
     case.poll(CORE_STATUS, STATUS_ACTIVE_PAGE | STATUS_SWITCH_PENDING, STATUS_ACTIVE_PAGE)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
     case.host_read(IRQ_STATUS)
     case.end()
     return case
@@ -339,6 +347,7 @@ def page_switch():
 
     # switch interrupt
     case.poll(PING_COUNT, 0xFFFF, 2)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
     case.host_read(IRQ_STATUS)
     case.host_write(IRQ_STATUS, 2)
     case.host_read(IRQ_STATUS)
@@ -411,6 +420,8 @@ def lost_stave():
     case.host_read(INDEX_ERRORS)
     case.poll(PING_COUNT, 0xFFFF, 2)
     case.host_read(PING_COUNT)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
+    case.host_read(SAMPLES_SENT)
     case.host_read(IRQ_STATUS)
     case.end()
     return case
@@ -479,7 +490,7 @@ def bus_errors():
     for address in (0x001, 0x002, 0x003, 0x046, 0x049, 0x801, 0xFFE):
         case.host_read(address)
         case.host_write(address, rng.getrandbits(32))
-    for address in (0x008, 0x00C, 0x03C, 0x05C, 0x060, 0x0FC, 0x100, 0x400, 0x7FC):
+    for address in (0x008, 0x00C, 0x03C, 0x064, 0x060, 0x0FC, 0x100, 0x400, 0x7FC):
         case.host_read(address)
         case.host_write(address, rng.getrandbits(32))
 
@@ -531,8 +542,11 @@ def bus_errors():
     words = case.source.next_sample()
     case.staves(words, list(range(10)) + list(range(11, STAVES)))
     case.poll(INDEX_ERRORS, 0xFFFF, 1)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
+    case.host_read(SAMPLES_SENT)
     case.poll(BUS_STATUS, 2, 2)
     case.host_read(IRQ_STATUS)
+    case.host_write(IRQ_ENABLE, 3)
     case.host_write(IRQ_STATUS, 1)
     case.poll(BUS_STATUS, 2, 0)
     case.host_read(IRQ_STATUS)
@@ -547,6 +561,17 @@ def bus_errors():
     case.host_write(CONTROL, 1)
     case.gap(RUN_SETTLE_GAP)
     case.staves(limit_sample(), range(STAVES), period=True)
+    case.gap(DRAIN_GAP)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
+    # a sent sample raises irq on its own enable, until cleared
+    case.host_write(IRQ_ENABLE, IRQ_SAMPLE_SENT)
+    case.poll(BUS_STATUS, 2, 2)
+    case.host_write(IRQ_STATUS, 3)
+    case.host_read(IRQ_STATUS)
+    case.host_write(IRQ_STATUS, IRQ_SAMPLE_SENT)
+    case.poll(BUS_STATUS, 2, 0)
+    case.host_read(IRQ_STATUS)
+    case.host_read(SAMPLES_SENT)
     case.end()
     return case
 

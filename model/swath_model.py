@@ -23,6 +23,7 @@ INDEX_ERRORS = 0x04C
 PING_COUNT = 0x050
 IRQ_STATUS = 0x054
 IRQ_ENABLE = 0x058
+SAMPLES_SENT = 0x05C
 COEFF_BASE = 0x800
 
 STATUS_IDLE = 1 << 0
@@ -35,6 +36,8 @@ STATUS_SAMPLE_OPEN = 1 << 6
 
 IRQ_INDEX_ERROR = 1 << 0
 IRQ_PAGE_SWITCHED = 1 << 1
+IRQ_SAMPLE_SENT = 1 << 2
+IRQ_BITS = IRQ_INDEX_ERROR | IRQ_PAGE_SWITCHED | IRQ_SAMPLE_SENT
 
 OKAY = 0
 ERROR = 1
@@ -217,6 +220,7 @@ class SwathModel:
         self.merge_buffer = [[None] * BEAMS for _ in range(2)]
         self.irq_status = 0
         self.irq_enable = 0
+        self.samples_sent = 0
         self.previous_view = None
         self.dirty = set()
         self.idle_confirmed = False
@@ -260,6 +264,7 @@ class SwathModel:
             "ping": self.ping,
             "index_errors": self.index_errors,
             "irq_status": self.irq_status,
+            "samples_sent": self.samples_sent,
             "synced": self.synced,
         }
 
@@ -339,6 +344,11 @@ class SwathModel:
         sample.close_host_commands = self.host_commands
         sample.close_waits = self.waits
         self.samples_closed += 1
+
+        # Count the sample as sent, since only a core reset can stop it now
+        self.samples_sent = (self.samples_sent + 1) & 0xFFFF
+        self.irq_status |= IRQ_SAMPLE_SENT
+        self.dirty.add("sent")
 
         sector_real, sector_imaginary = filter_sample(
             self.image, self.history, self.valid, sample.slot, self.shift & 0xF)
@@ -434,7 +444,8 @@ class SwathModel:
             return "coeff"
         names = {CONTROL: "control", BUS_STATUS: "bus_status", CORE_STATUS: "core_status",
                  PAGE_SWITCH: "page_switch", SHIFT: "shift", INDEX_ERRORS: "index_errors",
-                 PING_COUNT: "ping_count", IRQ_STATUS: "irq_status", IRQ_ENABLE: "irq_enable"}
+                 PING_COUNT: "ping_count", IRQ_STATUS: "irq_status", IRQ_ENABLE: "irq_enable",
+                 SAMPLES_SENT: "samples_sent"}
         return names.get(address)
 
     def settle_needed(self, *aspects):
@@ -445,7 +456,7 @@ class SwathModel:
     def irq_settled(self):
         self.settle_needed("irq")
         if self.irq_enable:
-            self.settle_needed("errors", "switch")
+            self.settle_needed("errors", "switch", "sent")
 
     def agree(self, outcomes, what):
         known = set(outcomes)
@@ -486,13 +497,13 @@ class SwathModel:
             return OKAY
 
         if name == "irq_status":
-            self.settle_needed("errors", "switch")
+            self.settle_needed("errors", "switch", "sent")
             self.irq_status &= ~data
             self.dirty.add("irq")
             return OKAY
 
         if name == "irq_enable":
-            self.irq_enable = data & 3
+            self.irq_enable = data & IRQ_BITS
             self.dirty.add("irq")
             return OKAY
 
@@ -531,8 +542,11 @@ class SwathModel:
             self.settle_needed("ping")
             return OKAY, self.ping
         if name == "irq_status":
-            self.settle_needed("errors", "switch")
+            self.settle_needed("errors", "switch", "sent")
             return OKAY, self.irq_status
+        if name == "samples_sent":
+            self.settle_needed("sent")
+            return OKAY, self.samples_sent
         if name == "irq_enable":
             return OKAY, self.irq_enable
         if name == "coeff":
@@ -568,6 +582,7 @@ class SwathModel:
         readers = {
             "index_errors": (lambda view: view["index_errors"], "errors"),
             "ping_count": (lambda view: view["ping"], "ping"),
+            "samples_sent": (lambda view: view["samples_sent"], "sent"),
             "bus_status": (lambda view: self.irq_level(view) << 1, "irq"),
             "control": (lambda view: int(self.run), None),
             "shift": (lambda view: self.shift, None),
@@ -576,7 +591,8 @@ class SwathModel:
         if name not in readers:
             raise Indeterminate("POLL of %s is not modelled" % name)
         reader, aspect = readers[name]
-        if name == "bus_status" and mask & 2 and self.irq_enable and self.dirty.intersection({"errors", "switch"}):
+        if (name == "bus_status" and mask & 2 and self.irq_enable
+                and self.dirty.intersection({"errors", "switch", "sent"})):
             raise Indeterminate("POLL of irq needs the interrupt sources settled first")
         if reader(current) & mask != value & mask:
             raise Indeterminate("POLL of %s never reaches %#x" % (name, value))

@@ -15,9 +15,9 @@ import numpy
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import swath_model
-from swath_model import (BEAMS, COEFF_BASE, CORE_STATUS, ERROR, OKAY, PAGE_SWITCH, RANK_BASE, STAVES, STEP_BASE,
-                         STATUS_PAGE0_BUSY, SwathModel, Indeterminate, pack_iq, pack_ranks, pack_steps,
-                         pack_taps)
+from swath_model import (BEAMS, COEFF_BASE, CORE_STATUS, ERROR, IRQ_ENABLE, IRQ_SAMPLE_SENT, IRQ_STATUS, OKAY,
+                         PAGE_SWITCH, RANK_BASE, SAMPLES_SENT, STAVES, STEP_BASE, STATUS_PAGE0_BUSY, SwathModel,
+                         Indeterminate, pack_iq, pack_ranks, pack_steps, pack_taps)
 
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
 CASES_FOLDER = os.path.join(os.path.dirname(MODEL_FOLDER), "tests", "cases")
@@ -392,6 +392,67 @@ def test_host_rules():
 
 def test_host_check_fails_when_page_use_is_ignored():
     assert check_host_rules(ForgetfulModel)
+
+
+# Sample count and its interrupt
+
+def check_sample_count(model_class):
+    problems = []
+    model = model_class(random_image(random.Random(5)), 0x0A06)
+    model.gap(32)
+
+    def expect(what, call, expected):
+        try:
+            outcome = call()
+        except Indeterminate:
+            outcome = "timing dependent"
+        if outcome != expected:
+            problems.append("%s: %s, expected %s" % (what, outcome, expected))
+
+    def feed(samples):
+        for sample in range(samples):
+            for k in range(STAVES):
+                model.stave(k, 0x00010001 * (k + 1), period=sample == 0 and k == 0)
+
+    expect("count before any sample", lambda: model.host_read(SAMPLES_SENT), (OKAY, 0))
+    model.host_write(IRQ_ENABLE, 0xFFFFFFFF)
+    expect("enable bits", lambda: model.host_read(IRQ_ENABLE), (OKAY, 7))
+    feed(3)
+    expect("count while samples may be in flight", lambda: model.host_read(SAMPLES_SENT), "timing dependent")
+    expect("status while samples may be in flight", lambda: model.host_read(IRQ_STATUS), "timing dependent")
+    model.poll(SAMPLES_SENT, 0xFFFF, 3)
+    expect("count once sent", lambda: model.host_read(SAMPLES_SENT), (OKAY, 3))
+    expect("status once sent", lambda: model.host_read(IRQ_STATUS), (OKAY, IRQ_SAMPLE_SENT))
+    model.host_write(IRQ_STATUS, IRQ_SAMPLE_SENT)
+    expect("status after clearing", lambda: model.host_read(IRQ_STATUS), (OKAY, 0))
+
+    # wrap at 16 bits
+    model.samples_sent = 0xFFFF
+    feed(2)
+    expect("count after wrapping", lambda: model.poll(SAMPLES_SENT, 0xFFFF, 1), None)
+
+    # cleared by a core reset
+    model.core_reset()
+    expect("count after core reset", lambda: model.host_read(SAMPLES_SENT), (OKAY, 0))
+    expect("status after core reset", lambda: model.host_read(IRQ_STATUS), (OKAY, 0))
+    expect("enables after core reset", lambda: model.host_read(IRQ_ENABLE), (OKAY, 0))
+    return problems
+
+
+class KeptCountModel(SwathModel):
+    def core_reset(self):
+        kept = self.samples_sent
+        super().core_reset()
+        self.samples_sent = kept
+
+
+def test_sample_count():
+    problems = check_sample_count(SwathModel)
+    assert problems == [], problems
+
+
+def test_sample_count_check_fails_when_reset_keeps_it():
+    assert check_sample_count(KeptCountModel)
 
 
 # Case files

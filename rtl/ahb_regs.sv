@@ -115,7 +115,7 @@ module ahb_regs (
   assign take_size = replay ? phase_size : HSIZE;
   assign bad_access = (take_size != 3'b010) | (take_address[1:0] != 2'b00);
   assign local_access = (take_address[11:3] == 9'd0);
-  assign core_access = take_address[11] | ((take_address[11:2] >= 10'h010) & (take_address[11:2] <= 10'h016));
+  assign core_access = take_address[11] | ((take_address[11:2] >= 10'h010) & (take_address[11:2] <= 10'h017));
 
   // Run bus state machine
   always_ff @(posedge clk or negedge rst_n) begin

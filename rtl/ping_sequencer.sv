@@ -78,8 +78,9 @@ module ping_sequencer (
   logic [1:0] page_carried;
   logic [1:0] page_busy;
 
-  logic [1:0] irq_status;
-  logic [1:0] irq_enable;
+  logic [2:0] irq_status;
+  logic [2:0] irq_enable;
+  logic [15:0] samples_sent;
   logic [15:0] index_errors_seen;
 
   host_state_t host_state;
@@ -231,8 +232,9 @@ module ping_sequencer (
       3'd2: register_read_data = {20'd0, beam_shift, 4'd0, filter_shift};
       3'd3: register_read_data = {16'd0, index_errors};
       3'd4: register_read_data = {16'd0, ping_count};
-      3'd5: register_read_data = {30'd0, irq_status};
-      3'd6: register_read_data = {30'd0, irq_enable};
+      3'd5: register_read_data = {29'd0, irq_status};
+      3'd6: register_read_data = {29'd0, irq_enable};
+      3'd7: register_read_data = {16'd0, samples_sent};
       default: register_read_data = 32'd0;
     endcase
   end
@@ -319,8 +321,9 @@ module ping_sequencer (
       beam_shift <= 4'd0;
       switch_pending <= 1'b0;
       switch_target <= 1'b0;
-      irq_status <= 2'd0;
-      irq_enable <= 2'd0;
+      irq_status <= 3'd0;
+      irq_enable <= 3'd0;
+      samples_sent <= 16'd0;
       index_errors_seen <= 16'd0;
       core_irq <= 1'b0;
     end else begin
@@ -342,8 +345,8 @@ module ping_sequencer (
             filter_shift <= host_write_data[3:0];
             beam_shift <= host_write_data[11:8];
           end
-          3'd5: irq_status <= irq_status & ~host_write_data[1:0];
-          3'd6: irq_enable <= host_write_data[1:0];
+          3'd5: irq_status <= irq_status & ~host_write_data[2:0];
+          3'd6: irq_enable <= host_write_data[2:0];
           default: ;
         endcase
       end
@@ -353,6 +356,10 @@ module ping_sequencer (
       end
       if (switch_pending && active_page == switch_target) begin
         irq_status[1] <= 1'b1;
+      end
+      if (merge_done) begin
+        irq_status[2] <= 1'b1;
+        samples_sent <= samples_sent + 16'd1;
       end
 
       core_irq <= |(irq_status & irq_enable);

@@ -959,7 +959,7 @@ module swath_bp_tb;
     logic [11:0] addresses [5];
     logic [31:0] values [5];
     logic [31:0] masks [5];
-    logic [11:0] unmapped [6] = '{12'h008, 12'h03C, 12'h05C, 12'h0FC, 12'h100, 12'h7FC};
+    logic [11:0] unmapped [6] = '{12'h008, 12'h03C, 12'h060, 12'h0FC, 12'h100, 12'h7FC};
     int waits;
 
     addresses = '{CONTROL, SHIFT, IRQ_ENABLE, COEFF_BASE, COEFF_BASE + 12'h400};
@@ -1137,6 +1137,7 @@ module swath_bp_tb;
     while (expected_pointer < expected_count)
       @(posedge clk_bp);
     repeat (QUIET_CYCLES) @(posedge clk_bp);
+    check_samples_sent_at_end();
 
     if (test_name == "clock_pulses" && forwarded_stops < SWEEP_PULSES / 2)
       fail($sformatf("clk_fe_out stops seen in only %0d core resets", forwarded_stops));
@@ -1167,6 +1168,8 @@ module swath_bp_tb;
 
     for (int line = 0; line < script_length; line++) begin
       command = script[line][63:0];
+      if (!(command[63:60] inside {OP_STAVE, OP_GAP, OP_END}))
+        close_sample_checks();
       case (command[63:60])
         OP_STAVE: begin
           send_stave(command);
@@ -1214,7 +1217,7 @@ module swath_bp_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_folder))
       case_folder = test_name;
-    case_folder = {"tests/cases/", case_folder};
+    case_folder = {case_root(), "tests/cases/", case_folder};
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.121;
     if (!$value$plusargs("seed=%d", seed) || seed == 0)
@@ -1282,5 +1285,7 @@ module swath_bp_tb;
     #(RUN_LIMIT_MS * 1.0e6);
     fail($sformatf("run longer than %0d ms of simulated time", RUN_LIMIT_MS));
   end
+
+`include "sample_sent_checks.svh"
 
 endmodule
