@@ -44,6 +44,18 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
+# Free the spare flip-flops for the tree
+# A dont_touch sink stops the tree builder, so the spare flip-flops are
+# released here and held again once the tree and its pads stand.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match *__sdfrtp_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+puts "cts: [llength $spare_flops] spare flip-flops freed for the tree"
+
 # Buffer the clock ports
 # HCLK gets a buffer at its pin. The clk_bp buffer stands 350 um below the
 # clock unit, and the port's driver carries the rest of the wire from the
@@ -261,7 +273,7 @@ set ends {}
 set placed_by_hand {}
 set early_length $trunk_pitch
 foreach {clock mux clusters region_spread} {
-  clk_bp u_bp_mux 8 Inf
+  clk_bp u_bp_mux 8 900
   clk_mem u_mem_mux 6 900
   clk_fe u_fe_mux 3 900
 } {
@@ -343,11 +355,12 @@ foreach {clock mux clusters region_spread} {
   }
 
   # Tap the registers by region
-  # A divided clock's groups stay within 900 um of half perimeter. On one
-  # layout a clk_mem group of 69 registers spread over 1.4 mm next to an
-  # empty one, and its tree was the latest divided end, 0.3 ns behind the
-  # others once routed, which set the pace for every pad. clk_bp groups
-  # are padded below the divided ends and may spread wider.
+  # Groups stay within 900 um of half perimeter. On one layout a clk_mem
+  # group of 69 registers spread over 1.4 mm next to an empty one, and its
+  # tree was the latest divided end, 0.3 ns behind the others once routed,
+  # which set the pace for every pad. A clk_bp group of 147 registers over
+  # 2.0 mm in revision B likewise became the latest clk_bp end, at 3.62 ns
+  # once routed.
   set index 0
   foreach group [cluster_within [dict keys $registers] $clusters $region_spread] {
     set pins [concat {*}[lmap inst $group {dict get $registers $inst}]]
@@ -465,6 +478,11 @@ foreach {clock pin sinks kind} $ends {
 puts "cts: $padding pad buffers"
 detailed_placement
 estimate_parasitics -placement
+
+# Hold the spare flip-flops out of repair again
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Hold the trunks
 # Later repair would resize or remove the hand-placed buffers, and buffer

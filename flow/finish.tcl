@@ -76,6 +76,18 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $cells standard cells besides fill, decoupling and taps"
 
+# Free the spare flip-flops
+# Repair has passed them by. The final database leaves them free, so that an
+# ECO can take one onto its clock tree.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match *__sdfrtp_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    incr spare_flops
+  }
+}
+puts "finish: $spare_flops spare flip-flops freed"
+
 # Write the final database, DEF and netlist
 # They are written before extraction, which drops the router's patches.
 write_db $::env(OUT_DB)

@@ -102,6 +102,31 @@ if {$clock_cells == 0} {
 }
 puts "floorplan: $clock_cells clock unit cells held in $clock_unit_box"
 
+# Hold the ping sequencer above the coefficient macro
+# The sequencer drives the coefficient, sector and merge macros' controls and
+# the engines' starts. Left free, the bus read path of its status and count
+# pulled it 360 um east into the beam lanes' field, whose clock trees then
+# became the latest clk_bp ends, and its nets crowded the column between the
+# clock unit and the coefficient macro.
+set coefficients [[$block findInst u_coefficients.u_macro] getBBox]
+set middle [expr {([$coefficients xMin] + [$coefficients xMax]) / 2}]
+set top [$coefficients yMax]
+set region [odb::dbRegion_create $block ping_sequencer]
+odb::dbBox_create $region [expr {$middle - [ord::microns_to_dbu 150]}] [expr {$top + [ord::microns_to_dbu 56]}] \
+  [expr {$middle + [ord::microns_to_dbu 150]}] [expr {$top + [ord::microns_to_dbu 356]}]
+set group [odb::dbGroup_create $region ping_sequencer]
+set sequencer_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "u_ping_sequencer.*" [$inst getName]]} {
+    $group addInst $inst
+    incr sequencer_cells
+  }
+}
+if {$sequencer_cells == 0} {
+  error "floorplan: no ping sequencer cells found"
+}
+puts "floorplan: $sequencer_cells ping sequencer cells held above the coefficient macro"
+
 # Place the pins
 foreach place $pin_places {
   lassign $place name layer x y width height

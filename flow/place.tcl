@@ -93,6 +93,16 @@ switch $::env(PLACE_STEP) {
     }
     puts "place: $moved clock gates moved to their loads"
 
+    # Hold the spare flip-flops out of repair
+    set spare_flops 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] && [string match *__sdfrtp_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+      }
+    }
+    puts "place: $spare_flops spare flip-flops held out of repair"
+
     # Give each tie its own cell, then repair slew, capacitance and fanout
     estimate_parasitics -placement
     repair_tie_fanout -separation 1 sky130_fd_sc_hd__conb_1/LO

@@ -259,6 +259,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set trees {}
   set lockups 0
   set wire 0.0
+  set position_on_chain 0
   foreach member [lindex $chains $chain] {
     lassign $member tree flop
     lassign [$flop getLocation] x y
@@ -291,9 +292,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_input connect $net
     set net [[$flop findITerm Q] getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block scan_chain_${chain}_q_[llength $trees]]
+      set net [odb::dbNet_create $block scan_chain_${chain}_q_$position_on_chain]
       [$flop findITerm Q] connect $net
     }
+    incr position_on_chain
     if {[lindex $trees end-1] eq $tree} {
       lset trees end [expr {[lindex $trees end] + 1}]
     } else {
