@@ -4,6 +4,10 @@ Mutants
 ``signoff run signoff/swath_bp.toml --only mutants -j 3``, about seven minutes a run. The bar is 26 of 30 mutants
 drawn over all modules and 14 of 20 more in control logic.
 
+Line numbers in this record are those of the sources since release 1.2 (98566b2). The SAMPLE_SENT interrupt and the
+SAMPLES_SENT count of that release moved the lines of ``ping_sequencer.sv`` after line 82 down by one to seven, so a
+draw before it named a line up to seven lower. ``ahb_regs.sv`` kept its line numbers.
+
 .. list-table::
    :header-rows: 1
 
@@ -31,17 +35,31 @@ drawn over all modules and 14 of 20 more in control logic.
      - 27 of 30
      - 16 of 20
      - PASS
+   * - 98566b2 (release 1.2 registers)
+     - 27 of 30
+     - 16 of 20
+     - PASS
 
 The first run failed before any mutant, for the reason that ``netlist_race.rst`` records. At 2d82613 one survivor
 held bit 2 of the ping count at 0, which no case could show because none had more than three pings. The workload
 now runs five pings of two samples, and that mutant is caught.
 
-The last row comes from ``signoff run signoff/swath_bp.toml --only lock,design,bench,coverage,mutants -j 3`` on the
-sources of b98269f, in which the bench, coverage (99.0% of lines, 98.3% of branches) and mutant checks passed. In
-that run a proof showed that the host grant loaded at every clk_bp edge (``ping_sequencer.sv:392``) changes no
+The row of b98269f comes from ``signoff run signoff/swath_bp.toml --only lock,design,bench,coverage,mutants -j 3``
+on its sources, in which the bench, coverage (99.0% of lines, 98.3% of branches) and mutant checks passed. In
+that run a proof showed that the host grant loaded at every clk_bp edge (``ping_sequencer.sv:399``) changes no
 output, and its place was drawn again as ``'switch_target == page[0]' stuck at 0`` in the page busy flags
-(``ping_sequencer.sv:215``). That mutant lets you write page 0 while a switch to it is pending. The page_switch
+(``ping_sequencer.sv:216``). That mutant lets you write page 0 while a switch to it is pending. The page_switch
 case now writes page 0 right after the switch back to it is requested and expects ERROR, which catches it.
+
+The row of 98566b2 comes from ``signoff run signoff/swath_bp.toml --only lock,design,bench,coverage,mutants -j 4``
+on the sources of 98566b2. The bench (twelve runs in 13.9 s of RTL simulation), coverage (99.4% of lines, 98.8% of
+branches) and mutant checks passed. The default draw left the same seven survivors as at 9b8b22c, listed in section
+Survivors. One drawn mutant lies in the new logic, a constant bit of the count's increment
+(``ping_sequencer.sv:362``), and the runs catch it.
+
+No run sends more than 47 swath samples (ping_history), so bits 6 to 15 of SAMPLES_SENT are never set in the
+bench. A mutant that holds one of them at 0 would survive every run, like the ping tag bit of section Other
+modules. The sample count proof (``tests/formal/samples_sent_proof.py``) covers those bits and the wrap.
 
 Output rate and random starts
 -----------------------------
@@ -74,8 +92,9 @@ are not among them, and the mutant check runs without assertions.
 Survivors
 ---------
 
-The draws at b98269f and at 9b8b22c (run r08) leave the mutants below. Each is listed with the reason no run
-catches it. The first row was drawn at b98269f only, the last at 9b8b22c only, and the others in both.
+The draws at b98269f, at 9b8b22c (run r08) and at 98566b2 leave the mutants below. Each is listed with the reason
+no run catches it. The first row was drawn at b98269f only, the last at 9b8b22c and 98566b2 only, and the others in
+all three.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +103,9 @@ catches it. The first row was drawn at b98269f only, the last at 9b8b22c only, a
      - Why it survives
    * - ``clock_reset.sv``: write_window stuck at 1
      - Every history write is then also sampled at the clk_fe edge, where it repeats the same word. Only power shows it.
-   * - ``sram_256x32.sv``: port 0 chip select of one sector bank stuck active
+   * - ``sram_256x32.sv:44``: port 0 chip select of one sector bank stuck active
      - The port's clock gate stops its clock while it is idle, so the macro never sees the extra select.
-   * - ``ping_sequencer.sv:155``: ``beam_started == beam_finished`` stuck at 1
+   * - ``ping_sequencer.sv:156``: ``beam_started == beam_finished`` stuck at 1
      - No output changes. Without that term the sequencer can start the beamformer while it reports done, one clk_bp
        cycle early, when the next sample is already filtered and the merger has released its half. The beamformer's
        pipeline runs from its request edges, so its done is high only in cycles that end on a clk_mem rising edge.
@@ -94,7 +113,7 @@ catches it. The first row was drawn at b98269f only, the last at 9b8b22c only, a
        loads no request, and its first request goes out at the same clk_mem falling edge as without the mutant. A
        second start in the next cycle is blocked in both, because the filter cannot be two samples ahead, so no
        start is lost.
-   * - ``stave_ingest.sv``: slot never reset
+   * - ``stave_ingest.sv:178``: slot never reset
      - No output changes from any start state. The filter reads history relative to the newest slot, and the valid
        bits, which are reset and cleared at every ping, mask every slot that was not written since the reset.
    * - ``swath_merger.sv:94``: ``reading`` inverted
@@ -103,19 +122,19 @@ catches it. The first row was drawn at b98269f only, the last at 9b8b22c only, a
        before the first read. That wait is never needed, because the merger starts a sample at least three clk_bp
        cycles after the beamformer's last result of it, and that result reaches the macro at least one clk_mem edge
        before the first read. The first beam may then leave one clk_mem cycle early, which no limit forbids.
-   * - ``sram_512x32.sv``: test_mode stuck at 0 in a read flag
+   * - ``sram_512x32.sv:63``: test_mode stuck at 0 in a read flag
      - It changes the read flag only with test_mode high and scan_en low, which neither mode (func or shift) has.
        The scan shift simulation checks instead that both chip selects of every macro stay high while test_mode is
        high, on the placed netlist.
-   * - ``sram_512x32.sv``: read_pending0 never reset
+   * - ``sram_512x32.sv:57``: read_pending0 never reset
      - No output changes from any start state. The read data register is held in reset while the flag could hold a
        stale value, and the flag reloads from the port enable, which is low after a core reset, at the first two
        clk_mem edges after the release, before the memory domain leaves reset.
-   * - ``ping_sequencer.sv:392``: ``~bp_phase[0]`` stuck at 1 in the host grant
+   * - ``ping_sequencer.sv:399``: ``~bp_phase[0]`` stuck at 1 in the host grant
      - At b98269f the mutant check's own proof showed that it changes no output, and the place was drawn again.
-       The host grant and the offer that feeds it have not changed since, but at 9b8b22c the proof did not finish
-       within its minute, so the mutant counts as a survivor. A proof of the project's own now shows it, see
-       section Host grant proof below.
+       The host grant and the offer that feeds it have not changed since, but at 9b8b22c and at 98566b2 the proof
+       did not finish within its minute, so the mutant counts as a survivor. A proof of the project's own now
+       shows it, see section Host grant proof below.
 
 Clock unit
 ----------
@@ -194,11 +213,11 @@ listed with the reason no output shows them.
    * - Mutant (draw)
      - Change
      - Run that fails, and why
-   * - ``ping_sequencer.sv:369`` (1)
+   * - ``ping_sequencer.sv:376`` (1)
      - ``ingest_run`` stuck at 1 in its hold path
      - bus_errors. A sample start with RUN low is then kept, so IDLE stays 0 and the SHIFT write after it gets
        ERROR.
-   * - ``ping_sequencer.sv:230`` (1)
+   * - ``ping_sequencer.sv:231`` (1)
      - case match of CORE_STATUS stuck at 1
      - bus_errors. PAGE_SWITCH then reads CORE_STATUS (0x8) instead of 0. The bench now reads PAGE_SWITCH while
        CORE_STATUS is not 0.
@@ -206,7 +225,7 @@ listed with the reason no output shows them.
      - bit 1 of lane 0's ``result_q`` inverted
      - bus_errors. The new last sample of that run gives every beam I = Q = −32766 at BEAM_SHIFT 0, and lane 0
        then sends 0x80028000.
-   * - ``ping_sequencer.sv:398`` (3)
+   * - ``ping_sequencer.sv:405`` (3)
      - ``~table_read_enable`` stuck at 1 in ``coeff_p0_write``
      - coeff_in_reset. Its 96 new writes to page 1 meet the beamformer's table reads of page 0, and the mutant
        writes the host word over the table word being read.
@@ -226,14 +245,14 @@ listed with the reason no output shows them.
      - bit 14 of the slot mask inverted
      - ping_history. The skipped index now comes in the fifteenth sample of a ping, after slot 14 is written, and
        the mutant clears slot 14 with it.
-   * - ``ping_sequencer.sv:198`` (5)
+   * - ``ping_sequencer.sv:199`` (5)
      - ``sample_open`` left out of IDLE
      - bus_errors. A SHIFT write with RUN low and a sample open, after the output has drained, gets OKAY.
-   * - ``ping_sequencer.sv:316`` (5)
+   * - ``ping_sequencer.sv:318`` (5)
      - ``core_irq`` never reset
      - core_reset. With IRQ_ENABLE set, ``irq`` is high when the core reset falls, and it is still high at the
        third HCLK edge of the reset.
-   * - ``ping_sequencer.sv:224`` (5)
+   * - ``ping_sequencer.sv:225`` (5)
      - ``host_taps`` stuck at 0
      - page_switch. A tap write while page 1 is active and page 0 free gets OKAY.
    * - ``beamformer.sv:132`` (5)
@@ -275,7 +294,7 @@ does not track IDLE while a sample is open. The interface gives that write ERROR
      - ``p1_read_data`` never reset
      - The register keeps a stale word across a core reset, and every reader loads port 1 data only after a read
        of its own (an invalid history slot loads zero and issues no read).
-   * - ``ping_sequencer.sv:181`` (2)
+   * - ``ping_sequencer.sv:182`` (2)
      - ``beam_ready`` inverted for ``beam_start_page``
      - The page then tracks ``tag_page[beam_started]`` except in the start cycle, where it keeps the value
        loaded one edge before, which is the same tag. The beamformer reads the page only at its start.
@@ -324,7 +343,7 @@ does not track IDLE while a sample is open. The interface gives that write ERROR
      - A reset during a write-out lets it run on after the reset and write ten stale words into a sector buffer
        half. The first filter pass after the reset rewrites every word of that half before the beamformer reads
        it.
-   * - ``ping_sequencer.sv:125`` (4)
+   * - ``ping_sequencer.sv:126`` (4)
      - bit 10 of the ping tag of sequence 7 stuck at 0
      - It needs a ping count of 1,024 or more, which is 1,024 closed samples of about 3,300 cycles each.
    * - ``matched_filter.sv:262`` (4)
@@ -343,12 +362,12 @@ does not track IDLE while a sample is open. The interface gives that write ERROR
      - ``held_starts`` stuck at 1 for ``next_slot``
      - A held stave that starts no sample carries the slot it was accepted in, and the slot moves only at the
        write of a starting stave, which cannot come between, since one transfer is held at a time.
-   * - ``ping_sequencer.sv:176`` (4)
+   * - ``ping_sequencer.sv:177`` (4)
      - bit 1 of ``filter_started`` inverted
      - The count then differs from the filter's in every other cycle, and in those cycles ``filter_ready`` is 0.
        A filter start is at most one cycle late and never early, with the same sequence number. No output changed
        in any run.
-   * - ``ping_sequencer.sv:380`` (5)
+   * - ``ping_sequencer.sv:387`` (5)
      - ``host_state == HOST_IDLE`` stuck at 0 in ``coeff_request_rise``
      - The first offer of a coefficient access comes one clk_bp cycle later, which adds at most one wait state.
        In the workload run on the draw 5 netlist the 512 coefficient writes took 6 to 8 wait states without the
@@ -415,10 +434,63 @@ The coefficient writes of the workload run on the draw 5 netlist also show a gap
 to back, 119 of the 512 writes took 6 wait states without a mutant, one fewer than the lower bound that section
 Wait states gives for a coefficient write within four HCLK cycles of another core access.
 
+Review draws at release 1.2
+---------------------------
+
+The five review draws were run again on the sources of 98566b2, as
+``signoff run signoff/swath_bp.toml --only mutants --seed N -j 4`` for N = 1 to 5. The testbench was that of this
+change, which differs from the one of 98566b2 only in reading its cases from ``tests/cases`` under the project root,
+where the bench runs. Every draw gives the same figures as the last draws before release 1.2. Draw 4 still misses
+the bar over all modules, with 24 of 30 where 26 are needed. A review draw is not the sign-off's bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Verdict
+   * - 1
+     - 26 of 30
+     - 18 of 20
+     - PASS
+   * - 2
+     - 27 of 30
+     - 17 of 20
+     - PASS
+   * - 3
+     - 26 of 30
+     - 16 of 20
+     - PASS
+   * - 4
+     - 24 of 30
+     - 16 of 20
+     - FAIL
+   * - 5
+     - 28 of 30
+     - 18 of 20
+     - PASS
+
+Every survivor of these draws is listed above or in section Clock unit, with one exception in draw 4. There the
+mutant check's own proof now shows ``stave_ingest.sv:102`` (``held_starts`` stuck at 1 for ``next_slot``) to change
+no output, and its place in control logic is drawn again as the survivor below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (draw)
+     - Change
+     - Why it survives
+   * - ``swath_merger.sv:103`` (4)
+     - ``!busy && start`` stuck at 1 for ``half``
+     - ``half`` then loads ``start_seq[0]`` at every edge. The sequencer changes ``merge_start_seq`` only while the
+       merger is idle and has no start pending, and the start that follows loads the same value, so ``half`` is
+       the same in every cycle, as for ``beam_ping`` at ``swath_merger.sv:185``.
+
 Host grant proof
 ----------------
 
-``ping_sequencer.sv:392`` (``~bp_phase[0]`` stuck at 1 in the host grant) is now answered by a proof of the
+``ping_sequencer.sv:399`` (``~bp_phase[0]`` stuck at 1 in the host grant) is now answered by a proof of the
 sequencer alone, ``tests/formal/grant_phase.sh``. It writes a copy of the sequencer without that term, ties both
 copies to the same inputs, and proves with SymbiYosys (engine ``abc pdr``, RTL read by ``read_slang``) that every
 output is equal in every cycle after a common core reset. The inputs are free except two, which follow the blocks

@@ -21,21 +21,6 @@
   int stall_clears_decided;
   int irq_rises_timed;
 
-  // Find the cases beside this copy of the sources
-  // The bench runs from the project root, while a patched copy of the
-  // sources may lie elsewhere with cases of its own, so the path of this
-  // file gives the root.
-  function automatic string case_root();
-    string path;
-    string tail;
-
-    path = `__FILE__;
-    tail = "tb/sample_sent_checks.svh";
-    if (path.len() > tail.len() && path.substr(path.len() - tail.len(), path.len() - 1) == tail)
-      return path.substr(0, path.len() - tail.len() - 1);
-    return "";
-  endfunction
-
   // Count the swath samples whose last beam left since the last core reset
   always @(posedge clk_bp or negedge rst_bp_n) begin
     if (!rst_bp_n)

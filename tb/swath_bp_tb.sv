@@ -1217,7 +1217,7 @@ module swath_bp_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_folder))
       case_folder = test_name;
-    case_folder = {case_root(), "tests/cases/", case_folder};
+    case_folder = {"tests/cases/", case_folder};
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.121;
     if (!$value$plusargs("seed=%d", seed) || seed == 0)
