@@ -72,6 +72,19 @@ text, bridged = lockup.subn(lambda found: f"assign {net(found.group(3))} = {net(
 if re.search(r"\bsky130_fd_sc_hd__dlxtn_\d+\s+scan_chain_", text):
     sys.exit("eqcheck: a lockup latch was left in the netlist copy")
 print(f"eqcheck: {bridged} lockup latches bridged in the netlist copy")
+
+# Tie off the spare flip-flops
+# Their D is tied low and, with scan_en low, their Q feeds only the scan
+# input of the next flop on the chain, which nothing reads, and the
+# reference has no partner for them.
+spare = re.compile(r"\bsky130_fd_sc_hd__sdf\w+\s+(spare_\w+)\s*\((.*?)\);", re.S)
+def tie_off(found):
+    output = re.search(r"\.Q\((.*?)\)", found.group(2), re.S)
+    return f"assign {net(output.group(1))} = 1'b0;" if output and output.group(1).strip() else ""
+text, tied = spare.subn(tie_off, text)
+if re.search(r"\bsky130_fd_sc_hd__sdf\w+\s+spare_", text):
+    sys.exit("eqcheck: a spare flip-flop was left in the netlist copy")
+print(f"eqcheck: {tied} spare flip-flops tied off in the netlist copy")
 open(target, "w").write(text)
 EOF
 
