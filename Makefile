@@ -28,6 +28,7 @@ FLOORPLAN_DB := $(OUT)/1_floorplan.odb
 PDN_DB := $(OUT)/2_pdn.odb
 SCAN_DB := $(OUT)/3_scan.odb
 GPL_DB := $(OUT)/4_gpl.odb
+SPARE_DB := $(OUT)/4_spare.odb
 STITCH_DB := $(OUT)/4_stitch.odb
 DPL_DB := $(OUT)/5_dpl.odb
 GRT_DB := $(OUT)/6_grt.odb
@@ -36,7 +37,7 @@ CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
-.PHONY: synth floorplan pdn scan place stitch dpl grt ci-flow equivalence early floorplan-check signoff \
+.PHONY: synth floorplan pdn scan place spares stitch dpl grt ci-flow equivalence early floorplan-check signoff \
   model-test signoff-bench test picture versions clean FORCE
 
 # Stage targets
@@ -45,6 +46,7 @@ floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 scan: $(SCAN_DB)
 place: $(GPL_DB)
+spares: $(SPARE_DB)
 stitch: $(STITCH_DB)
 dpl: $(DPL_DB)
 grt: $(GRT_DB)
@@ -63,7 +65,8 @@ STAMP_FILES_floorplan := $(LAYOUT_FILES) flow/floorplan.tcl flow/floorplan.py
 STAMP_FILES_pdn := $(LAYOUT_FILES) $(FLOORPLAN_DB) flow/pdn.tcl
 STAMP_FILES_scan := $(LAYOUT_FILES) $(PDN_DB) flow/scan_replace.tcl
 STAMP_FILES_place := $(LAYOUT_FILES) $(SCAN_DB) flow/place.tcl
-STAMP_FILES_stitch := $(LAYOUT_FILES) $(GPL_DB) flow/scan_stitch.tcl
+STAMP_FILES_spares := $(LAYOUT_FILES) $(GPL_DB) flow/spares.tcl flow/spares.py flow/spares.toml
+STAMP_FILES_stitch := $(LAYOUT_FILES) $(SPARE_DB) flow/scan_stitch.tcl
 STAMP_FILES_dpl := $(LAYOUT_FILES) $(STITCH_DB) flow/place.tcl
 STAMP_FILES_grt := $(LAYOUT_FILES) $(DPL_DB) flow/route_check.tcl
 STAMP_FILES_ci_check_func := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/func.sdc
@@ -77,7 +80,8 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(MACRO_LEFS)
 $(STAMPS)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMPS)/scan.sha: $(PDN_DB)
 $(STAMPS)/place.sha: $(SCAN_DB)
-$(STAMPS)/stitch.sha: $(GPL_DB)
+$(STAMPS)/spares.sha: $(GPL_DB)
+$(STAMPS)/stitch.sha: $(SPARE_DB)
 $(STAMPS)/dpl.sha: $(STITCH_DB)
 $(STAMPS)/grt.sha: $(DPL_DB)
 $(STAMPS)/ci_check_func.sha $(STAMPS)/ci_check_shift.sha: $(STITCH_DB)
@@ -135,8 +139,11 @@ $(SCAN_DB): $(STAMPS)/scan.sha
 $(GPL_DB): $(STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl,$@,$(SCAN_DB),PLACE_STEP=global)
 
+$(SPARE_DB): $(STAMPS)/spares.sha
+	$(call layout_stage,flow/spares.tcl,$@,$(GPL_DB))
+
 $(STITCH_DB): $(STAMPS)/stitch.sha
-	$(call layout_stage,flow/scan_stitch.tcl,$@,$(GPL_DB))
+	$(call layout_stage,flow/scan_stitch.tcl,$@,$(SPARE_DB))
 
 $(DPL_DB): $(STAMPS)/dpl.sha
 	$(call layout_stage,flow/place.tcl,$@,$(STITCH_DB),PLACE_STEP=detail)
@@ -259,6 +266,14 @@ floorplan-check: $(STITCH_DB)
 grant-proof:
 	sh tests/formal/grant_phase.sh $(OUT)/formal/grant_phase
 
+# Proof of the sample count
+# No bench run sends the 65,536 swath samples after which SAMPLES_SENT wraps,
+# so the count's upper bits and its wrap are proved, and the proof must fail
+# on two broken copies of the sequencer.
+.PHONY: samples-proof
+samples-proof:
+	python3 tests/formal/samples_sent_proof.py $(OUT)/formal/samples_sent
+
 # Reference model
 model-test:
 	python3 model/test_model.py
@@ -273,9 +288,8 @@ test:
 	python3 scripts/ci_summary.py --report $(OUT)/reports/ci_steps.txt \
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
-	  "sign-off of the ECO 1 patched sources ($(SIGNOFF_ECO_CI_ONLY))=$(MAKE) --no-print-directory eco-bench" \
 	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
-	  "proof of the ECO 1 sample count=$(MAKE) --no-print-directory eco-proof" \
+	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
 	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
@@ -285,9 +299,8 @@ test:
 
 # Full sign-off
 # Every stage from synthesis to GDS, the project's own checks and the whole
-# sign-off run, then the same for ECO 1 on that layout, all of them whatever
-# fails, since their failures are the next work. SIGNOFF_ARGS passes --record
-# or --release to both sign-off runs.
+# sign-off run, all of them whatever fails, since their failures are the next
+# work. SIGNOFF_ARGS passes --record or --release to the sign-off run.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(OUT)/reports
 	python3 scripts/ci_summary.py --keep-going --report $(OUT)/reports/signoff_steps.txt \
@@ -298,10 +311,8 @@ signoff: $(FINAL_GDS)
 	  "no unknown control output after reset=$(MAKE) --no-print-directory xcheck" \
 	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
 	  "supply feed points of the final layout=$(MAKE) --no-print-directory power-sources-check" \
-	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)" \
-	  "ECO 1 layout on the final database=$(MAKE) --no-print-directory eco" \
-	  "ECO 1 own checks on its layout=$(MAKE) --no-print-directory eco-checks" \
-	  "ECO 1 sign-off=signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
+	  "readiness of the spare cells=$(MAKE) --no-print-directory spare-check" \
+	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
 
 # Feed points of the supply straps
 # The sign-off's drop check feeds VDD and VSS only at the met5 strap ends that
@@ -313,6 +324,29 @@ power-sources:
 
 power-sources-check:
 	python3 scripts/power_sources.py --def $(basename $(FINAL_DB)).def --out $(POWER_SOURCES) --check
+
+# Readiness of the spare cells
+# The database gives each spare's dont_touch flag, and the routed DEF the
+# rest. The bad-input cases run the check on damaged copies of the layout,
+# each of which must fail.
+SPARE_DUMP := $(OUT)/reports/spare_dump.txt
+STAMP_FILES_spare_dump := $(FINAL_DB) flow/spare_dump.tcl
+$(STAMPS)/spare_dump.sha: $(FINAL_DB)
+.PHONY: spare-check spare-bad-inputs
+
+$(SPARE_DUMP): $(STAMPS)/spare_dump.sha
+	@mkdir -p $(LOGS) $(@D)
+	IN_DB=$(FINAL_DB) REPORT=$@.new $(LAYOUT) flow/spare_dump.tcl 2>&1 | tee $(LOGS)/spare_dump.log
+	mv $@.new $@
+
+spare-check: $(SPARE_DUMP)
+	python3 scripts/check_spares.py --def $(basename $(FINAL_DB)).def --dump $(SPARE_DUMP) --plan flow/spares.toml \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) 2>&1 | tee $(OUT)/reports/spare_check.txt
+
+spare-bad-inputs: $(SPARE_DUMP)
+	python3 tests/cases/spares/make_bad_inputs.py --def $(basename $(FINAL_DB)).def --dump $(SPARE_DUMP) \
+	  --out $(OUT)/spare_bad_inputs --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --run 2>&1 \
+	  | tee $(OUT)/reports/spare_bad_inputs.txt
 
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.
@@ -338,7 +372,3 @@ include tools/xcheck.mk
 
 # Hand-off views
 include flow/handoff.mk
-
-# ECO 1 on the routed database of release 1.1
-SIGNOFF_ECO_CI_ONLY ?= lock,design,bench
-include flow/eco1.mk

@@ -355,6 +355,10 @@ foreach {clock mux clusters region_spread} {
   }
 
   # Tap the registers by region
+  # clk_bp regions always start behind the root buffer, since pads bring
+  # them later anyway, and the mux then drives only the lane branches, the
+  # latest clk_bp ends: with four long regions at the mux as well, its
+  # sixteen loads made every lane 0.12 ns later in revision B.
   # Groups stay within 900 um of half perimeter. On one layout a clk_mem
   # group of 69 registers spread over 1.4 mm next to an empty one, and its
   # tree was the latest divided end, 0.3 ns behind the others once routed,
@@ -365,7 +369,7 @@ foreach {clock mux clusters region_spread} {
   foreach group [cluster_within [dict keys $registers] $clusters $region_spread] {
     set pins [concat {*}[lmap inst $group {dict get $registers $inst}]]
     set trunk [branch ${clock}_region_$index [get_pins $pins] $root_xy]
-    lappend [expr {[lindex $trunk 3] > $early_length ? "early" : "late"}] [lindex $trunk 2]
+    lappend [expr {[lindex $trunk 3] > $early_length && $clock ne "clk_bp" ? "early" : "late"}] [lindex $trunk 2]
     lappend built_nets [lindex $trunk 1]
     lappend ends $clock [get_name [lindex $trunk 0]]/A $pins register
     incr index

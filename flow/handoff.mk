@@ -12,7 +12,7 @@ HANDOFF_DEF = $(basename $(HANDOFF_DB)).def
 HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 HANDOFF_TEXT := $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib) \
-  $(HANDOFF)/$(DESIGN_NAME)_pins.txt
+  $(HANDOFF)/$(DESIGN_NAME)_pins.txt $(HANDOFF)/$(DESIGN_NAME)_spares.txt
 HANDOFF_VIEWS := $(HANDOFF_TEXT) $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).sdc $(HANDOFF)/$(DESIGN_NAME).gds
 PYTHON_EXE ?= python3
 .PHONY: handoff handoff-check handoff-views handoff-top
@@ -29,6 +29,7 @@ HANDOFF_RULES_$(FAST_CORNER) := min
 STAMP_FILES_handoff_abstract := flow/settings.mk $(HANDOFF_DB) flow/handoff_abstract.tcl $(MACRO_LEFS)
 STAMP_FILES_handoff_lef := $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DEF) flow/handoff_lef.py $(SC_LEF) $(MACRO_LEFS)
 STAMP_FILES_handoff_pins := $(HANDOFF_DEF) scripts/pin_order.py
+STAMP_FILES_handoff_spares := $(HANDOFF_DEF) scripts/spare_list.py
 STAMP_FILES_handoff_sdc := constraints/block.sdc
 STAMP_FILES_handoff_gds := $(HANDOFF_GDS) flow/handoff_gds.py
 $(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_handoff_$(corner) := flow/settings.mk $(HANDOFF_DB) flow/handoff_timing.tcl \
@@ -37,6 +38,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_handoff_$(corner) := flow
 $(STAMPS)/handoff_abstract.sha: $(HANDOFF_DB) $(MACRO_LEFS)
 $(STAMPS)/handoff_lef.sha: $(HANDOFF_WORK)/abstract.lef $(MACRO_LEFS)
 $(STAMPS)/handoff_pins.sha: $(HANDOFF_DB)
+$(STAMPS)/handoff_spares.sha: $(HANDOFF_DB)
 $(STAMPS)/handoff_gds.sha: $(HANDOFF_GDS)
 $(foreach corner,$(HANDOFF_CORNERS),$(STAMPS)/handoff_$(corner).sha): $(HANDOFF_DB) $(MACRO_LIBS) $(MACRO_LEFS)
 
@@ -67,6 +69,12 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(STAMPS)/handoff_%.sha
 $(HANDOFF)/$(DESIGN_NAME)_pins.txt: $(STAMPS)/handoff_pins.sha
 	@mkdir -p $(HANDOFF)
 	python3 scripts/pin_order.py $(HANDOFF_DEF) $@.new
+	mv $@.new $@
+
+# Spare cells, where a metal-only ECO starts
+$(HANDOFF)/$(DESIGN_NAME)_spares.txt: $(STAMPS)/handoff_spares.sha
+	@mkdir -p $(HANDOFF)
+	python3 scripts/spare_list.py --def $(HANDOFF_DEF) --out $@.new
 	mv $@.new $@
 
 # Block constraints for the top

@@ -85,14 +85,14 @@ class RowMap:
         keepouts = self.macros if ignore_blockages else self.keepouts
         return not any(bx0 < x + width and x < bx1 and by0 <= y < by1 for bx0, by0, bx1, by1 in keepouts)
 
-    def samples(self, x0, y0, x1, y1):
-        y = y0 + SAMPLE_STEP / 2
+    def samples(self, x0, y0, x1, y1, step=SAMPLE_STEP, ignore_blockages=False):
+        y = y0 + step / 2
         while y < y1:
-            x = x0 + SAMPLE_STEP / 2
+            x = x0 + step / 2
             while x < x1:
-                yield x, y, self.free(x, y)
-                x += SAMPLE_STEP
-            y += SAMPLE_STEP
+                yield x, y, self.free(x, y, ignore_blockages=ignore_blockages)
+                x += step
+            y += step
 
 
 def manhattan(a, b):
@@ -204,6 +204,18 @@ def main():
     for clock, gate, x, y in registers:
         if clock == "clk_bp" and gate != "root":
             lanes.setdefault(gate, []).append((x, y))
+
+    # Bound each lane's field by the middle of its registers
+    # A spare flip-flop outside it would widen the lane's tree, whose latest
+    # registers set the clk_bp insertion delay.
+    share = plan["group"]["clock"]["lane_field_share"]
+    fields = {}
+    for gate, points in lanes.items():
+        xs = sorted(x for x, _ in points)
+        ys = sorted(y for _, y in points)
+        low = int(len(points) * (1 - share) / 2)
+        high = len(points) - 1 - low
+        fields[gate] = (xs[low], ys[low], xs[high], ys[high])
     print(f"spares: {len(ungated_bp)} ungated clk_bp registers, {len(lanes)} lane gates", flush=True)
 
     def off_clock_unit(x, y):
@@ -230,7 +242,9 @@ def main():
             # Choose the flip-flops' clock
             near = sum(1 for register in ungated_bp if manhattan(register, point) <= radius)
             lane_counts = {gate: sum(1 for register in points if manhattan(register, point) <= radius)
-                           for gate, points in lanes.items()}
+                           for gate, points in lanes.items()
+                           if fields[gate][0] <= point[0] <= fields[gate][2]
+                           and fields[gate][1] <= point[1] <= fields[gate][3]}
             best_lane = max(lane_counts, key=lane_counts.get) if lane_counts else None
             cells = [list(cell) for cell in plan["group"]["cells"]]
             if near >= needed:
@@ -253,12 +267,14 @@ def main():
                           f" ungated {near} lane {lane_counts.get(best_lane, 0) if best_lane else 0}")
     # Fill the gaps between groups
     # Cells in channels and strips beside the macros can lie farther from
-    # every tile's group than a buf_4 reaches. The cell farthest from any
-    # group gets a group of its own at the nearest row, with no flip-flops,
-    # until every cell lies within the gap distance.
+    # every tile's group than a buf_4 reaches, and the later stages put clock
+    # gates and repair buffers there. The row point or cell farthest from any
+    # group gets a group of its own at the nearest row, channels included,
+    # with no flip-flops, until every one lies within the gap distance.
     gap = plan["group"]["gap_distance_um"]
     gate_cells = [list(cell) for cell in plan["group"]["cells"] if cell[0] != "sdfrtp_2"]
     points = [cell for cell in objects["cell"]] + [(x, y) for _, x, y in objects["unit_cell"]]
+    points += [(x, y) for x, y, ok in rows.samples(rows.x_min, rows.y_min, rows.x_max, rows.y_max, 25.0, True) if ok]
     nearest = [min(manhattan(point, group) for group in group_points) for point in points]
     gaps = 0
     while max(nearest) > gap:

@@ -26,15 +26,18 @@ gds = "$build/swath_bp/final/swath_bp.gds"
 committed = "views/swath_bp.lef"
 built = "$build/swath_bp/handoff/swath_bp.lef"
 
-# Release 1.2 hands over the Liberty files of ECO 1's layout, so those of this
-# layout stay in their own folder
 [[rebuilt]]
-committed = "views/release_1.1/swath_bp_*.lib"
+committed = "views/swath_bp_*.lib"
 built = "$build/swath_bp/handoff/swath_bp_*.lib"
 
 [[rebuilt]]
 committed = "views/swath_bp_pins.txt"
 built = "$build/swath_bp/handoff/swath_bp_pins.txt"
+
+# Spare cells, where the next metal-only ECO starts
+[[rebuilt]]
+committed = "views/swath_bp_spares.txt"
+built = "$build/swath_bp/handoff/swath_bp_spares.txt"
 
 # The supplies are fed only at the met5 strap ends that the top reaches (the
 # west and east edges, and the east edge alone for the arm), listed in the
