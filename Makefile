@@ -348,6 +348,17 @@ spare-bad-inputs: $(SPARE_DUMP)
 	  --out $(OUT)/spare_bad_inputs --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --run 2>&1 \
 	  | tee $(OUT)/reports/spare_bad_inputs.txt
 
+# Picture of the final layout with the spares
+# The spare gates and flip-flops are highlighted in two colors, at 4 um per
+# pixel, so that the committed picture stays small.
+.PHONY: spare-picture
+spare-picture: $(OUT)/final/$(DESIGN_NAME)_spares.png
+
+$(OUT)/final/$(DESIGN_NAME)_spares.png: $(FINAL_DB) flow/spare_picture.tcl
+	DEF=$(basename $(FINAL_DB)).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/spare_picture.tcl
+	@test -s $@
+
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.
 picture: $(OUT)/$(DESIGN_NAME).png

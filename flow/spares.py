@@ -299,6 +299,12 @@ def main():
         if not members:
             raise ValueError(f"no cell of {cluster['unit']}")
         centroid = (sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+
+        # Name the unit's cell nearest the centroid
+        # The cluster joins that cell's placement region, if it has one, or
+        # detailed placement would push the cluster out of the region.
+        member = min((cell for cell in objects["unit_cell"] if cell[0].startswith(cluster["unit"])),
+                     key=lambda cell: manhattan(cell[1:], centroid))[0]
         point = nearest_free(rows, centroid)
         names = group_cells(name, cluster["cells"])
         ties = [cell for cell in names if cell[1] == "conb_1"]
@@ -307,10 +313,10 @@ def main():
         share = math.ceil(len(others) / len(ties))
         for cell in placed:
             if cell[1] == "conb_1":
-                entries.append((*cell, cell[0], None))
+                entries.append((*cell, cell[0], None, member))
         for index, cell in enumerate(others):
             clock = ("root", cluster["clock"]) if cell[1] == "sdfrtp_2" else None
-            entries.append((*cell, ties[index // share][0], clock))
+            entries.append((*cell, ties[index // share][0], clock, member))
         report.append(f"cluster {name} at ({point[0]:.1f}, {point[1]:.1f}) beside {cluster['unit']}, "
                       f"{len(placed)} cells")
 
@@ -332,9 +338,10 @@ def main():
     with open(args.out, "w") as out:
         out.write("# Spare cells planned by flow/spares.py\n")
         out.write("set spare_cells {\n")
-        for name, master, x, y, orient, tie, clock in entries:
+        for name, master, x, y, orient, tie, clock, *member in entries:
             clock_text = "{" + " ".join(map(str, clock)) + "}" if clock else "{}"
-            out.write(f"  {{{name} {master} {x} {y} {orient} {tie} {clock_text}}}\n")
+            member_text = "{" + member[0] + "}" if member else "{}"
+            out.write(f"  {{{name} {master} {x} {y} {orient} {tie} {clock_text} {member_text}}}\n")
         out.write("}\n")
     Path(args.report).write_text("\n".join(report) + "\n")
     print(f"spares: {len(entries)} cells planned", flush=True)

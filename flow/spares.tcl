@@ -106,7 +106,7 @@ $scan_data setDoNotTouch 0
 set created {}
 set tie_nets {}
 foreach entry $spare_cells {
-  lassign $entry name master_name x y orient tie clock
+  lassign $entry name master_name x y orient tie clock member
   set master [$db findMaster sky130_fd_sc_hd__$master_name]
   if {$master eq "NULL"} {
     error "spares: no master $master_name"
@@ -116,6 +116,12 @@ foreach entry $spare_cells {
   $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
   $inst setPlacementStatus PLACED
   lappend created $inst
+  if {$member ne ""} {
+    set group [[$block findInst $member] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+  }
   if {$master_name eq "conb_1"} {
     foreach {pin level} {LO low HI high} {
       set net [odb::dbNet_create $block [regsub {_conb_1_} $name _${level}_]]
