@@ -116,6 +116,14 @@ switch $::env(PLACE_STEP) {
     puts "place: detailed placement"
     detailed_placement
     optimize_mirroring
+
+    # Repair what legalization pushed over a limit
+    # Legalizing the first repair's buffers left a scan enable leaf at 0.52 ns
+    # against the 0.5 ns limit, so a second pass mends such nets and the few
+    # cells it adds are legalized again.
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
     check_placement -verbose
 
     # Report placed timing per path group
