@@ -27,6 +27,16 @@ not faults: the driver's order of clearing and reading, the margin on the wrap t
 stays equal. The interface document now gives the handler's order and reads the count at least every 5 s, and
 the rebuilt check compares the ECO's LEF with that of release 1.1.
 
+Rows 34 to 38 come from a review of the plan of revision B (release 2.0), the base layout with spare cells,
+which read the requirements and the whole plan and worked metal-only ECO cases through the section Revision B
+with spare cells. Rows 39 to 47 come from a second review of that section, which read the requirements, the
+section, the plan's data in ``flow/spares.toml`` and the interface document's sections on the release 1.2
+registers alone, and measured its cases on a placed and routed trial layout with the spares: an ECO the size of
+ECO 1 in the sequencer, a register beside a macro read register, a spare flip-flop in a chain during shift, the
+sign-off's logic checks on tied spares and on flip-flops that the RTL lacks, antennas, hold and fill of a
+metal-only change, the grid and its bounds, and the spare clocks against the insertion margin. It also listed
+gaps that are not faults, which the section Revision B with spare cells answers under Metal-only ECO.
+
 Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
 ``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs
 that measured them are named in ``runs/``.
@@ -308,3 +318,104 @@ that measured them are named in ``runs/``.
      - The RTL, model and bench changes are the patch in ``eco/``, applied to a copy. The frozen bench keeps
        0x05C among its unmapped addresses, and the patched bench uses 0x060.
      - bus_errors in both benches, which CI runs on the frozen sources and on the patched copy
+   * - 34
+     - Ties on li1 make every spare a base-layer change. A ``nand2_2`` whose inputs are tied to ``conb_1`` by an
+       li1 strap can only be freed by cutting li1, which is a base layer.
+     - Serious
+     - Every spare input is tied through a routed net on met1 and above, with no li1 wiring outside the cells.
+     - ``make spare-check`` (li1 item), and its bad input ``li1_tie`` (``make spare-bad-inputs``)
+   * - 35
+     - Slew, not wire delay, limits how far a spare can reach. An ``xor2_2`` 250 um from its load drives about
+       54 fF of met3 and a D pin, about 1.0 ns of transition at ss against the 0.5 ns limit, while its wire delay
+       is about 1 ps. No spare can be resized.
+     - Serious
+     - Each type's reach comes from the 0.5 ns transition at ss with its own drive (``scripts/spare_reach.py``),
+       and every group holds three ``buf_4``.
+     - The reach table of the specification and the reach items of ``make spare-check``
+   * - 36
+     - One group per control unit cannot carry an ECO the size of ECO 1: 18 clk_bp flip-flops and a 16-bit
+       increment would take 16 groups, about 1 mm2 of rows, and leave bits 300 to 800 um away.
+     - Serious
+     - A control cluster beside the sequencer sized on ECO 1. The check measures the 18th nearest clk_bp
+       flip-flop and the 16th nearest of each gate type from the sequencer.
+     - ``make spare-check`` (unit items)
+   * - 37
+     - Ungated spare flip-flops far out in the lane fields eat the clk_bp insertion margin: a group at the far
+       end of the arm needs a second trunk stage, which moved the latest clk_bp end to 3.501 ns in run r08.
+     - Serious
+     - clk_bp spares only where ungated clk_bp registers are dense, on an ungated leaf, or inside a lane's
+       register field on that lane's gated leaf. Other groups have no flip-flops.
+     - ``make clock-skew`` at ss, tt and ff with the spares among the sinks, and the clock items of
+       ``make spare-check``
+   * - 38
+     - No spare flip-flop on clk_mem. A register beside a macro read register would need a clk_bp spare moved
+       onto a clk_mem leaf, which changes the tree's sinks and makes its chain cross trees without a lockup latch.
+     - Minor
+     - Two spare flip-flops at each of six clk_mem register clusters, on clk_mem, in that tree's chain segment.
+     - ``make scan-shift`` and the mem items of ``make spare-check``
+   * - 39
+     - Cells in the channels and strips beside the macros lay beyond every group's reach. On the trial layout
+       241 cells were more than 410 um from a ``buf_4``, the worst 873 um, among them the clock gate of
+       history_0's port 0.
+     - Serious
+     - After the grid, the row point or cell farthest from any group gets a group of gates at the nearest row,
+       channels included, until every one lies within 300 um, so that legalization and later cells stay within
+       the 410 um of a ``buf_4``.
+     - The group distance item of ``make spare-check``, and its bad input ``removed_group``
+   * - 40
+     - The clk_bp insertion margin that the clock rules rely on did not exist on the trial layout: clk_bp
+       reached 3.726 ns at ss (limit 3.5), with the beam lane trees the latest. A layout without spares gave
+       3.490 ns, so the spares were not the only cause.
+     - Serious
+     - The sequencer is held above the coefficient macro, where release 1.1 placed it, clk_bp register groups
+       stay within 900 um, the clk_bp regions start behind the root buffer so that the mux drives only the lane
+       branches, and lane spares stand only inside the middle 80% of their lane's registers.
+     - ``make clock-skew`` at ss, tt and ff in the run of record
+   * - 41
+     - The sequencer cluster sized on the increment alone cannot carry ECO 1: its read-back, the set and clear
+       of the status bit, the enable and the ``irq`` OR need about 22 ``mux2_2`` and 17 ``and2_2`` against 16
+       each, and inverters, OR and NAND gates it lacked. The read data registers stood 470 to 590 um from it.
+     - Serious
+     - The sequencer cluster holds 24 ``mux2_2``, 20 ``and2_2`` and four each of ``inv_2``, ``or2_2`` and
+       ``nand2_2``, and a read cluster of 41 cells stands beside the sequencer's bus read data registers.
+     - The counts and unit items of ``make spare-check``
+   * - 42
+     - The reach of a spare flip-flop's Q was overstated: Q already drives the next scan input and up to 73 um
+       of chain wire, which leaves 145 um of reach, not 225 um.
+     - Minor
+     - The readiness bound of ``sdfrtp_2`` is 145 um.
+     - The unit items of ``make spare-check``
+   * - 43
+     - A [frozen] except list applies to every kept item, so a spare flip-flop excepted for a move of leaf would
+       also escape the placement and base-layer checks.
+     - Minor
+     - The specification keeps clock_tree for a metal-only ECO and allows no leaf move. An ECO's goals hold
+       cells_added, cells_removed, cells_resized and cells_moved at 0.
+     - The [frozen] table and goals of the next ECO's sign-off configuration
+   * - 44
+     - A spare flip-flop moved to another clock tree leaves its chain changing trees without a lockup latch,
+       which metal alone cannot add.
+     - Minor
+     - A spare flip-flop is used only on its own tree. One that must leave the chain is unstitched in the same
+       ECO (its predecessor's Q to its successor's scan input).
+     - ``make scan-shift`` on the ECO's netlist
+   * - 45
+     - The clk_mem spare flip-flops came with no gates or buffers, while the macro read registers they would
+       copy hold their data with an enable, and some read registers stood 366 to 406 um from them.
+     - Minor
+     - Each clk_mem and clk_fe cluster also holds two ``buf_4``, a ``mux2_2`` and an ``and2_2``, and the grid and
+       gap groups stand within 300 um of every cell.
+     - The counts items of ``make spare-check``
+   * - 46
+     - The specification's text and ``flow/spares.toml`` disagreed: the text asked for half a tile of free rows
+       where the data gave a quarter, and the check's window, free-track and leaf bounds had no reason given.
+     - Minor
+     - The specification gives every value of the data file with its reason.
+     - Reading the section against ``flow/spares.toml``
+   * - 47
+     - The sequencer cluster's flip-flops form leaves of their own (11 of 13 sinks on one leaf), against the
+       rule that a spare joins a branch built for its neighbours.
+     - Minor
+     - The rule now reads that a spare joins its neighbours' branch. A leaf mostly of spares costs a leaf
+       buffer and no insertion, since the sequencer's leaves are early.
+     - ``make clock-skew`` and the seq clock item of ``make spare-check``

@@ -737,7 +737,8 @@ counterclockwise around the notch.
        holds the read registers and carries the reads east to the filter
    * - Southeast
      - The filter lanes with the coefficient macro among them, the clock unit at the northwest near the inner
-       corner, and the ping sequencer and bus registers at the south edge
+       corner, the ping sequencer in a region above the middle of the coefficient macro, and the bus registers at
+       the south edge
    * - Northeast
      - The four sector banks as a 2 × 2 block against the notch, with the read registers and the crossbar in
        its middle channel, the beam lanes east of it, and the merge buffer with the output registers at the
@@ -894,6 +895,10 @@ the drop lies and why it is below the derived figure.
 
 ECO 1
 -----
+
+This section describes release 1.2 as its own commit builds it. Revision B holds the change in its RTL, so the
+patch, the ECO stages and the configuration named here (``eco/eco1.patch``, ``make eco``,
+``signoff/swath_bp_eco1.toml``) are no longer at the head. The README says how to rebuild release 1.2.
 
 Release 1.2 adds an event per swath sample, so that the SoC's DMA driver can tell when a sample has left the
 block and whether it missed one. It is made as a functional ECO on the routed layout of release 1.1, whose RTL,
@@ -1122,6 +1127,372 @@ The hand-off becomes the ECO's layout. The LEF and the pin order stay as they ar
 are kept, and the rebuilt check shows them equal to release 1.1. The Liberty files are rebuilt from the new
 layout, and the block SDC is unchanged. The Liberty files of release 1.1 stay in ``views/release_1.1``, where
 the sign-off of release 1.1 compares them.
+
+Revision B with spare cells (release 2.0)
+-----------------------------------------
+
+Revision B is a new base layout of the block for release 2.0, so that a later functional change can be made in
+metal alone. Its RTL is that of release 1.2, with ECO 1 folded in, so its ports, registers and behavior are those
+of release 1.2. Its flow adds spare gates and spare scan flip-flops to the base. A metal-only change rewires them
+on mcon and met1 to met4 and keeps every base layer (diffusion, poly and li1 with their contacts, and every cell
+in its place). The plan's data are in ``flow/spares.toml``, which the spare stage and the readiness check both
+read.
+
+Everything else is kept from release 1.2: units, LANES = 5, memories, clocks, modes, constraints, outline, macro
+places, pin placement and pin order, the grid and the locked limits. Four changes of the flow came with it,
+because the folded RTL and the spares moved the clock ends and crowded one channel (run r11).
+
+* The ping sequencer is held in a region above the middle of the coefficient macro, where release 1.1 placed it.
+  Left free, the bus read path of its new status and count pulled it 360 um east into the beam lanes' field, and
+  the global route before the tree overflowed in the column between the clock unit and the coefficient macro.
+* clk_bp register groups stay within 900 um of half perimeter, as the divided clocks' groups do.
+* The clk_bp regions start behind the clk_bp root buffer, so that the test mux drives only the ten lane
+  branches, which are the latest clk_bp ends.
+* Placement repairs a second time after legalization, which had left a scan enable leaf over the slew limit.
+
+Spare cells
+~~~~~~~~~~~
+
+Most spares stand in groups on a grid of 250 x 250 um tiles over the rows. A tile gets a group when at least a
+quarter of it is free row, outside the macros and the placement blockages of their channels. The group stands at
+the free row nearest to the centroid of the tile's free rows, and at least 40 um off the two lines through the
+clock unit, along which every trunk leaves it. Its cells stand side by side in rows 30 um wide.
+
+The channels and the strips beside the macros then get groups of their own, because the later stages put clock
+gates and repair buffers there. The row point or cell farthest from every group gets a group of gates at the
+nearest row, channels included, until every one lies within 300 um of a group. Legalization and the later cells
+then stay within the 410 um reach of a ``buf_4``.
+
+Control clusters stand beside the ping sequencer and the bus registers, where ECO 1 made its change. The
+sequencer cluster is sized on ECO 1 worked as a metal-only change: its 18 clk_bp registers with reset, the 16-bit
+increment, the set and clear of the status bit, its enable and the ``irq`` OR. The read cluster stands beside the
+sequencer's bus read data registers and carries the read-back multiplexers of such a change. Each divided clock's
+register clusters get flip-flops with a few gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 16 14
+
+   * - Set
+     - Cells
+     - Area (um²)
+     - Number
+   * - Grid and gap group
+     - 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``, ``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``,
+       ``xor2_2``, 3 ``buf_4``, 2 ``sdfrtp_2`` (none in gap groups and where no clock suits), ``conb_1``
+     - 182.68 (117.61 without flip-flops)
+     - 84: 66 on the grid and 18 in gaps
+   * - Sequencer cluster (``seq``)
+     - 24 ``sdfrtp_2`` on clk_bp, 16 ``xor2_2``, 20 ``and2_2``, 24 ``mux2_2``, 24 ``buf_4``, 4 ``inv_2``,
+       4 ``or2_2``, 4 ``nand2_2``, 4 ``conb_1``
+     - 1,721.65
+     - 1
+   * - Read cluster (``read``)
+     - 20 ``mux2_2``, 4 ``and2_2``, 4 ``or2_2``, 4 ``inv_2``, 8 ``buf_4``, ``conb_1``
+     - 359.09
+     - 1
+   * - Bus cluster (``bus``)
+     - 4 ``sdfrtp_2`` on HCLK, 2 ``buf_4``, ``conb_1``
+     - 148.89
+     - 1
+   * - clk_mem clusters (``mem0`` to ``mem5``)
+     - 2 ``sdfrtp_2`` on clk_mem, 2 ``buf_4``, ``mux2_2``, ``and2_2``, ``conb_1``, at the centroid of each of six
+       clusters of the ungated clk_mem registers
+     - 102.60
+     - 6
+   * - clk_fe cluster (``fe``)
+     - the same on clk_fe, at the centroid of the clk_fe registers of ingest
+     - 102.60
+     - 1
+
+The spares are named ``spare_<group>_<cell>_<n>``, where the group is ``g00`` upwards on the grid and in the
+gaps, ``seq``, ``read``, ``bus``, ``mem0`` to ``mem5`` or ``fe``, and n counts each cell type from 0 within its
+group (for example ``spare_g07_nand2_2_1``). A group's ``conb_1`` holds every gate input and every flip-flop's D
+low and each RESET_B high (the sequencer cluster has four ties, each for a quarter of its cells). The tie nets are
+routed on met1 and above like every signal, so li1 carries no wire outside the cells and you free an input by
+cutting its branch of the tie net. Gate outputs are left open. A flip-flop's scan pins join the scan nets, and its
+clock pin joins its net as given under Spare clocks.
+
+Reach of a spare
+~~~~~~~~~~~~~~~~
+
+A metal-only change can buffer a new wire only with another spare, so each spare type reaches as far as its drive
+keeps the transition within the constraints' limit of 0.5 ns at ss_100C_1v60. ``scripts/spare_reach.py`` derives
+the reach from the slow Liberty, the kit's extraction rules and the cell LEF as follows.
+
+* The largest load of each output is the one at which every arc's rise and fall transition, interpolated in the
+  Liberty's tables as the static timer does, stays at or under 0.5 ns with 0.5 ns at every input. No net of the
+  design exceeds the limit, so no spare input sees more. At the clock tree's aim of 0.15 ns the reach grows by
+  6 um at most.
+* The far end carries one ``xor2_2`` A pin (9.39 fF), the largest input of any spare type and of any ``_1`` or
+  ``_2`` cell of the library. The D pin of ``sdfrtp_2`` is 1.57 fF.
+* The wire is the kit's maximum-corner extraction rule for a minimum-width wire with a neighbour at minimum
+  spacing on each side and wiring below and above it, the largest of the rules' patterns. That is twice the
+  coupling plus the capacitance to the layers, 2 × 0.0936 + 0.0652 = 0.2524 fF/um on met3 (between met2 and
+  met4) and 2 × 0.0930 + 0.0543 = 0.2404 fF/um on met4 (between met3 and met5). The tech LEF's figures (0.086
+  and 0.076 fF/um) describe a wire alone over the substrate and are not used.
+* The reach is the largest load less the pin, divided by the wire's capacitance, as a Manhattan length.
+
+The wire's own delay is small. Over the 414 um of the ``buf_4`` on met3 (0.157 Ω/um) it is 4.0 ps, so transition
+is the limit. The Liberty's max_capacitance is over three times the largest load for every type and does not
+bind. Where the track on either side of a met3 wire over met2 is free, the same rules give 0.144 fF/um, and the
+same load allows 1.75 times the length, which covers the router's detours.
+
+.. list-table:: Reach at 0.5 ns transition, ss_100C_1v60
+   :header-rows: 1
+
+   * - Type
+     - Largest load (fF)
+     - Reach on met3 (um)
+     - Reach on met4 (um)
+     - Readiness bound (um)
+   * - ``inv_2``
+     - 67.48
+     - 230
+     - 242
+     - 230
+   * - ``nand2_2``
+     - 58.52
+     - 195
+     - 204
+     - 195
+   * - ``nor2_2``
+     - 25.79
+     - 65
+     - 68
+     - 65
+   * - ``and2_2``
+     - 60.59
+     - 203
+     - 213
+     - 200
+   * - ``or2_2``
+     - 61.74
+     - 207
+     - 218
+     - 205
+   * - ``a21oi_2``
+     - 23.45
+     - 56
+     - 58
+     - 55
+   * - ``o21ai_2``
+     - 23.42
+     - 56
+     - 58
+     - 55
+   * - ``mux2_2``
+     - 60.08
+     - 201
+     - 211
+     - 200
+   * - ``xor2_2``
+     - 23.30
+     - 55
+     - 58
+     - 55
+   * - ``buf_4``
+     - 113.90
+     - 414
+     - 435
+     - 410
+   * - ``sdfrtp_2`` (Q)
+     - 66.18
+     - 225
+     - 236
+     - 145
+
+The weak gates (``nor2_2``, ``a21oi_2``, ``o21ai_2`` and ``xor2_2``) reach about 60 um. An ``xor2_2`` driving
+250 um of met3 and a D pin (64.7 fF) gives 1.20 ns, so a weak gate never drives across a tile. It drives a
+``buf_4`` of its own group instead, and the ``buf_4`` drives the load.
+
+A spare flip-flop's Q already drives the next scan input and up to 73 um of chain wire, which leaves it 145 um of
+reach with a gate input at the far end, so its readiness bound is 145 um.
+
+Readiness bounds
+~~~~~~~~~~~~~~~~
+
+The readiness check (``make spare-check``, in ``make signoff``) measures the spares on the final layout against
+these bounds, which ``flow/spares.toml`` holds under ``[check]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Item
+     - Bound
+     - Reason
+   * - From each control unit's centroid, the 18th nearest clk_bp spare flip-flop, the 4th nearest HCLK one and
+       the 16th nearest spare of each gate type of its cluster, or the last where the cluster holds fewer
+     - the type's readiness bound above
+     - An ECO the size of ECO 1 finds its cells within their reach
+   * - From every standard cell, the nearest ``buf_4`` of the nearest group
+     - 410 um
+     - The reach of a ``buf_4``. A group's cells stand in rows 30 um wide, so its gates lie within about 40 um
+       of its ``buf_4`` cells, which the weakest gate covers, and such a wire gives the ``buf_4`` an input of
+       0.32 ns, at which it drives 113.9 fF as at 0.5 ns
+   * - Free track length on met2, met3 and met4 over each group's cells, 10 um around
+     - 20% on each layer
+     - A full group's 43 signal pins, each wired halfway across a window of about 50 x 28 um, need about 1.3 mm
+       of the window's 6.6 mm of track
+   * - Each spare input on a tie net of its own group's ``conb_1``, routed, with no li1 wire
+     - all
+     - Freeing an input is a metal cut
+   * - dont_touch in the final database
+     - gates and ties set, flip-flops free
+     - Repair passes over the gates, and an ECO can take a flip-flop onto its tree
+   * - From each spare flip-flop, the nearest register on its leaf (ungated) or on its lane gate
+     - 125 um
+     - The radius within which the spare stage required 20 such registers
+   * - Each spare flip-flop in a chain run of its own tree
+     - all
+     - A metal-only ECO can add no lockup latch
+
+Spare clocks
+~~~~~~~~~~~~
+
+A metal-only change cannot add a clock buffer, so every spare flip-flop is a sink of its tree from the start, and
+it must join the branch that the tree stage builds for the registers around it. The clk_bp insertion at ss stood
+at 3.378 ns of the 3.5 ns limit in release 1.2 (run r10). A flip-flop far out on the ungated tree would need a
+branch of its own, and a branch longer than one trunk pitch takes a second trunk stage, which made a beam lane the
+latest clk_bp end at 3.501 ns in one layout of run r08. A flip-flop at the edge of a lane's registers widens that
+lane's tree, whose latest registers set the clk_bp insertion. So a grid group takes flip-flops as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Spares
+     - Clock
+     - Where
+   * - Two in a grid group
+     - clk_bp, ungated
+     - At least 20 ungated clk_bp registers within 125 um (Manhattan) of the group
+   * - Two in a grid group
+     - The gated clock of one lane
+     - Else, at least 20 registers of that lane within 125 um, and the group inside the middle 80% of that lane's
+       registers in x and in y
+   * - None
+     -
+     - Every other grid group, and every gap group
+   * - 24 in the sequencer cluster
+     - clk_bp, ungated
+     - Beside the ping sequencer
+   * - 4 in the bus cluster
+     - HCLK
+     - Beside the bus registers
+   * - 2 in each clk_mem cluster
+     - clk_mem, ungated
+     - Six clusters
+   * - 2 in the clk_fe cluster
+     - clk_fe
+     - Ingest
+
+A flip-flop on a lane's gated clock loads only while that lane's clock gate is enabled, so you use it for logic of
+that lane. In shift mode every clock gate is enabled, so every spare flip-flop shifts. The sequencer cluster's
+flip-flops can make up most of a leaf of the clk_bp tree (11 of 13 sinks on one trial layout), which costs a leaf
+buffer and no insertion, since the sequencer's leaves are early.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does with the spares
+   * - Spares (``flow/spares.tcl``, ``4_spare``)
+     - Runs after global placement and before scan stitching. It lists the rows, blockages, macros, registers with
+       their clocks and the control units' cells by query, ``flow/spares.py`` plans the groups from that list, and
+       the stage places every spare, connects the ties, scan pins and clocks, and sets the spare gates, ties and
+       tie nets dont_touch.
+   * - Scan stitch
+     - Takes each spare flip-flop into the chain run of its own clock tree, like any scan flip-flop.
+   * - Detailed placement and repair
+     - Sets the spare flip-flops dont_touch by name, so that repair neither sizes nor removes them. The tie
+       repair leaves the dont_touch ties with all their loads.
+   * - Clock tree
+     - Frees the spare flip-flops while the tree is built, because a dont_touch flip-flop stops the tree
+       builder, and holds them again once the tree and its pads stand.
+   * - Routing, balance and final
+     - Keep the spares held. The final stage frees the spare flip-flops, which stay free in the final database.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A later ECO on revision B takes its gates and flip-flops from the spares and rewires them on mcon and met1 to
+met4. It places, sizes and removes no cell, so the following rules apply.
+
+* Each input of the new logic is taken from an existing buffered copy of its signal near the spare, such as a
+  repair buffer or a leaf of the signal's buffer tree, and not from the register output. ECO 1 joined its cones at
+  register outputs and needed 269 new repair buffers (run r09), which a metal-only ECO cannot add.
+* Every new wire stays within the reach of its driver. A longer wire goes through a spare ``buf_4``.
+* A spare flip-flop's reset is taken after the test-mode mux of its domain's reset synchronizer, so that it does
+  not reset during shift, and its clock stays the leaf it has. A flip-flop is used on its own tree only. One that
+  must leave its chain is unstitched in the same ECO (its predecessor's Q to its successor's scan input).
+* Inputs of old logic that the change leaves without a driver are tied to the nearest spare group's tie net.
+* Antennas are repaired by layer changes only, since a diode is a base-layer cell.
+* Hold is repaired with spare buffers only.
+* The base fill and decoupling cells stay in place.
+
+The ECO's sign-off compares its layout with the final database of revision B in a [frozen] table. The except list
+applies to every kept item, so it stays empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Entry
+     - Value
+     - Reason
+   * - start
+     - The final routed database of revision B
+     - The layout that the ECO changes
+   * - keep
+     - ports, pins, pin_order, outline
+     - The abstract, the pin order and the SoC's pin plan stay valid
+   * - keep
+     - placement, base_layers
+     - No cell moves, and every cell of the base stays, fill included, so only metal changes
+   * - keep
+     - clock_tree
+     - The tree's cells, places and sinks stay, since every spare flip-flop is already a sink
+   * - goals
+     - cells_added, cells_removed, cells_resized and cells_moved at 0
+     - A metal-only change adds, removes, sizes and moves no cell
+
+The netlist and the logic are not kept, since the function changes.
+
+Results
+~~~~~~~
+
+The spare stage and the readiness check gave these figures on the layout of run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Grid groups with ungated clk_bp flip-flops, lane flip-flops and none; gap groups
+     - 12, 17 and 37; 18
+   * - Spare cells and their area
+     - 1,623 cells (100 flip-flops), 14,714 um², 2.7% of the standard-cell area
+   * - Farthest standard cell from a ``buf_4`` of its nearest group (bound 410 um)
+     - 261.8 um, 99th percentile 223.8 um
+   * - From the sequencer's centroid: 18th clk_bp flip-flop, 16th ``xor2_2``, ``and2_2``, ``mux2_2``, ``buf_4``
+     - 27.5, 38.3, 35.5, 31.0 and 37.3 um
+   * - Least free track length over a group on met2, met3 and met4 (bound 20%)
+     - 56.5%, 40.1% and 45.8%
+   * - dont_touch in the final database
+     - 1,523 gates and ties set, 100 flip-flops free
+   * - Farthest spare flip-flop from a register of its leaf or lane gate (bound 125 um)
+     - 88.8 um
+   * - Scan chain lengths
+     - 923, 923 and six of 922
+   * - clk_bp insertion at ss with the spares among its sinks
+     - 2.987 to 3.376 ns, 6,739 sinks
 
 Fixed names
 -----------
