@@ -8,11 +8,22 @@ to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port o
 the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
 notes.
 
-The views described here are those of release 1.2, which is ECO 1 (the SAMPLE_SENT interrupt and the SAMPLES_SENT
-count) on the routed layout of release 1.1. They come from run r10. The ECO kept the outline, the pins, the pin
-order and the placement of every cell of release 1.1, so the LEF, the pin order and the block SDC are those of
-release 1.1, and only the Liberty files changed. The project's README, sections Targets and results and Release
-1.2, gives the commits of the runs and the block's open items.
+The views described here are those of release 2.0, revision B, from run r12. Revision B is a new base layout
+whose RTL holds ECO 1 of release 1.2 (the SAMPLE_SENT interrupt and the SAMPLES_SENT count), with 1,623 spare
+cells for later changes in metal alone. The project's README, sections Targets and results and Release 2.0, gives
+the commits of the runs and the block's open items.
+
+What changed for the SoC since release 1.2:
+
+* The outline, the pins, the pin order, the supply straps and the block SDC are unchanged. The LEF equals release
+  1.2's but for the antenna figures of the pins, which describe each port's own wiring and buffers inside the new
+  layout. Run your top's antenna check again with the new LEF.
+* The Liberty files are rebuilt from the new layout. Port timing moved by some tens of ps (see Insertion delay
+  and the views test top's figures below).
+* The new view ``swath_bp_spares.txt`` lists every spare cell with its place, clock leaf, chain and position, for
+  the next ECO.
+* The registers and their behavior are those of release 1.2.
+* The scan chains are 922 or 923 flip-flops long, the spare flip-flops included.
 
 Placing the block
 -----------------
@@ -117,8 +128,8 @@ southern half and at the east edge for the arm, whose west end faces the front e
 
 Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
 drop below is measured from the strap ends, so the rest is left to your grid up to those ends. The figures were
-measured in run r10 on the ECO's layout by the sign-off's static drop check at the typical corner, with the
-workload's power of 106.40 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for
+measured in run r12 by the sign-off's static drop check at the typical corner, with the
+workload's power of 108.56 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for
 each 512x32 and 3 mW for each 256x32 macro). Each rail is fed only where your grid meets it: both ends of every
 southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``), as ``make
 power-sources`` writes them from the final DEF.
@@ -131,13 +142,13 @@ power-sources`` writes them from the final DEF.
      - Where (um)
      - Left to the top
    * - ``VDD``
-     - 6.40 mV (0.36%)
-     - (2,085.6, 813.3), in the southern half east of the inner corner
-     - 47.6 mV (2.64%)
+     - 6.61 mV (0.37%)
+     - (2,468.8, 807.8), below the clock unit
+     - 47.4 mV (2.63%)
    * - ``VSS``
-     - 6.50 mV (0.36%)
-     - (2,473.9, 816.0), below the clock unit
-     - 47.5 mV (2.64%)
+     - 6.72 mV (0.37%)
+     - (2,479.2, 805.4), below the clock unit
+     - 47.3 mV (2.63%)
 
 The drop is highest in a band across the middle of the southern half, from about x = 1,850 to 2,500 um, where the
 straps are farthest from both edges and the clock unit and the filter lanes draw much of their current. The
@@ -150,14 +161,14 @@ arm's worst point is its southwest corner, which the met4 straps tie to that ban
      - Worst drop, VDD and VSS (mV)
      - Where (um)
    * - Southern half, west of x = 1,885
-     - 6.28 and 6.30
-     - (1,865, 982) and (1,865, 979), at its east side
+     - 6.45 and 6.49
+     - (1,885, 895) and (1,880, 854), at its east side
    * - Southern half, east of x = 1,885
-     - 6.40 and 6.49
-     - (2,087, 813) and (2,474, 816)
+     - 6.61 and 6.72
+     - (2,469, 808) and (2,479, 805)
    * - Northeast arm
-     - 6.27 and 6.30
-     - (2,059, 1,134) and (2,029, 1,137)
+     - 6.49 and 6.51
+     - (2,104, 1,167) and (2,105, 1,164)
 
 Before this measurement, the drop for the same feed was estimated at 7.9 mV from the power spread evenly over the
 core and from met5 alone, with a band of 27.2 um for each strap (0.0178 Ω/um over 1.6 um). On the layout of run
@@ -207,7 +218,7 @@ Insertion delay
 
 The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
 registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
-``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r10,
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r12,
 on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
 block's constraints put on every input.
 
@@ -218,33 +229,33 @@ block's constraints put on every input.
      - ss_100C_1v60 (ns)
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
-   * - ``clk_bp``, 6,657 sinks
-     - 2.992 to 3.378
-     - 1.656 to 1.873
-     - 1.111 to 1.253
-   * - ``clk_mem``, 386 sinks
-     - 3.171 to 3.567
-     - 1.722 to 1.939
-     - 1.139 to 1.264
-   * - ``clk_fe``, 135 sinks
-     - 3.205 to 3.411
-     - 1.721 to 1.821
-     - 1.135 to 1.189
-   * - ``HCLK``, 123 sinks
-     - 2.555 to 2.629
-     - 1.437 to 1.480
-     - 0.962 to 0.994
+   * - ``clk_bp``, 6,739 sinks
+     - 2.987 to 3.376
+     - 1.651 to 1.879
+     - 1.107 to 1.268
+   * - ``clk_mem``, 398 sinks
+     - 3.193 to 3.614
+     - 1.725 to 1.939
+     - 1.145 to 1.268
+   * - ``clk_fe``, 137 sinks
+     - 3.180 to 3.296
+     - 1.697 to 1.776
+     - 1.114 to 1.173
+   * - ``HCLK``, 127 sinks
+     - 2.224 to 2.315
+     - 1.225 to 1.276
+     - 0.819 to 0.857
    * - ``clk_fe_out`` at its pin
-     - 4.499
-     - 2.448
-     - 1.618
+     - 4.438
+     - 2.399
+     - 1.581
 
 The views leave the port driver out, so your own clock driver takes its place. The ``clk_fe_out`` arc from
 ``clk_bp`` is one table over the transition at ``clk_bp`` and the load on ``clk_fe_out``, without derates, so
 your timer applies its own. In the views test top, with a ``buf_4`` on ``clk_bp`` and the stand-in front end's
-31 fF on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r10).
-Inside the block every register pair of the three related clocks is within 0.39 ns at ss, 0.23 ns at tt and
-0.17 ns at ff.
+31 fF on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r12).
+Inside the block every register pair of the three related clocks is within 0.44 ns at ss, 0.21 ns at tt and
+0.16 ns at ff.
 
 Forwarded clock and stave ingest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,10 +299,11 @@ launch edge. Without the hold relations, hold failed at ss by 33 ns on the input
 
 Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
 ``stave_ready``, and that the block's budget gives the front end a minimum of 1.0 ns on its side. With that
-budget the block keeps 1.27, 1.07 and 1.00 ns of hold slack on ``stave_ready`` at ss, tt and ff. In the views
-test top of run r10, with 5% OCV, the stand-in's capture register clocked straight from the pin and fed straight
-from ``stave_ready``, with none of the 1.0 ns, kept 0.32, 0.08 and 0.01 ns. Your front end must therefore add
-its 1.0 ns minimum, or delay on ``stave_ready``, beyond its own clock insertion.
+budget the block keeps 1.08, 0.99 and 0.97 ns of hold slack on ``stave_ready`` at ss, tt and ff. In the views
+test top of run r12, with 5% OCV, the stand-in's capture register clocked straight from the pin and fed straight
+from ``stave_ready``, with none of the 1.0 ns, kept 0.15 and 0.02 ns at ss and tt and missed hold by 2 ps at ff
+(0.32, 0.08 and 0.01 ns in release 1.2). Your front end must therefore add its 1.0 ns minimum, or delay on
+``stave_ready``, beyond its own clock insertion.
 
 Bus clock
 ~~~~~~~~~
@@ -364,8 +376,8 @@ Shift the chains under these conditions, which the shift constraints and the sca
      - 10.0 ns maximum and 0 minimum from ``scan_clk``
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the five of the divider group are on
-the chains, 7,278 in all. ECO 1 put its 18 new flip-flops into chains 0, 3 and 4, so the lengths differ from those
-of release 1.1 (907 or 908). The lengths below are those of the ECO's scan report in run r10.
+the chains, 7,378 in all, of which 100 are spare flip-flops with D tied low, which shift like the others. The
+lengths below are those of the scan report of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -374,25 +386,19 @@ of release 1.1 (907 or 908). The lengths below are those of the ECO's scan repor
      - Flip-flops
      - Lockup latches
    * - 0
-     - 916
+     - 923
      - 1
-   * - 1, 2
-     - 908
+   * - 1
+     - 923
      - none
-   * - 3
-     - 910
-     - none
-   * - 4
-     - 915
-     - none
-   * - 5, 6
-     - 907
+   * - 2 to 6
+     - 922
      - none
    * - 7
-     - 907
+     - 922
      - 2
 
-A full load therefore takes 916 ``scan_clk`` cycles. The specification defines the modes func and shift only, so
+A full load therefore takes 923 ``scan_clk`` cycles. The specification defines the modes func and shift only, so
 capture is not timed. The timing views are of the functional mode and have no arcs on the scan ports, so time
 your scan wiring to the shift budgets above.
 
@@ -406,10 +412,9 @@ the pin channels and that the GDS has no metal in a channel, and damages one vie
 caught (55 checks). It then runs the views test top, which places the abstract in a slightly larger die, routes
 every pin, meets the straps with a ring and times the three Liberty files against the block's own timing
 (``tests/cases/top_views/README.rst``). ``make handoff-check`` repeats the read-back, and ``make
-handoff-views`` copies the text views into ``views/`` for a commit, and ``make eco-checks`` and ``make
-eco-handoff-views`` do the same for the ECO's layout. The committed views come from run r10, whose commit the
-README gives, and the ECO's sign-off run compares them with the views just built, the Liberty figures within 1%.
-The Liberty files of release 1.1 stay in ``views/release_1.1`` for the sign-off of that release.
+handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r12, whose
+commit the README gives, and the sign-off run compares them with the views just built, the Liberty figures within
+1%.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +434,10 @@ The Liberty files of release 1.1 stay in ``views/release_1.1`` for the sign-off 
    * - ``swath_bp_pins.txt``
      - yes
      - Pin order by edge, with the supply pins
+   * - ``swath_bp_spares.txt``
+     - yes
+     - Every spare cell with its place, its clock leaf and domain, its chain and position (flip-flops), and its
+       tie net (gates), where a metal-only ECO starts
    * - ``swath_bp.v``
      - no
      - Flat netlist without tap, fill and decap cells
