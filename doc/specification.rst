@@ -1134,7 +1134,7 @@ Revision B with spare cells (release 2.0)
 Revision B is a new base layout of the block for release 2.0, so that a later functional change can be made in
 metal alone. Its RTL is that of release 1.2, with ECO 1 folded in, so its ports, registers and behavior are those
 of release 1.2. Its flow adds spare gates and spare scan flip-flops to the base. A metal-only change rewires them
-on mcon and met1 to met4 and keeps every base layer (diffusion, poly and li1 with their contacts, and every cell
+on mcon and met1 to met4 and keeps every base layer (diffusion, poly, li1 and the contacts below it, and every cell
 in its place). The plan's data are in ``flow/spares.toml``, which the spare stage and the readiness check both
 read.
 
@@ -1406,7 +1406,8 @@ Flow
      - Runs after global placement and before scan stitching. It lists the rows, blockages, macros, registers with
        their clocks and the control units' cells by query, ``flow/spares.py`` plans the groups from that list, and
        the stage places every spare, connects the ties, scan pins and clocks, and sets the spare gates, ties and
-       tie nets dont_touch.
+       tie nets dont_touch. The sequencer and read clusters join the sequencer's placement region, since
+       detailed placement would push cells of no member out of it.
    * - Scan stitch
      - Takes each spare flip-flop into the chain run of its own clock tree, like any scan flip-flop.
    * - Detailed placement and repair
