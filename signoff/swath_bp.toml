@@ -53,6 +53,12 @@ sdc = "constraints/func.sdc"
 name = "shift"
 sdc = "constraints/shift.sdc"
 
+# The spare cells need no entry. On a placed and routed trial with them,
+# structure took a tied gate with an open output as no fault, equiv and rtl
+# compared with scan_en and test_mode at 0, where a spare flip-flop's Q only
+# reaches the next flop's scan input, and crossings found no path through
+# them (run r11).
+
 # Scan inserted by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
