@@ -25,7 +25,9 @@ low over beam 255, the first access after each reset, scan shift over the new fl
 ``irq`` level across its synchronizer, and the ECO flow against its [frozen] table. It also noted gaps that are
 not faults: the driver's order of clearing and reading, the margin on the wrap time, and whether the LEF really
 stays equal. The interface document now gives the handler's order and reads the count at least every 5 s, and
-the rebuilt check compares the ECO's LEF with that of release 1.1.
+the rebuilt check compares the ECO's LEF with that of release 1.1. The tests that rows 27 to 33 name are those of
+release 1.2, which its own commit runs. Revision B holds the change in its RTL, and its bench keeps every run and
+check that the patch brought.
 
 Rows 34 to 38 come from a review of the plan of revision B (release 2.0), the base layout with spare cells,
 which read the requirements and the whole plan and worked metal-only ECO cases through the section Revision B
