@@ -145,6 +145,31 @@ core of the L.
      - 37,572 (release 1.1), 36,867 (ECO 1)
      - 0.524 (release 1.1), 0.527 (ECO 1)
      - 46.0% at placement, unchanged
+   * - r11
+     - 98566b2 to 7116861
+     - 5
+     - GDS of revision B in 13 trials with and without spares, a sign-off run of the logic, layout and timing
+       groups on the first
+     - +0.30 to +0.35 in the final stage's own report
+     - 0
+     - met in the final stage's report
+     - 3 and 4 before the sequencer's region, then 0
+     - 0 in the router's log
+     - 36,867
+     - 
+     - 
+   * - r12
+     - 7baa645
+     - 5
+     - GDS of revision B, whole sign-off run with --record, then --release
+     - +0.598
+     - 0
+     - met in both modes
+     - 0
+     - 0 in the router's log and in DRC
+     - 36,857
+     - 0.542 with the spares
+     - 46.9% at placement, with the spares
 
 Records
 -------
@@ -172,3 +197,7 @@ Records
   layout trials, the before-and-after table and the sign-off of both levels, with ``r09_eco1_unpatched.txt``,
   ``r10_signoff.txt``, ``r10_release.txt``, ``r10_eco1_clock_skew.txt``, ``r10_eco1_top_views.txt`` and the
   pictures ``r10_eco1_routed.png`` and ``r10_eco1_cells.png``.
+* ``r11_revision_b.rst``: revision B, what the sign-off made of the spares, the layout trials with their clock
+  ends, the readiness check and its bad inputs, and run r12 with its before-and-after table against release 1.2,
+  with ``r12_signoff.txt``, ``r12_release.txt``, ``r12_clock_skew.txt``, ``r12_spare_check.txt``,
+  ``r12_top_views.txt`` and the picture ``r12_spares.png``.
