@@ -1495,6 +1495,346 @@ The spare stage and the readiness check gave these figures on the layout of run 
    * - clk_bp insertion at ss with the spares among its sinks
      - 2.987 to 3.376 ns, 6,739 sinks
 
+ECO 2 (release 2.1)
+-------------------
+
+Release 2.1 adds an early warning for the SoC's DMA driver when the DMA bridge makes the beam output wait, long
+before the pipeline backs up into ingest. It is made in metal alone on the routed database of revision B, with
+revision B's spare cells. Revision B's RTL, constraints, flow scripts and configuration stay as they are, so that
+``make final`` still rebuilds that database and ``make signoff`` still signs it off first. The RTL, model and
+testbench change is the patch ``eco/eco2.patch``, which ``make eco-sources`` applies to a copy of the frozen
+sources. The ECO has its own sign-off level, ``swath_bp_eco2``, with the same limits as ``swath_bp``. The new
+bits, their timing and their behavior in resets are given in the interface document. This section is the plan
+of the ECO. The figures that only a layout can give come from the trial layout of run r13, which the stages
+below rebuild exactly.
+
+Logic change
+~~~~~~~~~~~~
+
+The ping sequencer gains 14 flip-flops on clk_bp, all cleared by the core reset and left alone by the bus reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Register
+     - Bits
+     - At a clk_bp edge
+   * - ``beam_valid_seen``, ``beam_ready_seen``
+     - 2
+     - Load ``beam_valid`` and ``beam_ready`` as they stand at the port
+   * - ``output_wait``
+     - 10
+     - Clears while ``beam_valid_seen`` is low. Adds one, wrapping, while ``beam_valid_seen`` is high and
+       ``beam_ready_seen`` low (a waiting cycle). Holds while both are high (a transfer).
+   * - ``irq_status[3]``
+     - 1
+     - Sets in a waiting cycle in which ``output_wait`` is 1,023. Otherwise a host write of 1 to bit 3 of
+       register index 5 clears it.
+   * - ``irq_enable[3]``
+     - 1
+     - Loads bit 3 of a host write to register index 6
+
+``core_irq`` becomes the OR of four status and enable pairs, and the read multiplexer returns bit 3 of indexes 5
+and 6. The bus side does not change, and no crossing is added, because the new registers are on clk_bp and
+their only link to HCLK is through ``core_irq`` and the bus read data, which already cross.
+
+The count measures the cycles that the output has waited since it was last empty. A transfer holds it, so a
+bridge that is slow but never stops, such as one that is ready once in 1,000 cycles, is caught as well as one
+that stops. A single waiting run of 1,023 cycles leaves the bit clear.
+
+Cycle timing
+~~~~~~~~~~~~
+
+Let W be the first clk_bp edge at which the port registers load ``beam_valid`` high and ``beam_ready`` low,
+with ``beam_valid`` high and no transfer since the output was last empty. ``output_wait`` reads 1 after W + 1,
+and after the edge that registers the k-th waiting cycle plus one edge it reads k mod 1,024. The 1,024th waiting
+cycle is registered at edge W + 1,023 when the output waits in every cycle, and at W + 1,023 + t when t transfer
+cycles come between. At the next edge, W + 1,024 (+ t), the count wraps to 0 and OUTPUT_STALL sets. With
+IRQ_ENABLE[3] at 1, ``core_irq`` is high from the edge after that, and ``irq`` and BUS_STATUS.IRQ follow at the
+second HCLK edge after it, or the third when the change falls within the synchronizer's resolution window, as
+for every other status bit. OUTPUT_STALL therefore comes 1,024 clk_bp cycles (12.4 us) after the output starts
+to wait, plus one cycle for the port register.
+
+A write of 1 to bit 3 of IRQ_STATUS at the edge at which it sets leaves it set, and the next set comes after
+another 1,024 waiting cycles. A core reset clears the count, both port registers and bits 3. A bus reset alone
+clears none of them.
+
+Margin
+~~~~~~
+
+When ``beam_ready`` is held low while sample n leaves, the merger stops at once. The beamformer can still
+finish sample n + 1 into the other merge half, and the filter can still finish samples n + 2 and n + 3 into the
+sector halves that the beamformer has read. Ingest can take sample n + 4, one sample ahead of the filter, and
+then holds ``stave_ready`` low at the first stave of sample n + 5, because the filter never finishes stave 0 of
+sample n + 4. Let ingest finish sample m at t(m), with samples P cycles apart. At five lanes the filter and the
+beamformer take 3,328 cycles each, so sample n starts to leave at about t(n) + 6,656 and ingest is held at about
+t(n) + 4P. At the 12 kHz stave rate (P = 6,875) that is about 20,800 clk_bp cycles (0.25 ms) after the output
+stops, and at the fastest rate that the block sustains (P = 3,532) about 7,500. OUTPUT_STALL comes after 1,024
+of them, so the driver keeps at least 6,400 cycles to act before a stave is held. The bench case that holds the
+output measures both times in one run and prints them.
+
+Cell map
+~~~~~~~~
+
+The map is ``flow/eco2_cells.toml``. It names the spare instance that takes each function, the pins it connects
+and, for an existing net, a query from a named register or port. The ECO stage reads the map and revision B's
+spare list, checks every named spare against the list, and stops on any mismatch. The map uses 79 spares: 14
+``sdfrtp_2``, 17 ``buf_4``, 21 ``and2_2``, 11 ``xor2_2``, 3 ``mux2_2``, 4 ``inv_2``, 3 ``nand2_2``, 3 ``nor2_2``,
+``or2_2``, ``a21oi_2`` and ``o21ai_2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Function
+     - Spares
+     - Existing nets joined
+   * - Port registers
+     - Both flip-flops of group g54, on the ungated clk_bp leaf ``clknet_leaf_4_clk_bp_region_12_063606``,
+       about 300 um from the beam pins. ``g54`` ``buf_4_2`` delays ``beam_ready`` for hold.
+     - The input of the ``beam_valid`` output buffer, the output of the ``beam_ready`` input buffer, and the
+       reset leaf of the merger's ``beam_valid`` register
+   * - Runs to the sequencer cluster
+     - One ``buf_4`` of each of g54, g51, g50, g49 and g48 for each signal, then ``seq`` ``buf_4_0`` for the
+       fan-out of valid and ``seq`` ``inv_2_0`` for ready
+     - None
+   * - Waiting count
+     - 10 ``sdfrtp_2``, 10 ``xor2_2`` and 20 ``and2_2`` of the sequencer cluster, ``mux2_2_0`` as the AND of
+       the waiting cycle, ``buf_4_2`` for the count's reset
+     - The reset leaf of ``host_read_data[3]``
+   * - OUTPUT_STALL and IRQ_ENABLE[3]
+     - Both flip-flops of group g23, on the ungated leaf of the interrupt registers, its ``mux2_2`` for the
+       enable, and its ``nand2_2``, ``nor2_2``, ``inv_2_0`` and ``o21ai_2`` for the set and the clearing write.
+       The set arrives from the cluster through ``seq`` ``inv_2_1`` and ``g32`` ``buf_4_2``.
+     - The buffered ``host_write_data[3]`` of FILTER_SHIFT, the hold term of ``irq_enable[2:0]``, the write
+       accept term of ``irq_status[2:0]``, the buffered ``host_address[4:2]``, and the reset leaf of
+       ``irq_enable[0]``
+   * - ``irq`` term
+     - ``g23`` ``a21oi_2`` and ``inv_2_1``
+     - The old input of ``core_irq``, which now drives the ``a21oi_2``, whose inverted output drives ``core_irq``
+   * - Read-back of bits 3
+     - ``g23`` ``buf_4_0`` to ``buf_4_2`` for the status, the enable and the register load term, and ``g32``
+       ``xor2_2``, ``mux2_2``, ``and2_2``, ``nand2_2``, ``nor2_2`` and ``or2_2``
+     - The register load term (``host_state`` idle, a new request and a register address), the buffered
+       ``host_address[4:2]``, and the old input of ``host_read_data[3]``, which now drives the ``or2_2``
+
+The read-back term is ``register load AND host_address[4] AND (host_address[3] XOR host_address[2]) AND
+(host_address[2] ? OUTPUT_STALL : IRQ_ENABLE[3])``, ORed into the old input of ``host_read_data[3]``. The load
+term is high only in the cycle in which the sequencer loads register data and the address is a register
+address, so a read of coefficient word 0x814 or 0x818, which shares the index bits, never sees bit 3, and the
+qualified crossing of the read data keeps its hold while the acknowledge is high.
+
+Taps and reach
+~~~~~~~~~~~~~~
+
+Each stage's longest distance, driver to farthest load, stays within the reach of its type in the table of
+section Reach of a spare. The table gives the stages nearest their bound, on the layout of run r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Stage
+     - Type
+     - Distance (um)
+     - Reach (um)
+   * - Run hops g54 to g51, g51 to g50, g50 to g49, g49 to g48, g48 to the cluster
+     - ``buf_4``
+     - 249 to 307
+     - 410
+   * - Set of OUTPUT_STALL, cluster to ``g32``; ``g32`` to ``g23``
+     - ``inv_2``; ``buf_4``
+     - 199; 199
+     - 230; 410
+   * - Status, enable and load term runs, ``g23`` to ``g32``
+     - ``buf_4``
+     - 177 to 194
+     - 410
+   * - ``irq`` term to ``core_irq``; read data bit 3 to ``host_read_data[3]``
+     - ``inv_2``; ``or2_2``
+     - 163; 74
+     - 230; 205
+   * - Count sums (``xor2_2``) and carries (``and2_2``)
+     - ``xor2_2``; ``and2_2``
+     - 2.7 to 22.7; 16 to 63
+     - 55; 200
+   * - Flip-flop outputs with their scan load
+     - ``sdfrtp_2``
+     - 12 to 62
+     - 145
+
+A tap adds pin load and wire to a driver that cannot be resized. Strong drivers took every tap that they could,
+and the weak ones are the joins that the function needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Tapped net
+     - Driver
+     - Loads before, after
+     - Note
+   * - ``beam_valid`` before its output buffer
+     - ``clkbuf_4``
+     - 2, 3
+     - The new load is 275 um from the driver
+   * - ``beam_ready`` after its input buffer
+     - ``buf_6``
+     - 3, 4
+     - Adds the hold delay ``buf_4``
+   * - Reset leaves of the merger, of ``host_read_data[3]`` and of ``irq_enable[0]``
+     - ``clkbuf_16``, ``clkbuf_16``, ``buf_12``
+     - 22, 24; 27, 28; 18, 20
+     - The count's ten resets go through one ``buf_4``
+   * - ``host_write_data[3]`` of FILTER_SHIFT
+     - ``buf_6``
+     - 1, 3
+     - Branch near ``g23``
+   * - ``host_address[4]``, ``[3]`` and ``[2]``
+     - ``clkbuf_16``, ``clkbuf_4``, ``buf_4``
+     - 6, 8; 5, 7; 8, 11
+     - 
+   * - Hold term of ``irq_enable[2:0]``; write accept term
+     - ``or2_1``; ``or3b_2``
+     - 4, 5; 4, 5
+     - 76 and 60 um to ``g23``, within the slew limit in run r13
+   * - Register load term
+     - ``or2_4``
+     - 3, 4
+     - Through ``g23`` ``buf_4_1``
+   * - Old inputs of ``core_irq`` and ``host_read_data[3]``
+     - ``a221o_1``; ``a22o_1``
+     - 1, 1; 1, 1
+     - The load moves from the register to the spare gate, 78 and 36 um away
+
+A first map took the index decode of IRQ_STATUS and the status write strobe from the ``nand3_1`` and
+``nor2_2`` that make them. Both then broke the 0.5 ns slew limit (0.67 and 0.54 ns), so the map builds its own
+decode from the buffered address bits.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack from the ECO stage's own extraction of the trial layout, in the functional mode (run r13), in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path to
+     - Setup, ss
+     - Hold, ss
+     - Hold, ff
+   * - ``beam_valid_seen``
+     - 9.658
+     - 1.157
+     - 0.321
+   * - ``beam_ready_seen``
+     - 3.980
+     - 0.496
+     - 0.094
+   * - ``output_wait`` (ten bits, worst)
+     - 2.245
+     - 1.356
+     - 0.380
+   * - ``irq_status[3]``
+     - 1.704
+     - 1.185
+     - 0.331
+   * - ``irq_enable[3]``
+     - 3.510
+     - 1.276
+     - 0.350
+   * - ``host_read_data[3]``
+     - 2.978
+     - 1.582
+     - 0.406
+   * - ``core_irq``
+     - 8.459
+     - 1.320
+     - 0.362
+
+The longest path runs from ``beam_valid_seen`` through six ``buf_4``, the waiting AND and ten carry stages to the
+set of OUTPUT_STALL, 9.2 ns at ss. Without the hold delay, ``beam_ready_seen`` met hold at ff by 22 ps, since the
+port budget counts from the mean clk_bp arrival and the register stands next to the pin, so the spare ``buf_4``
+of its group goes in front of it.
+
+Layout stages
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - What it does
+   * - Connect (``flow/eco2_connect.tcl``, ``10_eco2_connect``)
+     - Reads revision B's final database, checks the map against the spare list, resolves every query before
+       the first edit, then frees each used spare and each tie net it cuts from dont_touch, cuts the spare's
+       inputs from their ties, connects them, and joins the two register inputs. A tie net left without a load
+       is removed and its tie output left open. The used gates and the cut tie nets are set dont_touch again.
+       It lists the changed nets.
+   * - Route (``flow/eco2_route.tcl``, ``11_eco2_route``)
+     - Takes the wires off the changed nets only and routes them on met1 to met4 with the incremental global
+       router and the detailed router. The global router repairs antennas with jumpers, a layer change, and
+       the stage stops on any violation left, since a diode is a base-layer cell. It checks that no cell was
+       added, removed, resized or moved, and reports the slack of every new register input.
+   * - Final and GDS
+     - The final stage of revision B on the routed ECO. The rows are already full, so it adds no fill.
+
+Revision B holds its spare gates, ties and tie nets dont_touch, and the database refuses to connect or
+disconnect a pin of a dont_touch instance or net, so the connect stage frees each for its edit. A used spare
+flip-flop keeps its name, place, clock leaf and chain position. Its D takes the function and its RESET_B the
+core reset after the test-mode mux, and its scan pins stay as stitched, so the chains and the tree do not change
+and scan shift and capture go through it.
+
+Checks that name the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The spare list of release 2.1 marks each used spare with its function, and says for each flip-flop whether its
+  leaf is gated, so that the next ECO can tell.
+* The readiness check runs on the ECO layout with the used spares marked. Every unused spare keeps its ties and
+  dont_touch, each count is the plan's less the used cells, and each reach item measures the Nth nearest unused
+  spare, with N reduced by the cells of that type used, so the check still fails on a lost or mis-tied spare.
+* The project's equivalence job drops only the unused spare flip-flops from its netlist copy, taken from the
+  used marks of the spare list.
+
+On the trial layout the sign-off's equiv and rtl checks matched every used spare flip-flop to its RTL register
+by its function (7,317 registers proved), and structure and crossings passed with no entry, so the configuration
+needs none for the used spares either.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/swath_bp_eco2.toml`` includes the locked limits and compares the ECO's layout with revision B's final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Entry
+     - Value
+     - Reason
+   * - start
+     - The final DEF of revision B
+     - The layout that the ECO changes
+   * - keep
+     - ports, pins, pin_order, outline
+     - The abstract, the pin order and the SoC's pin plan stay valid
+   * - keep
+     - placement, base_layers, clock_tree
+     - No cell moves or changes, fill included, and the tree's cells and sinks stay
+   * - layers
+     - li1, via4, met5
+     - The layers that the ECO holds. It rewires mcon and met1 to met4 with their vias.
+   * - goals
+     - cells_added, cells_removed, cells_resized and cells_moved at 0
+     - A metal-only change adds, removes, sizes and moves no cell
+
+The first trial listed mcon and met1 to met4 as ``layers`` and failed on every rerouted net, since the entry
+names the layers held, not those changed.
+
 Fixed names
 -----------
 
