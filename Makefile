@@ -288,6 +288,7 @@ test:
 	python3 scripts/ci_summary.py --report $(OUT)/reports/ci_steps.txt \
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
+	  "sign-off of the ECO 2 patched sources ($(SIGNOFF_ECO_CI_ONLY))=$(MAKE) --no-print-directory eco-bench" \
 	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
 	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
@@ -299,8 +300,9 @@ test:
 
 # Full sign-off
 # Every stage from synthesis to GDS, the project's own checks and the whole
-# sign-off run, all of them whatever fails, since their failures are the next
-# work. SIGNOFF_ARGS passes --record or --release to the sign-off run.
+# sign-off run, then the same for ECO 2 on that layout, all of them whatever
+# fails, since their failures are the next work. SIGNOFF_ARGS passes --record
+# or --release to both sign-off runs.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(OUT)/reports
 	python3 scripts/ci_summary.py --keep-going --report $(OUT)/reports/signoff_steps.txt \
@@ -312,7 +314,10 @@ signoff: $(FINAL_GDS)
 	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
 	  "supply feed points of the final layout=$(MAKE) --no-print-directory power-sources-check" \
 	  "readiness of the spare cells=$(MAKE) --no-print-directory spare-check" \
-	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
+	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)" \
+	  "ECO 2 layout on the final database=$(MAKE) --no-print-directory eco" \
+	  "ECO 2 own checks on its layout=$(MAKE) --no-print-directory eco-checks" \
+	  "ECO 2 sign-off=signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
 
 # Feed points of the supply straps
 # The sign-off's drop check feeds VDD and VSS only at the met5 strap ends that
@@ -383,3 +388,6 @@ include tools/xcheck.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# ECO 2 on the routed database of revision B
+include flow/eco2.mk

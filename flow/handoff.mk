@@ -29,7 +29,7 @@ HANDOFF_RULES_$(FAST_CORNER) := min
 STAMP_FILES_handoff_abstract := flow/settings.mk $(HANDOFF_DB) flow/handoff_abstract.tcl $(MACRO_LEFS)
 STAMP_FILES_handoff_lef := $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DEF) flow/handoff_lef.py $(SC_LEF) $(MACRO_LEFS)
 STAMP_FILES_handoff_pins := $(HANDOFF_DEF) scripts/pin_order.py
-STAMP_FILES_handoff_spares := $(HANDOFF_DEF) scripts/spare_list.py
+STAMP_FILES_handoff_spares = $(HANDOFF_DEF) scripts/spare_list.py scripts/check_spares.py $(SPARE_USED)
 STAMP_FILES_handoff_sdc := constraints/block.sdc
 STAMP_FILES_handoff_gds := $(HANDOFF_GDS) flow/handoff_gds.py
 $(foreach corner,$(HANDOFF_CORNERS),$(eval STAMP_FILES_handoff_$(corner) := flow/settings.mk $(HANDOFF_DB) flow/handoff_timing.tcl \
@@ -72,9 +72,12 @@ $(HANDOFF)/$(DESIGN_NAME)_pins.txt: $(STAMPS)/handoff_pins.sha
 	mv $@.new $@
 
 # Spare cells, where a metal-only ECO starts
+# After an ECO, SPARE_USED names its cell map, and the list marks the spares
+# that the ECO used.
+SPARE_USED ?=
 $(HANDOFF)/$(DESIGN_NAME)_spares.txt: $(STAMPS)/handoff_spares.sha
 	@mkdir -p $(HANDOFF)
-	python3 scripts/spare_list.py --def $(HANDOFF_DEF) --out $@.new
+	python3 scripts/spare_list.py --def $(HANDOFF_DEF) $(if $(SPARE_USED),--used $(SPARE_USED)) --out $@.new
 	mv $@.new $@
 
 # Block constraints for the top
