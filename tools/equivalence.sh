@@ -8,7 +8,15 @@ stages=$3
 shift 3
 sources=("$@")
 
-for file in "$netlist" "${sources[@]}" $SYNTH_LIB_FILE $MACRO_LIBS; do
+# Take the spare list
+# Its used marks tell which spare flip-flops the netlist copy keeps.
+spares=${SPARE_LIST:-}
+if [ -z "$spares" ]; then
+  echo "eqcheck: SPARE_LIST names no spare list"
+  exit 1
+fi
+
+for file in "$netlist" "$spares" "${sources[@]}" $SYNTH_LIB_FILE $MACRO_LIBS; do
   if [ ! -s "$file" ]; then
     echo "eqcheck: missing input $file"
     exit 1
@@ -44,11 +52,11 @@ grep -E '^(x|undriven|full_case|parallel_case|z)\b' "$work/in/findings.txt" | se
 
 # Copy the netlist without its scan outputs
 # The port becomes a wire, so the chains still end on it.
-python3 - "$netlist" "$work/in/netlist.v" <<'EOF'
+python3 - "$netlist" "$work/in/netlist.v" "$spares" <<'EOF'
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, spare_list = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(source).read()
 header = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
 ports = [name.strip() for name in header.group(1).split(",")]
@@ -73,18 +81,55 @@ if re.search(r"\bsky130_fd_sc_hd__dlxtn_\d+\s+scan_chain_", text):
     sys.exit("eqcheck: a lockup latch was left in the netlist copy")
 print(f"eqcheck: {bridged} lockup latches bridged in the netlist copy")
 
-# Tie off the spare flip-flops
+# Read the spare list
+# A list without a used column is that of a layout before any ECO, in which
+# every spare is unused.
+columns = None
+flops = {}
+for number, line in enumerate(open(spare_list), 1):
+    fields = line.split()
+    if not fields:
+        continue
+    if fields[0] == "#":
+        if fields[1:3] == ["instance", "cell"]:
+            columns = fields[1:]
+        continue
+    if columns is None or len(fields) != len(columns):
+        sys.exit(f"eqcheck: cannot read line {number} of the spare list {spare_list}")
+    row = dict(zip(columns, fields))
+    if row["cell"].startswith("sdf"):
+        flops[row["instance"]] = row
+if not flops:
+    sys.exit(f"eqcheck: the spare list {spare_list} holds no flip-flop")
+used = {name: row for name, row in flops.items() if row.get("used", "-") != "-"}
+print(f"eqcheck: {len(flops)} spare flip-flops in {spare_list}, {len(used)} used"
+      + ("" if "used" in columns else " (the list has no used column)"))
+
+# Tie off the unused spare flip-flops
 # Their D is tied low and, with scan_en low, their Q feeds only the scan
 # input of the next flop on the chain, which nothing reads, and the
-# reference has no partner for them.
+# reference has no partner for them. A used spare keeps its name: eqcheck
+# pairs a register that no name pairs by its logic, so it finds the RTL
+# register that the ECO makes of the spare without a rename.
 spare = re.compile(r"\bsky130_fd_sc_hd__sdf\w+\s+(spare_\w+)\s*\((.*?)\);", re.S)
-def tie_off(found):
-    output = re.search(r"\.Q\((.*?)\)", found.group(2), re.S)
+found = set()
+faults = []
+def tie_off(match):
+    name = match.group(1)
+    found.add(name)
+    if name not in flops:
+        faults.append(f"{name} is not in the spare list")
+        return match.group(0)
+    if name in used:
+        return match.group(0)
+    output = re.search(r"\.Q\((.*?)\)", match.group(2), re.S)
     return f"assign {net(output.group(1))} = 1'b0;" if output and output.group(1).strip() else ""
-text, tied = spare.subn(tie_off, text)
-if re.search(r"\bsky130_fd_sc_hd__sdf\w+\s+spare_", text):
-    sys.exit("eqcheck: a spare flip-flop was left in the netlist copy")
-print(f"eqcheck: {tied} spare flip-flops tied off in the netlist copy")
+text, count = spare.subn(tie_off, text)
+faults += [f"{name} of the spare list is not in the netlist" for name in sorted(set(flops) - found)]
+if faults:
+    sys.exit(f"eqcheck: the netlist and the spare list differ: {'; '.join(faults[:4])}")
+print(f"eqcheck: {count - len(used)} unused spare flip-flops tied off and {len(used)} used ones kept")
+
 open(target, "w").write(text)
 EOF
 
@@ -92,8 +137,8 @@ EOF
 cp -r "$stages" "$work/in/stages"
 
 # Write the job
-# Registers are paired one to one by name, since synthesis keeps every
-# register of the RTL. Every clock input is listed. With three clock ports
+# Registers are paired one to one, since synthesis keeps every register of
+# the RTL. Every clock input is listed. With three clock ports
 # and two divided clocks the control rule is off, so glitches and crossings
 # are not checked here. scan_en is held low, the functional mode of the scan
 # flip-flops.
