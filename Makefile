@@ -33,6 +33,7 @@ STITCH_DB := $(OUT)/4_stitch.odb
 DPL_DB := $(OUT)/5_dpl.odb
 GRT_DB := $(OUT)/6_grt.odb
 GPL_NETLIST := $(OUT)/4_stitch.v
+BASE_SPARE_LIST := views/release_2.0/$(DESIGN_NAME)_spares.txt
 CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
@@ -72,7 +73,7 @@ STAMP_FILES_grt := $(LAYOUT_FILES) $(DPL_DB) flow/route_check.tcl
 STAMP_FILES_ci_check_func := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/func.sdc
 STAMP_FILES_ci_check_shift := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/shift.sdc
 STAMP_FILES_netlist := $(LAYOUT_FILES) $(STITCH_DB) flow/write_netlist.tcl
-STAMP_FILES_equivalence := design.json $(RTL_FILES) $(GPL_NETLIST) tools/equivalence.sh $(MACRO_LIBS)
+STAMP_FILES_equivalence := design.json $(RTL_FILES) $(GPL_NETLIST) tools/equivalence.sh $(MACRO_LIBS) $(BASE_SPARE_LIST)
 STAMP_VARS_equivalence := $(SYNTH_LIB_FILE) $(EQUIVALENCE_BUDGET_S)
 
 $(STAMPS)/synth.sha: $(MACRO_LIBS) $(MACRO_LEFS)
@@ -242,6 +243,8 @@ $(OUT)/reports/ci_check_%.txt: $(STAMPS)/ci_check_%.sha
 	@cat $@
 
 # Equivalence of the placed netlist and the RTL
+# Revision B's spare list marks no spare as used, so the job drops every
+# spare flip-flop.
 $(GPL_NETLIST): $(STAMPS)/netlist.sha
 	@mkdir -p $(LOGS)
 	IN_DB=$(STITCH_DB) OUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
@@ -249,7 +252,8 @@ $(GPL_NETLIST): $(STAMPS)/netlist.sha
 
 equivalence: $(STAMPS)/equivalence.sha
 	@mkdir -p $(LOGS)
-	$(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 | tee $(LOGS)/equivalence.log
+	SPARE_LIST=$(BASE_SPARE_LIST) $(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 \
+	  | tee $(LOGS)/equivalence.log
 
 # Early sign-off on the placed DEF
 early: $(STITCH_DB)
@@ -344,13 +348,17 @@ $(SPARE_DUMP): $(STAMPS)/spare_dump.sha
 	IN_DB=$(FINAL_DB) REPORT=$@.new $(LAYOUT) flow/spare_dump.tcl 2>&1 | tee $(LOGS)/spare_dump.log
 	mv $@.new $@
 
+# After an ECO, SPARE_USED names its cell map, and the check holds the used
+# spares to the map and every spare to revision B's spare list.
+SPARE_ECO_ARGS = $(if $(SPARE_USED),--used $(SPARE_USED) --base $(BASE_SPARE_LIST))
+
 spare-check: $(SPARE_DUMP)
 	python3 scripts/check_spares.py --def $(basename $(FINAL_DB)).def --dump $(SPARE_DUMP) --plan flow/spares.toml \
-	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) 2>&1 | tee $(OUT)/reports/spare_check.txt
+	  $(SPARE_ECO_ARGS) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) 2>&1 | tee $(OUT)/reports/spare_check.txt
 
 spare-bad-inputs: $(SPARE_DUMP)
 	python3 tests/cases/spares/make_bad_inputs.py --def $(basename $(FINAL_DB)).def --dump $(SPARE_DUMP) \
-	  --out $(OUT)/spare_bad_inputs --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --run 2>&1 \
+	  --out $(OUT)/spare_bad_inputs $(SPARE_ECO_ARGS) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --run 2>&1 \
 	  | tee $(OUT)/reports/spare_bad_inputs.txt
 
 # Picture of the final layout with the spares

@@ -23,6 +23,8 @@ REGISTER = re.compile(r"__\w*df\w*_\d+$")
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap|diode)")
 BUFINV = re.compile(r"sky130_fd_sc_hd__bufinv_\d+$")
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "LO", "HI", "GCLK")
+NET_NAME = re.compile(r"[^\s/]+")
+BASE_COLUMNS = ("instance", "cell", "x_um", "y_um", "orient", "clock_leaf", "domain", "chain", "position")
 CLOCK_MUXES = {"u_bp_mux": "clk_bp", "u_mem_mux": "clk_mem", "u_fe_mux": "clk_fe", "u_hclk_mux": "HCLK"}
 CHECKED_LAYERS = ("met2", "met3", "met4")
 ROUTING_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
@@ -559,6 +561,52 @@ def flop_clock(layout, name):
     return net, gate, domain
 
 
+def read_cell_map(path):
+    """Used spares of an ECO's cell map by instance, and its joins, with the map's faults."""
+    try:
+        data = tomllib.loads(Path(path).read_text())
+    except tomllib.TOMLDecodeError as error:
+        return {}, [], [f"cannot read {path}: {error}"]
+    used = {}
+    faults = []
+    entries = data.get("cell", [])
+    if not isinstance(entries, list) or not entries:
+        faults.append(f"{path} has no [[cell]] table")
+        entries = []
+    for number, entry in enumerate(entries, 1):
+        name = entry.get("instance")
+        function = entry.get("function")
+        pins = entry.get("pins")
+        register = entry.get("register")
+        if not isinstance(name, str) or not SPARE.match(name):
+            faults.append(f"cell {number} has no spare instance name: {name!r}")
+            continue
+        if name in used:
+            faults.append(f"{name} is mapped twice")
+        if not isinstance(function, str) or not function.strip() or function.strip() == "-":
+            faults.append(f"{name} has no function")
+            function = ""
+        if not isinstance(pins, dict) or not pins or not all(isinstance(v, str) and v.strip()
+                                                            for v in pins.values()):
+            faults.append(f"{name} has no pins table of nets")
+            pins = {}
+        if register is not None and not isinstance(register, str):
+            faults.append(f"{name} has a register that is not a name")
+            register = None
+        cell = SPARE.match(name).group(2)
+        if cell == FLOP_CELL and not register:
+            faults.append(f"{name} is a flip-flop without its register")
+        used[name] = {"function": function.strip(), "pins": pins, "register": register, "cell": cell}
+    joins = []
+    for number, entry in enumerate(data.get("join", []), 1):
+        pin, net = entry.get("pin"), entry.get("net")
+        if not isinstance(pin, str) or "/" not in pin or not isinstance(net, str) or not net:
+            faults.append(f"join {number} is not a pin and a net")
+            continue
+        joins.append((pin, net))
+    return used, joins, faults
+
+
 checks = Checks()
 
 
@@ -574,10 +622,14 @@ def bound_text(value, unit=" um"):
 class Readiness:
     """The spares of one layout against the plan and its [check] bounds."""
 
-    def __init__(self, layout, lef, plan):
+    def __init__(self, layout, lef, plan, used=None, joins=()):
         self.layout = layout
         self.lef = lef
         self.plan = plan
+        self.eco = used is not None
+        self.used = used or {}
+        self.joins = list(joins)
+        self.layout_name = {plain(name): name for name in layout.components} if self.eco else {}
         self.bounds = plan.get("check", {})
         self.planned = planned_groups(plan)
         self.spares = spare_cells(layout)
@@ -621,6 +673,68 @@ class Readiness:
                 faults.append(f"{group} {cell} {indices if len(indices) < 6 else len(indices)} for {count}")
         return faults + [f"{group} {cell} not planned" for cell in have if cell not in wanted]
 
+    def cell_map(self, path, faults):
+        faults = list(faults)
+        for name, entry in sorted(self.used.items(), key=lambda item: natural_key(item[0])):
+            spare = self.spares.get(name)
+            if spare is None:
+                faults.append(f"{name} is not a spare of the layout")
+            elif spare["cell"] in (TIE_CELL, None):
+                faults.append(f"{name} is a {spare['cell'] or 'stranger'}, which an ECO cannot use")
+        cells = {}
+        for name in self.used:
+            cells[SPARE.match(name).group(2)] = cells.get(SPARE.match(name).group(2), 0) + 1
+        ok = checks.check("cell map", self.used and not faults,
+                          f"{len(self.used)} used spares in {path} ("
+                          + ", ".join(f"{count} {cell}" for cell, count in sorted(cells.items())) + ")"
+                          + (f"; {len(faults)} faults: {faults[:3]}" if faults else ""))
+        checks.figure("used spares", str(len(self.used)), "-", ok)
+
+    def base_list(self, path):
+        """Every spare where the base layout's spare list has it, and each flop on its leaf and chain place."""
+        columns = None
+        rows = {}
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "#":
+                if fields[1:3] == ["instance", "cell"]:
+                    columns = fields[1:]
+                continue
+            if columns is None or len(fields) != len(columns):
+                checks.check("base places", False, f"cannot read line {number} of {path}")
+                return
+            rows[fields[0]] = dict(zip(columns, fields))
+        missing = [c for c in BASE_COLUMNS if c not in (columns or [])]
+        if not rows or missing:
+            checks.check("base places", False, f"{path} lists {len(rows)} spares, lacks columns {missing}")
+            return
+        place = {}
+        try:
+            for index, members in enumerate(self.layout.chains()):
+                for position, (flop, _) in enumerate(members):
+                    place[flop] = (str(index), str(position))
+        except ValueError as error:
+            checks.check("base places", False, f"cannot walk the scan chains: {error}")
+            return
+        faults = [f"{name} lost" for name in sorted(set(rows) - set(self.spares), key=natural_key)]
+        faults += [f"{name} not in the base list" for name in sorted(set(self.spares) - set(rows), key=natural_key)]
+        for name, row in sorted(rows.items(), key=lambda item: natural_key(item[0])):
+            spare = self.spares.get(name)
+            if spare is None:
+                continue
+            now = {"cell": spare["cell"], "x_um": f"{spare['x']:.3f}", "y_um": f"{spare['y']:.3f}",
+                   "orient": spare["orient"]}
+            if spare["cell"] == FLOP_CELL:
+                now.update(clock_leaf=plain(spare["leaf"] or "-"), domain=spare["domain"] or "-")
+                now["chain"], now["position"] = place.get(name, ("-", "-"))
+            faults += [f"{name} {key} {value}, was {row[key]}" for key, value in now.items() if row[key] != value]
+        ok = checks.check("base places", not faults,
+                          f"{len(rows)} spares of {path} in their places, {len(self.flops)} flops on their leaves "
+                          "and chain places" + (f"; {len(faults)} faults: {faults[:3]}" if faults else ""))
+        checks.figure("spares off the base list", str(len(faults)), "0", ok)
+
     def counts(self):
         strangers = [s["name"] for s in self.spares.values() if s["group"] is None
                      or kind_of(s["group"], self.planned) is None or s["master"] != KIT + s["cell"]]
@@ -635,10 +749,15 @@ class Readiness:
         for group in grid:
             faults += self.group_faults(group, dict(map(tuple, self.plan["group"]["cells"])), flops_optional=True)
         with_flops = [g for g in grid if any(s["cell"] == FLOP_CELL for s in self.groups[g])]
+        cells = sum(len(self.groups[g]) for g in grid)
+        used = sum(1 for g in grid for s in self.groups[g] if s["name"] in self.used)
         ok = checks.check("counts grid", grid and not faults,
                           f"{len(grid)} grid groups, {len(with_flops)} with flip-flops, {len(grid) - len(with_flops)} "
-                          "without" + (f"; {faults[:4]}" if faults else ""))
+                          "without" + (f", {cells - used} unused cells of {cells}, {used} used" if self.eco else "")
+                          + (f"; {faults[:4]}" if faults else ""))
         checks.figure("grid groups", f"{len(grid)} ({len(with_flops)} with flip-flops)", "-", ok)
+        if self.eco:
+            checks.figure("grid cells unused", f"{cells - used} of {cells} ({used} used)", "plan less used", ok)
 
         for kind in list(self.plan["cluster"]) + list(self.plan["divided"]):
             names = [g for g, info in self.planned.items() if info["kind"] == kind]
@@ -648,9 +767,14 @@ class Readiness:
                     else [f"{group} missing"]
             cells = sum(len(self.groups.get(g, [])) for g in names)
             wanted = sum(sum(self.planned[g]["cells"].values()) for g in names)
+            used = sum(1 for g in names for s in self.groups.get(g, []) if s["name"] in self.used)
             ok = checks.check(f"counts {kind}", not faults, f"{len(names)} groups ({', '.join(names)}), {cells} cells "
-                              f"of {wanted}" + (f"; {faults[:4]}" if faults else ""))
-            checks.figure(f"{kind} cells", f"{cells} of {wanted}", "plan", ok)
+                              f"of {wanted}" + (f", {cells - used} unused, {used} used" if self.eco else "")
+                              + (f"; {faults[:4]}" if faults else ""))
+            if self.eco:
+                checks.figure(f"{kind} cells unused", f"{cells - used} of {wanted} ({used} used)", "plan less used", ok)
+            else:
+                checks.figure(f"{kind} cells", f"{cells} of {wanted}", "plan", ok)
 
     def reach(self):
         for name, cluster in self.plan["cluster"].items():
@@ -674,6 +798,21 @@ class Readiness:
                     pool = [s for s in self.spares.values() if s["cell"] == cell]
                     what = cell
                 limit = self.bound(cell, "reach_um")
+
+                # Lower the rank by the used spares of the pool, and measure the unused ones
+                # Only used spares within the bound count, as the item counts its spares, so
+                # that cells an ECO took far away leave a cluster's own rank as it was.
+                used = [s for s in pool if s["name"] in self.used
+                        and limit is not None and self.centre_distance(s["name"], ux, uy) <= limit]
+                if self.eco:
+                    pool = [s for s in pool if s["name"] not in self.used]
+                    if rank <= len(used):
+                        checks.check(f"reach {name} {cell}", True, f"{len(used)} used spares of {what} within the "
+                                     f"bound cover the rank of {rank}, no unused one asked")
+                        checks.figure(f"reach {name} {cell} (n=0)", f"{len(used)} used", bound_text(limit), True)
+                        continue
+                    rank -= len(used)
+                    what = f"unused {what}"
                 distances = sorted(self.centre_distance(s["name"], ux, uy) for s in pool)
                 if len(distances) < rank:
                     checks.check(f"reach {name} {cell}", False, f"{len(distances)} spares of {what}, {rank} wanted")
@@ -682,17 +821,19 @@ class Readiness:
                 reach = distances[rank - 1]
                 ok = checks.check(f"reach {name} {cell}", limit is not None and reach <= limit,
                                   f"{ordinal(rank)} nearest {what} {reach:.1f} um from the {unit.rstrip('.')} "
-                                  "centroid, "
+                                  "centroid, " + (f"{len(used)} used within the bound, " if self.eco else "")
                                   + (f"bound {limit:g} um" if limit is not None else f"no [check.reach_um] {cell}"))
                 checks.figure(f"reach {name} {cell} (n={rank})", f"{reach:.1f} um", bound_text(limit), ok)
 
     def group_distance(self):
         buffers = np.array([self.layout.centre(s["name"]) for s in self.spares.values()
-                            if s["cell"] == GROUP_BUFFER and GRID_GROUP.match(s["group"] or "")])
+                            if s["cell"] == GROUP_BUFFER and GRID_GROUP.match(s["group"] or "")
+                            and s["name"] not in self.used])
         cells = [n for n, c in self.layout.components.items()
                  if c[0].startswith(KIT) and not PHYSICAL.search(c[0]) and not n.startswith("spare_")]
         if not len(buffers) or not cells:
-            checks.check("group distance", False, f"{len(buffers)} grid {GROUP_BUFFER} spares, {len(cells)} cells")
+            checks.check("group distance", False,
+                         f"{len(buffers)} unused grid {GROUP_BUFFER} spares, {len(cells)} cells")
             return
         limit = self.bound("group_distance_um")
         points = np.array([self.layout.centre(n) for n in cells])
@@ -705,7 +846,8 @@ class Readiness:
         p99 = float(np.percentile(nearest, 99))
         x, y = points[worst]
         ok = checks.check("group distance", limit is not None and nearest[worst] <= limit,
-                          f"{len(cells)} cells, max {nearest[worst]:.1f} um ({plain(cells[worst])} at ({x:.1f}, "
+                          f"{len(cells)} cells, {len(buffers)} {'unused ' if self.eco else ''}grid {GROUP_BUFFER}, "
+                          f"max {nearest[worst]:.1f} um ({plain(cells[worst])} at ({x:.1f}, "
                           f"{y:.1f})), 99th percentile {p99:.1f} um, "
                           + (f"bound {limit:g} um" if limit is not None else "no [check] group_distance_um"))
         checks.figure("cell to grid buf_4, max", f"{nearest[worst]:.1f} um", bound_text(limit), ok)
@@ -751,29 +893,59 @@ class Readiness:
     def ties(self):
         ties = {s["name"] for s in self.spares.values() if s["cell"] == TIE_CELL}
         faults = []
+        used_faults = []
         tie_nets = set()
         for spare in sorted(self.spares.values(), key=lambda s: natural_key(s["name"])):
             if spare["cell"] == TIE_CELL or spare["group"] is None:
                 continue
+            name = spare["name"]
             if spare["cell"] == FLOP_CELL:
                 wanted = {"D": "LO", "RESET_B": "HI"}
+                outputs = []
             else:
                 wanted = {pin: "LO" for pin in self.lef.inputs(spare["master"])}
-                faults += [f"{spare['name']} {pin} not open" for pin in self.lef.outputs(spare["master"])
-                           if (spare["name"], pin) in self.layout.pin_net]
+                outputs = self.lef.outputs(spare["master"])
             if not wanted:
-                faults.append(f"{spare['name']} has no input pins in the LEF")
+                faults.append(f"{name} has no input pins in the LEF")
+
+            # Hold a used spare's pins outside the map to the rules of an unused one
+            mapped = self.used[name]["pins"] if name in self.used else {}
+            found = used_faults if name in self.used else faults
+            found += [f"{name} {pin} not open" for pin in outputs
+                      if pin not in mapped and (name, pin) in self.layout.pin_net]
             for pin, level in wanted.items():
-                net = self.layout.pin_net.get((spare["name"], pin))
+                if pin in mapped:
+                    continue
+                net = self.layout.pin_net.get((name, pin))
                 tie, tie_pin = self.layout.driver.get(net, (None, None))
                 if net is None:
-                    faults.append(f"{spare['name']} {pin} open")
+                    found.append(f"{name} {pin} open")
                 elif tie not in ties or tie_pin != level or SPARE.match(tie).group(1) != spare["group"]:
-                    faults.append(f"{spare['name']} {pin} on {net} from {plain(tie or 'no driver')} {tie_pin or ''}")
+                    found.append(f"{name} {pin} on {net} from {plain(tie or 'no driver')} {tie_pin or ''}")
                 else:
                     tie_nets.add(net)
+            if name in self.used:
+                used_faults += self.mapped_pin_faults(spare, mapped, ties)
+        unused = sum(1 for s in self.spares.values() if s["cell"] != TIE_CELL and s["name"] not in self.used)
         checks.check("tie nets", not faults, f"{len(tie_nets)} tie nets drive the gates' inputs and the flip-flops' "
-                     "D and RESET_B, gate outputs open" + (f"; {len(faults)} faults: {faults[:3]}" if faults else ""))
+                     "D and RESET_B, gate outputs open" + (f", {unused} unused spares" if self.eco else "")
+                     + (f"; {len(faults)} faults: {faults[:3]}" if faults else ""))
+
+        # Check the used spares and the joins against the map
+        if self.eco:
+            for pin, net in self.joins:
+                instance, pin_name = pin.rsplit("/", 1)
+                instance = self.layout_name.get(instance)
+                current = self.layout.pin_net.get((instance, pin_name))
+                if instance is None:
+                    used_faults.append(f"join {pin}: no such instance")
+                elif current != net:
+                    used_faults.append(f"join {pin} on {current or 'no net'}, mapped to {net}")
+            ok = checks.check("used pins", self.used and not used_faults,
+                              f"{len(self.used)} used spares on their mapped pins, other inputs on their ties, "
+                              f"{len(self.joins)} joins" + (f"; {len(used_faults)} faults: {used_faults[:3]}"
+                                                             if used_faults else ""))
+            checks.figure("used pin faults", str(len(used_faults)), "0", ok)
 
         unrouted = sorted(n for n in tie_nets if not self.wiring.net_shapes.get(n))
         routed = len(tie_nets) - len(unrouted)
@@ -806,6 +978,25 @@ class Readiness:
                           + (f"; {len(faults)} li1 shapes: {faults[:3]}" if faults else ", no li1 wire or patch"))
         checks.figure("li1 shapes on spare nets", str(len(faults)), "0", ok)
 
+    def mapped_pin_faults(self, spare, mapped, ties):
+        """Faults of a used spare's mapped pins: open, still tied, off a named net or alone on one."""
+        name = spare["name"]
+        faults = []
+        known = set(self.lef.pins.get(spare["master"], {}))
+        for pin, target in sorted(mapped.items()):
+            net = self.layout.pin_net.get((name, pin))
+            if pin not in known:
+                faults.append(f"{name} has no pin {pin}")
+            elif net is None:
+                faults.append(f"{name} {pin} open, mapped to {target}")
+            elif self.layout.driver.get(net, (None, None))[0] in ties:
+                faults.append(f"{name} {pin} still on the tie net {net}")
+            elif NET_NAME.fullmatch(target) and net != target:
+                faults.append(f"{name} {pin} on {net}, mapped to {target}")
+            elif len(self.layout.nets.get(net, [])) < 2:
+                faults.append(f"{name} {pin} alone on {net}")
+        return faults
+
     def dont_touch(self, path):
         dump = {}
         faults = []
@@ -826,8 +1017,10 @@ class Readiness:
             elif spare and flag != (spare["cell"] != FLOP_CELL):
                 faults.append(f"{name} dont_touch {int(flag)}")
         fixed = sum(1 for _, flag in dump.values() if flag)
+        used = sum(1 for name in dump if name in self.used)
         ok = checks.check("dont_touch", dump and not faults, f"{len(dump)} spares in the dump, {fixed} dont_touch, "
-                          f"{len(dump) - fixed} free" + (f"; {len(faults)} faults: {faults[:4]}" if faults else ""))
+                          f"{len(dump) - fixed} free" + (f", {used} used by the ECO" if self.eco else "")
+                          + (f"; {len(faults)} faults: {faults[:4]}" if faults else ""))
         checks.figure("dont_touch faults", str(len(faults)), "0", ok)
 
     def clocks(self):
@@ -925,6 +1118,8 @@ def main():
     parser.add_argument("--dump", required=True, help="spare list of flow/spare_dump.tcl")
     parser.add_argument("--plan", required=True, help="flow/spares.toml")
     parser.add_argument("--lef", nargs="+", help="tech, cell and macro LEFs (TECH_LEF, SC_LEF, MACRO_LEFS)")
+    parser.add_argument("--used", metavar="MAP", help="cell map of the ECO that the layout carries")
+    parser.add_argument("--base", metavar="LIST", help="spare list of the layout before the ECO")
     args = parser.parse_args()
 
     lefs = args.lef or [os.environ.get("TECH_LEF", ""), os.environ.get("SC_LEF", "")] + \
@@ -938,14 +1133,22 @@ def main():
         checks.check("setup", False, f"routing layers {sorted(lef.layers)} lack {CHECKED_LAYERS}; give the tech LEF")
         return checks.close()
     plan = tomllib.loads(Path(args.plan).read_text())
+    if args.used and not args.base:
+        checks.check("setup", False, "an ECO's cell map needs --base, the spare list of the layout before the ECO")
+        return checks.close()
+    used, joins, map_faults = read_cell_map(args.used) if args.used else (None, [], [])
     progress(f"reading {args.def_file}")
     layout = Layout(args.def_file, lef)
-    readiness = Readiness(layout, lef, plan)
+    readiness = Readiness(layout, lef, plan, used, joins)
     progress(f"{len(layout.components)} instances, {len(layout.nets)} nets, {len(readiness.spares)} spares")
     if not checks.check("spares present", readiness.spares, f"{len(readiness.spares)} instances named spare_*"):
         return checks.close()
 
     # Check each item
+    if args.used:
+        readiness.cell_map(args.used, map_faults)
+    if args.base:
+        readiness.base_list(args.base)
     readiness.counts()
     readiness.reach()
     readiness.group_distance()

@@ -6,15 +6,18 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_spares import FLOP_CELL, TIE_CELL, Layout, flop_clock, natural_key, plain, spare_cells  # noqa: E402
+from check_spares import (FLOP_CELL, TIE_CELL, Layout, flop_clock, natural_key, plain, read_cell_map,  # noqa: E402
+                          spare_cells)
 
 COLUMNS = ("instance", "cell", "x_um", "y_um", "orient", "clock_leaf", "domain", "chain", "position", "tie_net")
+ECO_COLUMNS = ("leaf", "used")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off list of the spare cells")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the final layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", metavar="MAP", help="cell map of the ECO that the layout carries")
     args = parser.parse_args()
 
     print(f"spare_list: reading {args.def_file}", flush=True)
@@ -27,6 +30,16 @@ def main():
     if strangers:
         print(f"spare_list: names off the pattern spare_<group>_<cell>_<n>: {strangers[:5]}", file=sys.stderr)
         return 1
+
+    # Read the used spares
+    used = {}
+    if args.used:
+        used, _, faults = read_cell_map(args.used)
+        faults += [f"{name} is not a spare of the layout" for name in sorted(set(used) - set(spares))]
+        if faults:
+            print(f"spare_list: faults in the cell map {args.used}: {faults[:5]}", file=sys.stderr)
+            return 1
+        print(f"spare_list: {len(used)} spares used by {args.used}", flush=True)
 
     # Find each flop's chain and position
     print("spare_list: walking the scan chains", flush=True)
@@ -44,31 +57,43 @@ def main():
     for name in sorted(spares, key=natural_key):
         spare = spares[name]
         row = [name, spare["cell"], f"{spare['x']:.3f}", f"{spare['y']:.3f}", spare["orient"]]
+        gated = "-"
         if spare["cell"] == FLOP_CELL:
-            leaf, _, domain = flop_clock(layout, name)
+            leaf, gate, domain = flop_clock(layout, name)
             if name not in place or leaf is None or domain is None:
                 print(f"spare_list: {name} has no chain or no traced clock", file=sys.stderr)
                 return 1
             row += [plain(leaf), domain, str(place[name][0]), str(place[name][1]), "-"]
+            gated = "gated" if gate else "ungated"
         elif spare["cell"] == TIE_CELL:
             row += ["-"] * 5
         else:
             inputs = sorted({plain(net) for net in spare_pins.get(name, [])
                              if layout.driver.get(net, (None, None))[1] in ("LO", "HI")})
             row += ["-", "-", "-", "-", ",".join(inputs) or "-"]
+        if args.used:
+            row += [gated, "_".join(used[name]["function"].split()) if name in used else "-"]
         rows.append(row)
 
     # Write the list
-    widths = [max(len(column), *(len(row[i]) for row in rows)) for i, column in enumerate(COLUMNS)]
+    columns = COLUMNS + (ECO_COLUMNS if args.used else ())
+    widths = [max(len(column), *(len(row[i]) for row in rows)) for i, column in enumerate(columns)]
     lines = ["# Spare cells of swath_bp",
              "# Written by scripts/spare_list.py from the final layout. Do not edit by hand.",
              "# Places are the lower left corners in um, with the orientation as placed. Chain positions count",
-             "# the flops from the chain's scan_in port, starting at 0.",
-             "# " + "  ".join(column.ljust(widths[i]) for i, column in enumerate(COLUMNS)).rstrip()]
+             "# the flops from the chain's scan_in port, starting at 0."]
+    if args.used:
+        lines += ["# The used column gives what each spare does in the ECO, from its cell map, with '_' for spaces,",
+                  "# and '-' for a spare that is still unused. The leaf column says whether a flop's clock leaf is",
+                  "# behind a clock gate (gated) or not (ungated). A used gate's tie_net lists the tie nets that its",
+                  "# free inputs are still on.",
+                  f"# Cell map: {args.used}"]
+    lines += ["# " + "  ".join(column.ljust(widths[i]) for i, column in enumerate(columns)).rstrip()]
     lines += ["  " + "  ".join(value.ljust(widths[i]) for i, value in enumerate(row)).rstrip() for row in rows]
     Path(args.out).write_text("\n".join(lines) + "\n")
     flops = sum(1 for row in rows if row[1] == FLOP_CELL)
-    print(f"spare_list: {len(rows)} spares, {flops} flip-flops, written to {args.out}", flush=True)
+    print(f"spare_list: {len(rows)} spares, {flops} flip-flops"
+          + (f", {len(used)} used" if args.used else "") + f", written to {args.out}", flush=True)
     return 0
 
 
