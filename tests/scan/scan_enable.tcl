@@ -29,7 +29,9 @@ estimate_parasitics -placement
 
 # Walk the tree from the scan_en port through buffers and inverters
 # Synthesis may leave an inverter pair, so each net keeps its polarity and
-# every scan enable must see the port's own value.
+# every scan enable must see the port's own value. On the routed layout
+# the repair after the clock tree can leave a bufbuf, which is a plain
+# buffer too, and antenna diodes hang on the tree's nets.
 set port_net [[$block findBTerm scan_en] getNet]
 set frontier [list $port_net 0 0]
 set buffers {}
@@ -48,12 +50,14 @@ while {[llength $frontier] > 0} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {__(clk)?buf_} $master] && $pin eq "A"} {
+    if {[regexp {__(clk)?(buf|bufbuf)_} $master] && $pin eq "A"} {
       lappend buffers $inst
       lappend frontier [[$inst findITerm X] getNet] [expr {$depth + 1}] $inverted
     } elseif {[regexp {__(clk)?inv_} $master] && $pin eq "A"} {
       lappend buffers $inst
       lappend frontier [[$inst findITerm Y] getNet] [expr {$depth + 1}] [expr {!$inverted}]
+    } elseif {[regexp {__diode_} $master] && $pin eq "DIODE"} {
+      continue
     } elseif {$pin eq "SCE" && !$inverted} {
       incr enables
       incr direct [expr {$depth == 0}]
