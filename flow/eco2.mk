@@ -112,7 +112,31 @@ eco-checks: $(ECO_FINAL_GDS) $(MACRO_LEFS) $(MACRO_LIBS) $(ECO_CHAIN_REPORTS)
 	  "hand-off views and their read-back check=$(ECO_MAKE) handoff" \
 	  "supply feed points of the final layout=$(ECO_MAKE) power-sources-check" \
 	  "readiness of the unused spare cells=$(ECO_MAKE) spare-check" \
-	  "equivalence of the ECO netlist and the patched RTL=$(MAKE) --no-print-directory eco-equivalence"
+	  "equivalence of the ECO netlist and the patched RTL=$(MAKE) --no-print-directory eco-equivalence" \
+	  "li1 of the ECO equal to revision B's=$(MAKE) --no-print-directory eco-li1-check" \
+	  "frozen exceptions of the sign-off configuration=$(MAKE) --no-print-directory eco-frozen-check"
+
+# Frozen exceptions
+# The nets that the ECO changed go into the except list of its sign-off
+# configuration, which make eco-frozen-check holds current.
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_CONNECT_DB)
+	python3 scripts/eco_frozen.py --nets $(ECO_REPORTS)/eco2_nets.txt --config signoff/$(ECO_NAME).toml
+
+eco-frozen-check: $(ECO_CONNECT_DB)
+	python3 scripts/eco_frozen.py --nets $(ECO_REPORTS)/eco2_nets.txt --config signoff/$(ECO_NAME).toml --check
+
+# li1 of the ECO
+# The sign-off's frozen check takes the mcon contacts of the changed nets as
+# li1 changes, so the merged li1 of both GDS files is compared here. The bad
+# input adds one li1 square in the notch, which must fail.
+.PHONY: eco-li1-check eco-li1-bad-input
+eco-li1-check: $(ECO_FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_li1.py --start $(FINAL_GDS) --layout $(ECO_FINAL_GDS) 2>&1 | tee $(ECO_REPORTS)/li1_check.txt
+
+eco-li1-bad-input: $(ECO_FINAL_GDS)
+	! $(PYTHON_EXE) scripts/check_li1.py --start $(FINAL_GDS) --layout $(ECO_FINAL_GDS) --add 500.0 2000.0 2>&1 \
+	  | tee $(ECO_REPORTS)/li1_bad_input.txt
 
 # Equivalence of the ECO's netlist and the patched RTL
 # The netlist copy keeps the used spare flip-flops, which the spare list of

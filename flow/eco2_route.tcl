@@ -152,4 +152,36 @@ close $out
 puts "eco2: slack of [dict size $ends] new register inputs in $reports/eco2_paths.txt"
 report_checks -path_delay max -through [get_pins spare_g23_sdfrtp_2_1/D] -digits 3 -fields {slew cap} > $reports/eco2_paths_setup.rpt
 report_checks -path_delay min -to [get_pins spare_g54_sdfrtp_2_1/D] -digits 3 -fields {slew cap} > $reports/eco2_paths_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Report the slew of every changed net
+# A tap adds wire and pin load to a driver that cannot be resized, so each
+# changed net's worst transition at the slow corner is listed, and the stage
+# stops on any slew or load limit broken anywhere.
+set out [open $reports/eco2_slews.txt w]
+puts $out [format "%-34s %-40s %6s %9s %9s" net driver loads cap_ff slew_ns]
+foreach net $changed {
+  set sta_net [get_nets [$net getName]]
+  set drivers [get_pins -of_objects $sta_net -filter "direction == output"]
+  if {[llength $drivers] == 0} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  set driver [lindex $drivers 0]
+  set cap [format %.1f [expr {1000.0 * [get_property $sta_net capacitance]}]]
+  puts $out [format "%-34s %-40s %6d %9s %9.3f" [$net getName] \
+    "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])" \
+    [expr {[llength [get_pins -of_objects $sta_net]] - 1}] $cap $worst]
+}
+close $out
+puts "eco2: slews of the changed nets in $reports/eco2_slews.txt"
+with_output_to_variable violations {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts $violations
+if {[string match *VIOLATED* $violations]} {
+  error "eco2: the routed ECO breaks a slew, load or fanout limit"
+}

@@ -17,7 +17,120 @@ build = "build"
 start = "$build/swath_bp/final/swath_bp.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["li1", "via4", "met5"]
-reason = "a metal-only ECO on revision B's spare cells"
+reason = """a metal-only ECO on revision B's spare cells; the except list names the nets that the ECO connected or \
+cut and rerouted, whose new mcon contacts at their pins put via shapes on li1, and the merged li1 of the GDS \
+stays equal to revision B's (make eco-li1-check)"""
+# Names below are written by scripts/eco_frozen.py from the ECO's changed nets
+except = [
+  '_02472_',
+  '_02508_',
+  '_30602_',
+  '_30766_',
+  '_31724_',
+  'eco2_carry_0',
+  'eco2_carry_1',
+  'eco2_carry_10',
+  'eco2_carry_2',
+  'eco2_carry_3',
+  'eco2_carry_4',
+  'eco2_carry_5',
+  'eco2_carry_6',
+  'eco2_carry_7',
+  'eco2_carry_8',
+  'eco2_carry_9',
+  'eco2_clear_n',
+  'eco2_count_reset',
+  'eco2_enable_far',
+  'eco2_enable_next',
+  'eco2_index_5',
+  'eco2_index_56',
+  'eco2_index_a',
+  'eco2_irq_n',
+  'eco2_irq_next',
+  'eco2_read_56',
+  'eco2_read_bit',
+  'eco2_read_n',
+  'eco2_read_next',
+  'eco2_read_term',
+  'eco2_ready_1',
+  'eco2_ready_2',
+  'eco2_ready_3',
+  'eco2_ready_4',
+  'eco2_ready_5',
+  'eco2_ready_delayed',
+  'eco2_ready_n',
+  'eco2_register_load_n',
+  'eco2_stall_n',
+  'eco2_stall_n_far',
+  'eco2_status_clear',
+  'eco2_status_far',
+  'eco2_status_n',
+  'eco2_status_next',
+  'eco2_sum_0',
+  'eco2_sum_1',
+  'eco2_sum_2',
+  'eco2_sum_3',
+  'eco2_sum_4',
+  'eco2_sum_5',
+  'eco2_sum_6',
+  'eco2_sum_7',
+  'eco2_sum_8',
+  'eco2_sum_9',
+  'eco2_valid',
+  'eco2_valid_1',
+  'eco2_valid_2',
+  'eco2_valid_3',
+  'eco2_valid_4',
+  'eco2_valid_5',
+  'eco2_wait_next_0',
+  'eco2_wait_next_1',
+  'eco2_wait_next_2',
+  'eco2_wait_next_3',
+  'eco2_wait_next_4',
+  'eco2_wait_next_5',
+  'eco2_wait_next_6',
+  'eco2_wait_next_7',
+  'eco2_wait_next_8',
+  'eco2_wait_next_9',
+  'net57712',
+  'net57713',
+  'net57714',
+  'net57782',
+  'net63429',
+  'net63432',
+  'net63457',
+  'net74716',
+  'net74847',
+  'scan_chain_0_q_578',
+  'scan_chain_0_q_579',
+  'scan_chain_0_q_581',
+  'scan_chain_0_q_582',
+  'scan_chain_2_q_777',
+  'scan_chain_2_q_778',
+  'scan_chain_2_q_863',
+  'scan_chain_2_q_864',
+  'scan_chain_2_q_872',
+  'scan_chain_2_q_873',
+  'scan_chain_2_q_875',
+  'scan_chain_2_q_876',
+  'scan_chain_5_q_216',
+  'scan_chain_5_q_302',
+  'spare_g23_high_0',
+  'spare_g23_low_0',
+  'spare_g32_low_0',
+  'spare_g48_low_0',
+  'spare_g49_low_0',
+  'spare_g50_low_0',
+  'spare_g51_low_0',
+  'spare_g54_high_0',
+  'spare_g54_low_0',
+  'spare_seq_high_0',
+  'spare_seq_low_0',
+  'spare_seq_low_1',
+  'spare_seq_low_2',
+  'spare_seq_low_3',
+]
+# End of the written names
 
 # Size of the ECO: no cell added, removed, resized or moved
 [[goal]]
