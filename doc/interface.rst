@@ -228,7 +228,8 @@ and samples leave in the order in which they opened. ``beam_ping`` is the ping c
 that is the number of ``stave_period`` transfers written since the last core reset up to the one that began
 its ping. The first ping after a reset is therefore 1, and the count wraps at 16 bits. From release 1.2 the
 transfer of the beam with index 255 also marks its sample as sent, in SAMPLE_SENT and SAMPLES_SENT (see
-Registers).
+Registers). From release 2.1 the block also counts the cycles in which a beam waits on the port, for
+OUTPUT_STALL.
 
 AHB-Lite port
 -------------
@@ -317,12 +318,13 @@ core registers and the coefficient window answer ERROR while BUS_STATUS.CORE_RES
      - 0x0
      - [0] INDEX_ERROR, set when the error count moves. [1] PAGE_SWITCHED, set when a switch takes effect.
        [2] SAMPLE_SENT (release 1.2), set when the beam with index 255 of a swath sample is transferred on
-       the beam port. Writing 1 clears a bit.
+       the beam port. [3] OUTPUT_STALL (release 2.1), set after 1,024 cycles in which a beam waited on the beam
+       port since the output was last empty. Writing 1 clears a bit.
    * - 0x058
      - IRQ_ENABLE
      - rw
      - 0x0
-     - [2:0] Enables for the IRQ_STATUS bits ([1:0] in release 1.1)
+     - [3:0] Enables for the IRQ_STATUS bits ([2:0] in release 2.0, [1:0] in release 1.1)
    * - 0x05C
      - SAMPLES_SENT (release 1.2)
      - ro
@@ -352,6 +354,35 @@ several samples, and SAMPLES_SENT tells you how many were sent. At the 12 kHz st
 to detect a missed sample. In the interrupt handler, clear SAMPLE_SENT first and then read SAMPLES_SENT, so that
 a sample sent between the two accesses sets the bit again and is not lost. A core reset between two reads
 restarts the count, and IRQ_ENABLE[2] then reads 0, which tells you that the difference is not valid.
+
+ECO 2 of release 2.1 adds OUTPUT_STALL and IRQ_ENABLE[3], so that the SoC's DMA driver learns that the bridge has
+stopped taking beams before the stall backs up to the stave port. Release 2.0 has neither. Its IRQ_STATUS[3] and
+IRQ_ENABLE[3] read 0 and ignore writes. All addresses, ports and other registers are the same in both releases.
+
+The core registers ``beam_valid`` and ``beam_ready`` at every ``clk_bp`` edge and keeps a 10-bit count of waiting
+cycles. The values registered at edge T change the count at edge T + 1 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registered at edge T
+     - Count at edge T + 1
+   * - ``beam_valid`` low (the output is empty)
+     - Cleared to 0
+   * - ``beam_valid`` high and ``beam_ready`` low (a waiting cycle)
+     - Increased by one, wrapping from 1,023 to 0
+   * - Both high (a transfer)
+     - Unchanged
+
+If edge T registers a waiting cycle while the count is 1,023, that is, the 1,024th waiting cycle since
+``beam_valid`` was last registered low, OUTPUT_STALL sets at edge T + 1, and with IRQ_ENABLE[3] at 1 the core's
+registered interrupt level is high from T + 2. ``irq`` and BUS_STATUS.IRQ follow it at the second HCLK edge after
+T + 2, or the third when the change falls within the synchronizer's resolution window, as for SAMPLE_SENT.
+OUTPUT_STALL sets again after every further 1,024 waiting cycles until the output empties. Because a transfer
+holds the count, a bridge that takes only one beam in 1,000 cycles still sets OUTPUT_STALL, during its second
+wait. At the 82.5 MHz ``clk_bp`` 1,024 waiting cycles are 12.4 µs. A sample sent at full rate never waits, so
+OUTPUT_STALL stays clear while the bridge keeps up. Clear it in the interrupt handler once the bridge runs again.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -471,9 +502,15 @@ Requests that meet
    * - ``beam_ready`` held low while the beam with index 255 is offered (release 1.2)
      - SAMPLE_SENT and SAMPLES_SENT wait for the transfer, however long the stall, and move one ``clk_bp`` edge
        after it.
+   * - ``beam_ready`` low for 1,024 waiting cycles, in one stall or several without an empty output between
+       them (release 2.1)
+     - OUTPUT_STALL sets one ``clk_bp`` edge after the 1,024th waiting cycle is registered. Transfers between
+       the waits hold the count, and only an empty output clears it.
    * - A write of 1 to an IRQ_STATUS bit and a new event for it in the same cycle
      - The bit stays set. For SAMPLE_SENT (release 1.2) the clearing write meets the event when the core
-       performs it at the ``clk_bp`` edge after the transfer of the beam with index 255.
+       performs it at the ``clk_bp`` edge after the transfer of the beam with index 255. For OUTPUT_STALL
+       (release 2.1) it meets the set when the core performs it at edge T + 1, where edge T registered the
+       1,024th waiting cycle.
    * - RUN cleared while a sample is open
      - The sample completes and all closed samples are sent. A transfer that would open a sample after RUN has
        reached ingest is dropped and ingest loses synchronization. Whether a transfer accepted within a few
@@ -513,7 +550,9 @@ Core reset
    * - Beam output
      - ``beam_valid`` falls at once. Beams not yet transferred are lost. In release 1.2 a sample cut by the
        reset is therefore never counted in SAMPLES_SENT and does not set SAMPLE_SENT. This holds even when its
-       beam with index 255 was transferred at the last ``clk_bp`` edge before the reset.
+       beam with index 255 was transferred at the last ``clk_bp`` edge before the reset. In release 2.1 the
+       waiting count and the registered ``beam_valid`` and ``beam_ready`` clear, so a beam that was waiting
+       when the reset fell adds nothing to a later count.
      - ``beam_valid`` stays low until a sample that opened after the reset reaches the output. In release 1.2
        SAMPLES_SENT starts at 0 and counts only samples that opened after the reset.
    * - AHB-Lite
@@ -526,7 +565,8 @@ Core reset
        fifth edge on are served. A coefficient access also waits until the core has seen the first clk_fe
        edge, about 13 ``clk_bp`` edges after release, which adds wait states to one sampled at
        the fifth to seventh HCLK edge. The core registers hold their reset values and the coefficient contents
-       are undefined. In release 1.2 SAMPLES_SENT, SAMPLE_SENT and IRQ_ENABLE[2] are among them, at 0.
+       are undefined. In release 1.2 SAMPLES_SENT, SAMPLE_SENT and IRQ_ENABLE[2] are among them, at 0, and in
+       release 2.1 OUTPUT_STALL and IRQ_ENABLE[3].
    * - ``irq``
      - Falls at the second HCLK edge, since IRQ_STATUS and IRQ_ENABLE clear
      - Follows IRQ_STATUS and IRQ_ENABLE
@@ -559,7 +599,9 @@ Bus reset
    * - Beam output
      - All closed samples are still sent in full. In release 1.2 the bus reset leaves SAMPLES_SENT,
        SAMPLE_SENT and IRQ_ENABLE[2] as they are, except through a core write already in progress, which
-       may or may not be performed, and these samples are counted and set SAMPLE_SENT as usual.
+       may or may not be performed, and these samples are counted and set SAMPLE_SENT as usual. In release
+       2.1 it also leaves OUTPUT_STALL, IRQ_ENABLE[3] and the waiting count as they are, so a beam that waits
+       through the bus reset keeps counting and can set OUTPUT_STALL during it.
      - Unaffected
    * - ``irq``
      - 0
