@@ -39,6 +39,16 @@ sign-off's logic checks on tied spares and on flip-flops that the RTL lacks, ant
 metal-only change, the grid and its bounds, and the spare clocks against the insertion margin. It also listed
 gaps that are not faults, which the section Revision B with spare cells answers under Metal-only ECO.
 
+Rows 48 to 54 come from a review of the plan of ECO 2 (release 2.1), the output stall interrupt made in metal
+alone on revision B, which read the requirements and the plan with revision B's interface, sequencer and merger
+RTL, spare list, pin list, functional constraints and reach table. Rows 55 to 60 come from a second review of the
+section ECO 2 as written, which read the requirements, that section, the revision B rules on spares, the patch,
+the cell map and the interface document, and worked its cases on the trial layout of run r13: slow bridges of
+several duty cycles in a cycle simulation of the merger, a stall across a core reset and a bus reset, a clearing
+write meeting a set, coefficient reads of 0x814 and 0x818 with both bits 3 set, scan shift and capture through the
+used flip-flops, the gate map against the RTL in every state of its inputs, the margin, and the reach, load and
+clock leaf of every tap and used flip-flop. It found the gate map equal to the RTL in every state it tried.
+
 Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
 ``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs
 that measured them are named in ``runs/``.
@@ -421,3 +431,97 @@ that measured them are named in ``runs/``.
      - The rule now reads that a spare joins its neighbours' branch. A leaf mostly of spares costs a leaf
        buffer and no insertion, since the sequencer's leaves are early.
      - ``make clock-skew`` and the seq clock item of ``make spare-check``
+   * - 48
+     - A count of unbroken waiting missed a slow bridge. A bridge that raises ``beam_ready`` once in every 1,000
+       cycles clears such a count at 999 or less, so OUTPUT_STALL never set, while the backlog reached ingest.
+     - Serious
+     - The count adds waiting cycles, holds in transfer cycles and clears only while ``beam_valid`` is low, with
+       both port signals registered.
+     - bus_errors (one ready cycle in 1,000; 1,023 and 1,024 waiting cycles; ``beam_valid`` low clears),
+       backpressure (OUTPUT_STALL before ``stave_ready`` falls)
+   * - 49
+     - Revision B's dont_touch stopped every planned edit. The spare gates, ties and tie nets are dont_touch in
+       the final database, which refuses to connect or disconnect a pin of such an instance or net.
+     - Serious
+     - The connect stage frees each used spare and each tie net it cuts, edits, and sets dont_touch again on the
+       tie nets and the used gates.
+     - The ECO's connect stage (run r13), and the dont_touch items of ``make spare-check`` on the ECO layout
+   * - 50
+     - The readiness check failed on the ECO layout. With 12 of the sequencer cluster's flip-flops used, the 18th
+       nearest clk_bp spare flip-flop stood about 240 um away against 145 um, and every used input failed the
+       tie item.
+     - Minor
+     - On the ECO layout the check reads the cell map and revision B's spare list. Used spares are held to the
+       map, counts are the plan's less the used cells, and each reach rank is lowered by the used cells of its
+       type within the bound.
+     - ``make spare-check`` on the ECO layout, and its two ECO bad inputs (an unused input moved off its tie, a
+       used gate's unmapped input moved)
+   * - 51
+     - Four or five ``buf_4`` could not carry a signal 1.3 mm. Groups stand 250 um apart and a ``buf_4`` reaches
+       410 um, so each hop reaches only the next group.
+     - Minor
+     - Five ``buf_4`` for each port signal, one in each of g54, g51, g50, g49 and g48, and a sixth in the cluster
+       for the fan-out of valid.
+     - The electrical check of the ECO's sign-off, and the ECO stage's slew list
+   * - 52
+     - The hold premise for ``beam_ready`` was wrong. The port budget counts from the mean clk_bp arrival, so at
+       ff a port register near the pin sees only the spread of clk_bp arrivals against its hold.
+     - Minor
+     - The tap is the input buffer's output, hold is timed at ff, and a spare ``buf_4`` of g54 delays
+       ``beam_ready`` to its register, since the trial met hold there by only 22 ps.
+     - Hold at ff of the ECO's sign-off, with the port registers' paths in the run record
+   * - 53
+     - The read-back of bit 3 could corrupt coefficient reads. The read data register loads register or
+       coefficient data, both indexed by ``host_address[4:2]``, so a term joined after that select set bit 3 of a
+       read of coefficient word 0x814 or 0x818.
+     - Minor
+     - The term is qualified by the register load term (idle, a new request, a register address).
+     - bus_errors (reads of 0x814 and 0x818 with both bits 3 set)
+   * - 54
+     - The project's equivalence job deleted the used spare flip-flops. Its netlist copy dropped every spare
+       flip-flop, so the proof would fail against the patched RTL and pass against revision B's.
+     - Minor
+     - The copy drops only the unused spare flip-flops, taken from the used marks of the spare list.
+     - ``make eco-equivalence``: passes against the patched RTL and fails against revision B's RTL (run r13)
+   * - 55
+     - A bridge that keeps up with the stave rate still set OUTPUT_STALL in every sample. Within a sample the
+       output queue never empties, so each beam adds its waiting cycles, and at six cycles a beam 256 beams make
+       1,280, while the interface document said the bit stays clear while the bridge keeps up.
+     - Serious
+     - The count keeps the plan's definition, which row 48 asks for. The specification and the interface
+       document now say what the bit means: it warns of a bridge slower than one beam in four cycles, and a
+       driver tells a lasting stall from a slow bridge by clearing it and reading it again.
+     - SLOW_BRIDGE_CASE
+   * - 56
+     - Tapped nets broke the load bound of revision B's reach model. With the maximum wire capacitance,
+       ``host_address[2]``, ``[3]`` and ``[4]``, ``beam_valid`` before its output buffer and the hold term of
+       IRQ_ENABLE stood over their drivers' largest load, and the plan gave slews for two of them alone.
+     - Minor
+     - The ECO's route stage lists the worst transition of every changed net at ss and stops on any limit. The
+       worst were 0.459 ns (IRQ_ENABLE hold term) and 0.457 ns (``host_address[2]``) against 0.5 ns.
+     - The route stage's slew list and the electrical check of the ECO's sign-off
+   * - 57
+     - The margin ignored the time a sample takes to leave. A hold that starts just before beam 255 leaves about
+       510 cycles less, 5,940 at the fastest sustained rate, not the 6,400 stated.
+     - Minor
+     - The specification derives the bound with the hold at the last beam: at least 5,900 cycles.
+     - backpressure (cycles from the hold to the set and to the lasting fall of ``stave_ready``)
+   * - 58
+     - The readiness rule was undefined where an ECO uses all spares of a type within reach, as it does the
+       sequencer cluster's 20 ``and2_2``.
+     - Minor
+     - The item then says that the type is used up near that unit and measures nothing, and the counts still
+       hold every unused spare.
+     - ``make spare-check`` on the ECO layout
+   * - 59
+     - The interface document said a bridge ready one cycle in 1,000 sets OUTPUT_STALL in its second wait. When
+       ``beam_valid`` rises fewer than 25 cycles before a ready cycle, it sets in the third.
+     - Minor
+     - The document says by the third wait at the latest.
+     - THIRD_WAIT_CASE
+   * - 60
+     - The plan said ``beam_ready_seen`` stands next to the pin. It stands about 300 um away, and as a port
+       register its leaf now counts in the sign-off's clock arrival items.
+     - Minor
+     - The specification gives the distance, and the run record gives the hold slack at ff and the arrival.
+     - The slack and clocks checks of the ECO's sign-off (run r14)

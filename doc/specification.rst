@@ -1541,7 +1541,11 @@ their only link to HCLK is through ``core_irq`` and the bus read data, which alr
 
 The count measures the cycles that the output has waited since it was last empty. A transfer holds it, so a
 bridge that is slow but never stops, such as one that is ready once in 1,000 cycles, is caught as well as one
-that stops. A single waiting run of 1,023 cycles leaves the bit clear.
+that stops. A single waiting run of 1,023 cycles leaves the bit clear. The output queue stays full through a
+sample while the bridge is slower than the merger, so a bridge that takes five or more cycles a beam sets the bit
+in every sample (256 beams with four waiting cycles each make 1,024), even where it still keeps up with the stave
+rate. The bit therefore warns of a bridge slower than one beam in four cycles, and the driver tells a lasting
+stall from a slow bridge by reading it again after the next sample.
 
 Cycle timing
 ~~~~~~~~~~~~
@@ -1570,8 +1574,12 @@ then holds ``stave_ready`` low at the first stave of sample n + 5, because the f
 sample n + 4. Let ingest finish sample m at t(m), with samples P cycles apart. At five lanes the filter and the
 beamformer take 3,328 cycles each, so sample n starts to leave at about t(n) + 6,656 and ingest is held at about
 t(n) + 4P. At the 12 kHz stave rate (P = 6,875) that is about 20,800 clk_bp cycles (0.25 ms) after the output
-stops, and at the fastest rate that the block sustains (P = 3,532) about 7,500. OUTPUT_STALL comes after 1,024
-of them, so the driver keeps at least 6,400 cycles to act before a stave is held. The bench case that holds the
+stops at its first beam, and at the fastest rate that the block sustains (P = 3,532) about 7,500. A hold that
+starts just before the last beam of the sample leaves about 510 cycles less. OUTPUT_STALL comes 1,024 cycles into
+the hold, so the driver keeps at least 5,900 cycles (0.49 ms at the fastest rate) to act before a stave is
+held. The bench's backpressure run, at its workload rate of about 3,364 cycles a sample, holds the output and
+measured the set 1,025 cycles into the hold and the lasting fall of ``stave_ready`` after 6,716 cycles, against
+about 6,800 by this estimate. The bench case that holds the
 output measures both times in one run and prints them.
 
 Cell map
@@ -1708,8 +1716,10 @@ and the weak ones are the joins that the function needs.
      - 1, 1; 1, 1
      - The load moves from the register to the spare gate, 78 and 36 um away
 
-A first map took the index decode of IRQ_STATUS and the status write strobe from the ``nand3_1`` and
-``nor2_2`` that make them. Both then broke the 0.5 ns slew limit (0.67 and 0.54 ns), so the map builds its own
+The route stage lists the worst transition of every changed net at ss and stops on any limit broken. On the
+layout of run r13 the worst were 0.459 ns on the hold term of ``irq_enable[2:0]`` and 0.457 ns on
+``host_address[2]``, against 0.5 ns. A first map took the index decode of IRQ_STATUS and the status write strobe
+from the ``nand3_1`` and ``nor2_2`` that make them. Both then broke the 0.5 ns slew limit (0.67 and 0.54 ns), so the map builds its own
 decode from the buffered address bits.
 
 Timing of the new paths
@@ -1756,8 +1766,9 @@ Slack from the ECO stage's own extraction of the trial layout, in the functional
 
 The longest path runs from ``beam_valid_seen`` through six ``buf_4``, the waiting AND and ten carry stages to the
 set of OUTPUT_STALL, 9.2 ns at ss. Without the hold delay, ``beam_ready_seen`` met hold at ff by 22 ps, since the
-port budget counts from the mean clk_bp arrival and the register stands next to the pin, so the spare ``buf_4``
-of its group goes in front of it.
+port budget counts from the mean clk_bp arrival, the register's leaf arrives close to that mean, and the pin is
+only about 300 um of wire and one input buffer away. The spare ``buf_4`` of its group therefore goes in front
+of it.
 
 Layout stages
 ~~~~~~~~~~~~~
@@ -1796,6 +1807,8 @@ Checks that name the spares
 * The readiness check runs on the ECO layout with the used spares marked. Every unused spare keeps its ties and
   dont_touch, each count is the plan's less the used cells, and each reach item measures the Nth nearest unused
   spare, with N reduced by the cells of that type used, so the check still fails on a lost or mis-tied spare.
+Where the ECO used N or more, the item has nothing left to measure and says that the type is used up near that
+unit, as the sequencer cluster's 20 ``and2_2`` are.
 * The project's equivalence job drops only the unused spare flip-flops from its netlist copy, taken from the
   used marks of the spare list.
 
@@ -1828,12 +1841,19 @@ database.
    * - layers
      - li1, via4, met5
      - The layers that the ECO holds. It rewires mcon and met1 to met4 with their vias.
+   * - except
+     - The nets that the ECO connected, cut or rerouted, written by ``make eco-frozen`` from the connect stage's
+       list and held current by ``make eco-frozen-check``
+     - Their new mcon contacts at the pins put via shapes on li1, inside the pins' own li1. ``make
+       eco-li1-check`` compares the merged li1 of both GDS files, which must be equal.
    * - goals
      - cells_added, cells_removed, cells_resized and cells_moved at 0
      - A metal-only change adds, removes, sizes and moves no cell
 
 The first trial listed mcon and met1 to met4 as ``layers`` and failed on every rerouted net, since the entry
-names the layers held, not those changed.
+names the layers held, not those changed. With li1, via4 and met5 held, the check found 93 li1 changes, each an
+mcon contact of a changed net at a pin, and none on another net. The merged li1 of the two GDS files was equal
+(no polygon of their difference), so the changed nets are excepted and the li1 comparison stands in for them.
 
 Fixed names
 -----------
