@@ -87,10 +87,12 @@ $(ECO_FINAL_GDS): $(STAMPS)/eco_gds.sha
 
 # Own checks on the ECO's layout
 # Each runs revision B's target in a make of its own whose build folder is
-# the ECO's, with the ECO's final database taken as built. The chains are
+# the ECO's, with the ECO's databases taken as built, since that make would
+# otherwise start the ECO's stages from its own final database. The chains are
 # revision B's, since the ECO keeps every flip-flop on its chain, so their
 # descriptions come from revision B's reports.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL_DB) -o $(ECO_FINAL_GDS) OUT=$(ECO_OUT) \
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL_DB) -o $(ECO_FINAL_GDS) -o $(ECO_ROUTE_DB) -o $(ECO_CONNECT_DB) \
+  OUT=$(ECO_OUT) \
   MACRO_LEFS='$(MACRO_LEFS)' MACRO_LIBS='$(MACRO_LIBS)' \
   DPL_DB=$(ECO_FINAL_DB) STITCH_DB=$(ECO_FINAL_DB) SCAN_NETLIST=$(ECO_OUT)/final/$(DESIGN_NAME).v \
   SPARE_USED=$(ECO_MAP)
