@@ -491,7 +491,8 @@ that measured them are named in ``runs/``.
      - The count keeps the plan's definition, which row 48 asks for. The specification and the interface
        document now say what the bit means: it warns of a bridge slower than one beam in four cycles, and a
        driver tells a lasting stall from a slow bridge by clearing it and reading it again.
-     - SLOW_BRIDGE_CASE
+     - bus_errors (four samples at one beam in 6 cycles set the bit in each and leave on time, four at one
+       beam in 4 cycles set nothing)
    * - 56
      - Tapped nets broke the load bound of revision B's reach model. With the maximum wire capacitance,
        ``host_address[2]``, ``[3]`` and ``[4]``, ``beam_valid`` before its output buffer and the hold term of
@@ -518,7 +519,8 @@ that measured them are named in ``runs/``.
        ``beam_valid`` rises fewer than 25 cycles before a ready cycle, it sets in the third.
      - Minor
      - The document says by the third wait at the latest.
-     - THIRD_WAIT_CASE
+     - bus_errors (a first wait of one cycle, then two of 999: 1,023 waiting cycles leave the bit clear and
+       1,024 set it, with ``irq`` timed)
    * - 60
      - The plan said ``beam_ready_seen`` stands next to the pin. It stands about 300 um away, and as a port
        register its leaf now counts in the sign-off's clock arrival items.

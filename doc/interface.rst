@@ -380,9 +380,14 @@ If edge T registers a waiting cycle while the count is 1,023, that is, the 1,024
 registered interrupt level is high from T + 2. ``irq`` and BUS_STATUS.IRQ follow it at the second HCLK edge after
 T + 2, or the third when the change falls within the synchronizer's resolution window, as for SAMPLE_SENT.
 OUTPUT_STALL sets again after every further 1,024 waiting cycles until the output empties. Because a transfer
-holds the count, a bridge that takes only one beam in 1,000 cycles still sets OUTPUT_STALL, during its second
-wait. At the 82.5 MHz ``clk_bp`` 1,024 waiting cycles are 12.4 µs. A sample sent at full rate never waits, so
-OUTPUT_STALL stays clear while the bridge keeps up. Clear it in the interrupt handler once the bridge runs again.
+holds the count, a bridge that takes only one beam in 1,000 cycles still sets OUTPUT_STALL, by its third wait at
+the latest. At the 82.5 MHz ``clk_bp`` 1,024 waiting cycles are 12.4 µs.
+
+A bridge that takes every beam within four cycles never sets OUTPUT_STALL. One that takes five cycles a beam can
+set it, and one that takes six or more sets it in every sample, even while it keeps up with the stave rate. The
+bit therefore warns of a bridge slower than one beam in four cycles. To tell a lasting stall from a slow bridge,
+clear the bit and see whether it sets again before the next sample has left. Clear it in the interrupt handler
+once the bridge runs again.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~

@@ -1582,6 +1582,10 @@ measured the set 1,025 cycles into the hold and the lasting fall of ``stave_read
 about 6,800 by this estimate. The bench case that holds the
 output measures both times in one run and prints them.
 
+The patched bench drives ``beam_ready`` with three new script operations (OUTPUT_HOLD, OUTPUT_MEET and
+OUTPUT_PACE), which the case notes of the patched sources describe, and checks the bit against the model and
+against a copy of the count that it keeps from the port signals.
+
 Cell map
 ~~~~~~~~
 

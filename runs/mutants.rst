@@ -61,6 +61,47 @@ No run sends more than 47 swath samples (ping_history), so bits 6 to 15 of SAMPL
 bench. A mutant that holds one of them at 0 would survive every run, like the ping tag bit of section Other
 modules. The sample count proof (``tests/formal/samples_sent_proof.py``) covers those bits and the wrap.
 
+ECO 2
+-----
+
+The sources of release 2.1 are revision B's with ``eco/eco2.patch`` applied (``make eco-sources``). The ECO's
+level is judged by ``signoff run signoff/swath_bp_eco2.toml --only lock,design,bench,coverage,mutants -j 3`` on the
+patched copy, at the same bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Mutants in the new logic
+   * - Default draw, final bench of the patch
+     - 28 of 30
+     - 16 of 20
+     - ``output_wait[2]`` stuck at 1, caught
+   * - Review draw 1 (``--seed 1``)
+     - 26 of 30
+     - 18 of 20
+     - none drawn
+   * - Review draw 2
+     - 27 of 30
+     - 17 of 20
+     - bit 3 of ``irq_status & irq_enable`` stuck at 1, caught
+   * - Review draw 3
+     - 26 of 30
+     - 16 of 20
+     - none drawn
+
+The review draws ran on the bench before its last two holds were added. The six survivors of the default draw are
+those of section Survivors, at new line numbers, none in the new logic. Draws confined to the sequencer could not be
+made: a configuration that kept the other modules out of the draw was refused, since some modules have no
+instance after flattening. The new logic was therefore also tested with 16 broken copies of the sequencer, each
+run in the bench. One survived, the valid term dropped from the waiting condition, which shows only when the
+output empties while ``beam_ready`` is low and the count is at 1,023. The bus_errors case now holds its last beam
+so (1,023 waits, its transfer, then ``beam_ready`` low while the output empties), and that copy fails. A reset lost
+on the count alone cannot be seen at the ports, because ``beam_valid`` is low in a core reset and the count clears
+at the first edge after it.
+
 Output rate and random starts
 -----------------------------
 
