@@ -16,8 +16,8 @@ and timing groups (``--only equiv,rtl,structure,crossings,placement,electrical,s
 structure takes a tied gate with an open output as no fault, equiv and rtl compare with ``scan_en`` and
 ``test_mode`` at 0, where a spare flip-flop's Q reaches only the next flop's scan input, and crossings finds no
 path through them. So the configuration has no entry for the spares. The project's own equivalence job in CI did
-not pass: the netlist paired register by register left the 100 spare flip-flops without partner (``INCONCLUSIVE:
-unmatched-registers``). Its netlist copy now drops them and ties their Q low, as it bridges the lockup latches,
+not pass: the netlist paired register by register left the 100 spare flip-flops without partner, and the job
+ended without a proof. Its netlist copy now drops them and ties their Q low, as it bridges the lockup latches,
 and the proof passes (``tools/README.rst``).
 
 Trials
