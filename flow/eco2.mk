@@ -119,14 +119,16 @@ eco-checks: $(ECO_FINAL_GDS) $(MACRO_LEFS) $(MACRO_LIBS) $(ECO_CHAIN_REPORTS)
 	  "frozen exceptions of the sign-off configuration=$(MAKE) --no-print-directory eco-frozen-check"
 
 # Frozen exceptions
-# The nets that the ECO changed go into the except list of its sign-off
-# configuration, which make eco-frozen-check holds current.
+# The changed nets whose mcon contacts moved go into the except list of the
+# ECO's sign-off configuration, which make eco-frozen-check holds current.
 .PHONY: eco-frozen eco-frozen-check
-eco-frozen: $(ECO_CONNECT_DB)
-	python3 scripts/eco_frozen.py --nets $(ECO_REPORTS)/eco2_nets.txt --config signoff/$(ECO_NAME).toml
+ECO_FROZEN_ARGS = --nets $(ECO_REPORTS)/eco2_nets.txt --start $(basename $(FINAL_DB)).def \
+  --layout $(basename $(ECO_FINAL_DB)).def --config signoff/$(ECO_NAME).toml
+eco-frozen: $(ECO_FINAL_DB)
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS)
 
-eco-frozen-check: $(ECO_CONNECT_DB)
-	python3 scripts/eco_frozen.py --nets $(ECO_REPORTS)/eco2_nets.txt --config signoff/$(ECO_NAME).toml --check
+eco-frozen-check: $(ECO_FINAL_DB)
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check
 
 # li1 of the ECO
 # The sign-off's frozen check takes the mcon contacts of the changed nets as

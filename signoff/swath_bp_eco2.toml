@@ -22,11 +22,9 @@ cut and rerouted, whose new mcon contacts at their pins put via shapes on li1, a
 stays equal to revision B's (make eco-li1-check)"""
 # Names below are written by scripts/eco_frozen.py from the ECO's changed nets
 except = [
-  '_02472_',
   '_02508_',
   '_30602_',
   '_30766_',
-  '_31724_',
   'eco2_carry_0',
   'eco2_carry_1',
   'eco2_carry_10',
@@ -92,39 +90,27 @@ except = [
   'eco2_wait_next_7',
   'eco2_wait_next_8',
   'eco2_wait_next_9',
-  'net57712',
-  'net57713',
   'net57714',
   'net57782',
-  'net63429',
-  'net63432',
   'net63457',
-  'net74716',
   'net74847',
   'scan_chain_0_q_578',
   'scan_chain_0_q_579',
   'scan_chain_0_q_581',
   'scan_chain_0_q_582',
-  'scan_chain_2_q_777',
   'scan_chain_2_q_778',
   'scan_chain_2_q_863',
   'scan_chain_2_q_864',
   'scan_chain_2_q_872',
   'scan_chain_2_q_873',
-  'scan_chain_2_q_875',
   'scan_chain_2_q_876',
-  'scan_chain_5_q_216',
-  'scan_chain_5_q_302',
   'spare_g23_high_0',
   'spare_g23_low_0',
   'spare_g32_low_0',
   'spare_g48_low_0',
-  'spare_g49_low_0',
   'spare_g50_low_0',
   'spare_g51_low_0',
   'spare_g54_high_0',
-  'spare_g54_low_0',
-  'spare_seq_high_0',
   'spare_seq_low_0',
   'spare_seq_low_1',
   'spare_seq_low_2',
