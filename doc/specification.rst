@@ -1846,8 +1846,9 @@ database.
      - li1, via4, met5
      - The layers that the ECO holds. It rewires mcon and met1 to met4 with their vias.
    * - except
-     - The nets that the ECO connected, cut or rerouted, written by ``make eco-frozen`` from the connect stage's
-       list and held current by ``make eco-frozen-check``
+     - The nets that the ECO connected, cut or rerouted whose mcon contacts moved (93 of 107), written by
+       ``make eco-frozen`` from the connect stage's list and both DEFs and held current by ``make
+       eco-frozen-check``
      - Their new mcon contacts at the pins put via shapes on li1, inside the pins' own li1. ``make
        eco-li1-check`` compares the merged li1 of both GDS files, which must be equal.
    * - goals
@@ -1857,7 +1858,7 @@ database.
 The first trial listed mcon and met1 to met4 as ``layers`` and failed on every rerouted net, since the entry
 names the layers held, not those changed. With li1, via4 and met5 held, the check found 93 li1 changes, each an
 mcon contact of a changed net at a pin, and none on another net. The merged li1 of the two GDS files was equal
-(no polygon of their difference), so the changed nets are excepted and the li1 comparison stands in for them.
+(no polygon of their difference), so those nets are excepted and the li1 comparison stands in for them.
 
 Fixed names
 -----------
