@@ -170,6 +170,31 @@ core of the L.
      - 36,857
      - 0.542 with the spares
      - 46.9% at placement, with the spares
+   * - r13
+     - 5610f06 to c3167ea
+     - 5
+     - ECO 2 on revision B's final database in the working build, three maps and routes, sign-off runs of the
+       logic, layout, decks and timing groups on the trials
+     - +0.32 in the ECO stage's own report (revision B's 0.319), +0.597 in the sign-off
+     - 0
+     - met; 0.094 ns at ff on the new port register in the stage's report
+     - 0 in the incremental global route
+     - 0 in the router's log and in DRC
+     - 37,051 of the patched sources
+     - 0.542, no cell added
+     - as revision B
+   * - r14
+     - f4bcf97
+     - 5
+     - GDS of revision B and of ECO 2, whole sign-off runs of both levels with --record, then --release of ECO 2
+     - +0.597
+     - 0
+     - met in both modes at both levels
+     - 0
+     - 0 in the router's log and in DRC
+     - 37,051 of the patched sources
+     - 0.542, no cell added
+     - as revision B
 
 Records
 -------
@@ -201,3 +226,7 @@ Records
   ends, the readiness check and its bad inputs, and run r12 with its before-and-after table against release 1.2,
   with ``r12_signoff.txt``, ``r12_release.txt``, ``r12_clock_skew.txt``, ``r12_spare_check.txt``,
   ``r12_top_views.txt`` and the picture ``r12_spares.png``.
+* ``r13_eco2.rst``: ECO 2 in metal alone on revision B, what the sign-off made of the used spares, the frozen
+  layers and the li1 comparison, the map and route trials, and run r14 with its before-and-after table against
+  release 2.0, with ``r14_signoff.txt``, ``r14_release.txt``, ``r14_clock_skew.txt``, ``r14_eco_checks.txt``,
+  ``r14_top_views.txt`` and the pictures ``r14_eco2.png`` and ``r14_eco2_sequencer.png``.
