@@ -8,22 +8,29 @@ to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port o
 the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
 notes.
 
-The views described here are those of release 2.0, revision B, from run r12. Revision B is a new base layout
-whose RTL holds ECO 1 of release 1.2 (the SAMPLE_SENT interrupt and the SAMPLES_SENT count), with 1,623 spare
-cells for later changes in metal alone. The project's README, sections Targets and results and Release 2.0, gives
-the commits of the runs and the block's open items.
+The views described here are those of release 2.1, from run r14. Release 2.1 is ECO 2 over revision B: the
+OUTPUT_STALL interrupt (IRQ_STATUS[3] and IRQ_ENABLE[3]), made in metal alone with 79 of revision B's spare cells.
+Revision B is the base layout of release 2.0, whose RTL holds ECO 1 of release 1.2 (the SAMPLE_SENT interrupt and
+the SAMPLES_SENT count). The project's README, sections Targets and results and Release 2.1, gives the commits of
+the runs and the block's open items.
 
-What changed for the SoC since release 1.2:
+What changed for the SoC since release 2.0:
 
-* The outline, the pins, the pin order, the supply straps and the block SDC are unchanged. The LEF equals release
-  1.2's but for the antenna figures of the pins, which describe each port's own wiring and buffers inside the new
-  layout. Run your top's antenna check again with the new LEF.
-* The Liberty files are rebuilt from the new layout. Port timing moved by some tens of ps (see Insertion delay
-  and the views test top's figures below).
-* The new view ``swath_bp_spares.txt`` lists every spare cell with its place, clock leaf, chain and position, for
-  the next ECO.
-* The registers and their behavior are those of release 1.2.
-* The scan chains are 922 or 923 flip-flops long, the spare flip-flops included.
+* The outline, the pins, the pin order, the supply straps, the block SDC and the LEF are unchanged. The LEF of
+  release 2.1 equals release 2.0's, antenna figures included, because the ECO taps the beam port signals behind
+  the input buffer and ahead of the output buffer.
+* The Liberty files are rebuilt from the ECO's layout. The clock tree and the port wiring are those of release
+  2.0, and the clock ends moved by 2 ps at most (see Insertion delay).
+* IRQ_STATUS[3] OUTPUT_STALL and IRQ_ENABLE[3] are new (see the interface document). Release 2.0 reads both as 0.
+  A driver that writes all ones to IRQ_ENABLE now enables OUTPUT_STALL too. OUTPUT_STALL warns of a bridge slower
+  than one beam in four cycles, and sets in every sample for a bridge that takes six cycles or more a beam, even
+  while that bridge keeps up with the stave rate.
+* The spare list ``swath_bp_spares.txt`` marks the 79 spares that ECO 2 used, with their function, and says for
+  each spare flip-flop whether its clock leaf is gated. 1,544 spares remain for the next ECO.
+* The scan chains are unchanged: 922 or 923 flip-flops long, the used spare flip-flops in their places.
+
+The figures below are those of run r14 where the text names that run, and those of release 2.0 (run r12) where it
+names r12: the ECO kept every cell, the clock tree and the port wiring.
 
 Placing the block
 -----------------
@@ -128,8 +135,8 @@ southern half and at the east edge for the arm, whose west end faces the front e
 
 Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
 drop below is measured from the strap ends, so the rest is left to your grid up to those ends. The figures were
-measured in run r12 by the sign-off's static drop check at the typical corner, with the
-workload's power of 108.56 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for
+measured in run r14 by the sign-off's static drop check at the typical corner, with the
+workload's power of 108.57 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for
 each 512x32 and 3 mW for each 256x32 macro). Each rail is fed only where your grid meets it: both ends of every
 southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``), as ``make
 power-sources`` writes them from the final DEF.
@@ -218,7 +225,7 @@ Insertion delay
 
 The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
 registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
-``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r12,
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r14,
 on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
 block's constraints put on every input.
 
@@ -230,25 +237,25 @@ block's constraints put on every input.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_bp``, 6,739 sinks
-     - 2.987 to 3.376
-     - 1.651 to 1.879
-     - 1.107 to 1.268
+     - 2.989 to 3.378
+     - 1.653 to 1.881
+     - 1.108 to 1.269
    * - ``clk_mem``, 398 sinks
-     - 3.193 to 3.614
-     - 1.725 to 1.939
-     - 1.145 to 1.268
+     - 3.195 to 3.614
+     - 1.727 to 1.939
+     - 1.146 to 1.268
    * - ``clk_fe``, 137 sinks
-     - 3.180 to 3.296
-     - 1.697 to 1.776
-     - 1.114 to 1.173
+     - 3.182 to 3.298
+     - 1.698 to 1.777
+     - 1.115 to 1.173
    * - ``HCLK``, 127 sinks
      - 2.224 to 2.315
-     - 1.225 to 1.276
+     - 1.225 to 1.277
      - 0.819 to 0.857
    * - ``clk_fe_out`` at its pin
-     - 4.438
-     - 2.399
-     - 1.581
+     - 4.440
+     - 2.400
+     - 1.582
 
 The views leave the port driver out, so your own clock driver takes its place. The ``clk_fe_out`` arc from
 ``clk_bp`` is one table over the transition at ``clk_bp`` and the load on ``clk_fe_out``, without derates, so
@@ -300,9 +307,9 @@ launch edge. Without the hold relations, hold failed at ss by 33 ns on the input
 Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
 ``stave_ready``, and that the block's budget gives the front end a minimum of 1.0 ns on its side. With that
 budget the block keeps 1.08, 0.99 and 0.97 ns of hold slack on ``stave_ready`` at ss, tt and ff. In the views
-test top of run r12, with 5% OCV, the stand-in's capture register clocked straight from the pin and fed straight
-from ``stave_ready``, with none of the 1.0 ns, kept 0.15 and 0.02 ns at ss and tt and missed hold by 2 ps at ff
-(0.32, 0.08 and 0.01 ns in release 1.2). Your front end must therefore add its 1.0 ns minimum, or delay on
+test top of run r14, with 5% OCV, the stand-in's capture register clocked straight from the pin and fed straight
+from ``stave_ready``, with none of the 1.0 ns, kept 0.15 and 0.02 ns at ss and tt and missed hold by 3 ps at ff
+(2 ps in release 2.0, and 0.32, 0.08 and 0.01 ns in release 1.2). Your front end must therefore add its 1.0 ns minimum, or delay on
 ``stave_ready``, beyond its own clock insertion.
 
 Bus clock
@@ -412,7 +419,8 @@ the pin channels and that the GDS has no metal in a channel, and damages one vie
 caught (55 checks). It then runs the views test top, which places the abstract in a slightly larger die, routes
 every pin, meets the straps with a ring and times the three Liberty files against the block's own timing
 (``tests/cases/top_views/README.rst``). ``make handoff-check`` repeats the read-back, and ``make
-handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r12, whose
+handoff-views`` copies the text views into ``views/`` for a commit, and ``make eco-handoff-views`` those of the
+ECO's layout. The committed views come from run r14, whose
 commit the README gives, and the sign-off run compares them with the views just built, the Liberty figures within
 1%.
 
