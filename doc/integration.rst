@@ -260,7 +260,7 @@ block's constraints put on every input.
 The views leave the port driver out, so your own clock driver takes its place. The ``clk_fe_out`` arc from
 ``clk_bp`` is one table over the transition at ``clk_bp`` and the load on ``clk_fe_out``, without derates, so
 your timer applies its own. In the views test top, with a ``buf_4`` on ``clk_bp`` and the stand-in front end's
-31 fF on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r12).
+31 fF on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r14).
 Inside the block every register pair of the three related clocks is within 0.44 ns at ss, 0.21 ns at tt and
 0.16 ns at ff.
 
