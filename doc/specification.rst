@@ -1810,9 +1810,9 @@ Checks that name the spares
   leaf is gated, so that the next ECO can tell.
 * The readiness check runs on the ECO layout with the used spares marked. Every unused spare keeps its ties and
   dont_touch, each count is the plan's less the used cells, and each reach item measures the Nth nearest unused
-  spare, with N reduced by the cells of that type used, so the check still fails on a lost or mis-tied spare.
-Where the ECO used N or more, the item has nothing left to measure and says that the type is used up near that
-unit, as the sequencer cluster's 20 ``and2_2`` are.
+  spare, with N reduced by the cells of that type used within the item's bound, so the check still fails on a
+  lost or mis-tied spare. Where the ECO used N or more, the item has nothing left to measure and says that the
+  type is used up near that unit, as the sequencer cluster's 20 ``and2_2`` are.
 * The project's equivalence job drops only the unused spare flip-flops from its netlist copy, taken from the
   used marks of the spare list.
 
