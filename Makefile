@@ -33,7 +33,6 @@ STITCH_DB := $(OUT)/4_stitch.odb
 DPL_DB := $(OUT)/5_dpl.odb
 GRT_DB := $(OUT)/6_grt.odb
 GPL_NETLIST := $(OUT)/4_stitch.v
-BASE_SPARE_LIST := views/release_2.0/$(DESIGN_NAME)_spares.txt
 CI_CHECK_MODES := func shift
 CI_CHECK_REPORTS := $(foreach mode,$(CI_CHECK_MODES),$(OUT)/reports/ci_check_$(mode).txt)
 SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
@@ -73,7 +72,7 @@ STAMP_FILES_grt := $(LAYOUT_FILES) $(DPL_DB) flow/route_check.tcl
 STAMP_FILES_ci_check_func := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/func.sdc
 STAMP_FILES_ci_check_shift := $(LAYOUT_FILES) $(STITCH_DB) flow/ci_check.tcl constraints/shift.sdc
 STAMP_FILES_netlist := $(LAYOUT_FILES) $(STITCH_DB) flow/write_netlist.tcl
-STAMP_FILES_equivalence := design.json $(RTL_FILES) $(GPL_NETLIST) tools/equivalence.sh $(MACRO_LIBS) $(BASE_SPARE_LIST)
+STAMP_FILES_equivalence := design.json $(RTL_FILES) $(GPL_NETLIST) tools/equivalence.sh $(MACRO_LIBS)
 STAMP_VARS_equivalence := $(SYNTH_LIB_FILE) $(EQUIVALENCE_BUDGET_S)
 
 $(STAMPS)/synth.sha: $(MACRO_LIBS) $(MACRO_LEFS)
@@ -243,16 +242,22 @@ $(OUT)/reports/ci_check_%.txt: $(STAMPS)/ci_check_%.sha
 	@cat $@
 
 # Equivalence of the placed netlist and the RTL
-# Revision B's spare list marks no spare as used, so the job drops every
-# spare flip-flop.
 $(GPL_NETLIST): $(STAMPS)/netlist.sha
 	@mkdir -p $(LOGS)
 	IN_DB=$(STITCH_DB) OUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
 	@test -s $@
 
-equivalence: $(STAMPS)/equivalence.sha
+# Spare list of the placed design
+# A base layout's list marks no spare as used, so the equivalence job drops
+# every spare flip-flop of the netlist copy.
+PLACED_SPARE_LIST := $(OUT)/reports/$(DESIGN_NAME)_spares_placed.txt
+$(PLACED_SPARE_LIST): $(STITCH_DB) scripts/spare_list.py scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $(basename $(STITCH_DB)).def --out $@
+
+equivalence: $(STAMPS)/equivalence.sha $(PLACED_SPARE_LIST)
 	@mkdir -p $(LOGS)
-	SPARE_LIST=$(BASE_SPARE_LIST) $(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 \
+	SPARE_LIST=$(PLACED_SPARE_LIST) $(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 \
 	  | tee $(LOGS)/equivalence.log
 
 # Early sign-off on the placed DEF
@@ -292,7 +297,6 @@ test:
 	python3 scripts/ci_summary.py --report $(OUT)/reports/ci_steps.txt \
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
-	  "sign-off of the ECO 2 patched sources ($(SIGNOFF_ECO_CI_ONLY))=$(MAKE) --no-print-directory eco-bench" \
 	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
 	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
@@ -304,9 +308,8 @@ test:
 
 # Full sign-off
 # Every stage from synthesis to GDS, the project's own checks and the whole
-# sign-off run, then the same for ECO 2 on that layout, all of them whatever
-# fails, since their failures are the next work. SIGNOFF_ARGS passes --record
-# or --release to both sign-off runs.
+# sign-off run, all of them whatever fails, since their failures are the next
+# work. SIGNOFF_ARGS passes --record or --release to the sign-off run.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(OUT)/reports
 	python3 scripts/ci_summary.py --keep-going --report $(OUT)/reports/signoff_steps.txt \
@@ -318,10 +321,7 @@ signoff: $(FINAL_GDS)
 	  "hand-off views and their read-back check=$(MAKE) --no-print-directory handoff" \
 	  "supply feed points of the final layout=$(MAKE) --no-print-directory power-sources-check" \
 	  "readiness of the spare cells=$(MAKE) --no-print-directory spare-check" \
-	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)" \
-	  "ECO 2 layout on the final database=$(MAKE) --no-print-directory eco" \
-	  "ECO 2 own checks on its layout=$(MAKE) --no-print-directory eco-checks" \
-	  "ECO 2 sign-off=signoff run signoff/$(ECO_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
+	  "sign-off=signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) $(SIGNOFF_ARGS)"
 
 # Feed points of the supply straps
 # The sign-off's drop check feeds VDD and VSS only at the met5 strap ends that
@@ -348,8 +348,9 @@ $(SPARE_DUMP): $(STAMPS)/spare_dump.sha
 	IN_DB=$(FINAL_DB) REPORT=$@.new $(LAYOUT) flow/spare_dump.tcl 2>&1 | tee $(LOGS)/spare_dump.log
 	mv $@.new $@
 
-# After an ECO, SPARE_USED names its cell map, and the check holds the used
-# spares to the map and every spare to revision B's spare list.
+# After an ECO, SPARE_USED names its cell map and BASE_SPARE_LIST the base
+# layout's spare list, and the check holds the used spares to the map and
+# every spare to that list.
 SPARE_ECO_ARGS = $(if $(SPARE_USED),--used $(SPARE_USED) --base $(BASE_SPARE_LIST))
 
 spare-check: $(SPARE_DUMP)
@@ -396,6 +397,3 @@ include tools/xcheck.mk
 
 # Hand-off views
 include flow/handoff.mk
-
-# ECO 2 on the routed database of revision B
-include flow/eco2.mk

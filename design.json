@@ -31,7 +31,7 @@
   "bench": {
     "top": "swath_bp_tb",
     "files": ["tb/ahb_lite_monitor.sv", "tb/clock_pulse_monitor.sv", "tb/swath_bp_tb.sv"],
-    "inc": ["tb/sample_sent_checks.svh"],
+    "inc": ["tb/sample_sent_checks.svh", "tb/output_stall_checks.svh"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

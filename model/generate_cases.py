@@ -14,13 +14,17 @@ from swath_model import (BEAMS, COEFF_BASE, CONTROL, CORE_STATUS, ERROR, INDEX_E
                          STEP_BASE, TAPS, BUS_STATUS, STATUS_ACTIVE_PAGE, STATUS_IDLE, STATUS_PAGE0_BUSY,
                          STATUS_PAGE1_BUSY, STATUS_SWITCH_PENDING, SwathModel, pack_iq, pack_ranks, pack_steps, pack_taps, unpack_iq)
 from swath_model import IRQ_SAMPLE_SENT, SAMPLES_SENT
+from swath_model import IRQ_OUTPUT_STALL
 
 OP_STAVE = 0
 OP_HOST_WRITE = 1
 OP_GAP = 2
+OP_OUTPUT_HOLD = 3
 OP_BUS_RESET = 4
 OP_CORE_RESET = 5
+OP_OUTPUT_MEET = 6
 OP_HOST_READ = 7
+OP_OUTPUT_PACE = 8
 OP_POLL = 9
 OP_END = 15
 
@@ -29,6 +33,9 @@ RUN_SETTLE_GAP = 32
 
 # clk_fe cycles for a closed sample to leave the output
 DRAIN_GAP = 2500
+
+# Samples of sustained input at each pace of the beam port
+PACED_SAMPLES = 4
 
 # Levels that give a few percent of saturated beams at these shifts
 STAVE_AMPLITUDE = 4000
@@ -176,8 +183,27 @@ class Case:
         self.commands.append((OP_GAP << 60) | cycles)
 
     def bus_reset(self, cycles):
-        self.model.bus_reset()
+        self.model.bus_reset(cycles)
         self.commands.append((OP_BUS_RESET << 60) | cycles)
+
+    # Hold beam_ready low, see SwathModel.output_hold. The testbench checks
+    # OUTPUT_STALL against bit 56, and with `time_irq` the rise of irq.
+    def output_hold(self, repeats, run, last, keep=False, clear=False, time_irq=False, final=False, first=0):
+        stalled = self.model.output_hold(repeats, run, last, keep, clear, final, first)
+        self.commands.append((OP_OUTPUT_HOLD << 60) | (int(keep) << 59) | (int(clear) << 58) | (int(time_irq) << 57)
+                             | (stalled << 56) | (repeats << 48) | (run << 32) | (int(final) << 31) | (first << 16)
+                             | last)
+
+    # Pace beam_ready over the next samples, see SwathModel.output_pace. Bits
+    # [31:0] give the beams that leave first, and bit 56 OUTPUT_STALL as the
+    # testbench reads it after each paced sample.
+    def output_pace(self, period, samples):
+        beams, stalled = self.model.output_pace(period, samples)
+        self.commands.append((OP_OUTPUT_PACE << 60) | (stalled << 56) | (samples << 48) | (period << 32) | beams)
+
+    def output_meet(self):
+        self.model.output_meet()
+        self.commands.append(OP_OUTPUT_MEET << 60)
 
     def core_reset(self, wait, length):
         self.model.core_reset()
@@ -239,7 +265,7 @@ def backpressure():
 
 def core_reset():
     case = Case("core_reset", 1003)
-    case.host_write(IRQ_ENABLE, IRQ_PAGE_SWITCHED | IRQ_SAMPLE_SENT)
+    case.host_write(IRQ_ENABLE, IRQ_PAGE_SWITCHED | IRQ_SAMPLE_SENT | IRQ_OUTPUT_STALL)
 
     # second ping on page 1
     case.source.new_ping()
@@ -251,8 +277,10 @@ def core_reset():
     case.ping(1)
 
     # reset in mid-sample while earlier samples are in flight
+    # and while the output waits, after OUTPUT_STALL has set
     words = case.source.next_sample()
     case.staves(words, range(30))
+    case.output_hold(0, 0, 1100, keep=True)
     case.core_reset(wait=1500, length=40)
 
     # ingest drops the rest of the sample, and the next ping runs on page 0
@@ -263,6 +291,9 @@ def core_reset():
     case.host_read(IRQ_STATUS)
     case.host_read(SAMPLES_SENT)
     case.ping(3)
+
+    # the waiting count restarted from zero
+    case.output_hold(0, 0, 1023)
 
     # counts restart from zero
     case.poll(CORE_STATUS, STATUS_ACTIVE_PAGE | STATUS_SWITCH_PENDING, 0)
@@ -279,15 +310,18 @@ def core_reset():
 
 def bus_reset():
     case = Case("bus_reset", 1004)
-    case.host_write(IRQ_ENABLE, 1 | IRQ_SAMPLE_SENT)
+    case.host_write(IRQ_ENABLE, 1 | IRQ_SAMPLE_SENT | IRQ_OUTPUT_STALL)
     case.ping(2)
     words = case.source.next_sample()
     case.staves(words, range(20))
     case.host_write(PAGE_SWITCH, 1)
     case.staves(words, range(20, STAVES))
 
-    # the core drains while RUN is low, then waits for the next ping
+    # the core drains while RUN is low, then waits for the next ping, and
+    # a beam held across the reset keeps counting to OUTPUT_STALL
+    case.output_hold(0, 0, 900, keep=True)
     case.bus_reset(400)
+    case.output_hold(0, 0, 0)
     case.gap(RUN_SETTLE_GAP)
     case.host_read(CONTROL)
     case.host_read(SHIFT)
@@ -572,6 +606,44 @@ def bus_errors():
     case.poll(BUS_STATUS, 2, 0)
     case.host_read(IRQ_STATUS)
     case.host_read(SAMPLES_SENT)
+
+    # output stall interrupt of release 2.1, first for a bridge that keeps up
+    # with sustained input at full rate, at one beam in six cycles, which sets
+    # OUTPUT_STALL in every sample, and at one beam in four, which never does
+    case.host_write(IRQ_ENABLE, IRQ_OUTPUT_STALL)
+    for period, samples in ((1, PACED_SAMPLES), (6, PACED_SAMPLES), (4, PACED_SAMPLES)):
+        case.output_pace(period, samples)
+        case.ping(samples)
+
+    # holds on the beams of three samples
+    case.ping(3)
+    case.output_hold(0, 0, 1023)
+
+    # beam_valid low between the holds cleared the count
+    case.output_hold(0, 0, 1000)
+    case.output_hold(0, 0, 1024, time_irq=True)
+
+    # coefficient words at the register offsets of IRQ_STATUS and IRQ_ENABLE, with both bits 3 set
+    case.host_read(coeff_address(5))
+    case.host_read(coeff_address(6))
+    case.output_hold(0, 0, 0, clear=True)
+
+    # a bridge ready one cycle in 1,000, and transfers that hold the count
+    case.output_hold(3, 999, 0, clear=True)
+
+    # the same bridge with the first beam one cycle before a ready cycle,
+    # which sets OUTPUT_STALL at the 24th cycle of the third wait
+    case.output_hold(2, 999, 23, first=1)
+    case.output_hold(2, 999, 24, first=1, time_irq=True, clear=True)
+    case.output_hold(1, 700, 323)
+    case.output_hold(1, 700, 324, clear=True)
+    case.output_meet()
+
+    # the output empties with beam_ready low and the count at 1,023
+    case.output_hold(1, 1023, 0, final=True)
+    case.poll(SAMPLES_SENT, 0xFFFF, case.model.samples_sent)
+    case.host_read(IRQ_STATUS)
+    case.poll(BUS_STATUS, 2, 0)
     case.end()
     return case
 

@@ -37,7 +37,8 @@ STATUS_SAMPLE_OPEN = 1 << 6
 IRQ_INDEX_ERROR = 1 << 0
 IRQ_PAGE_SWITCHED = 1 << 1
 IRQ_SAMPLE_SENT = 1 << 2
-IRQ_BITS = IRQ_INDEX_ERROR | IRQ_PAGE_SWITCHED | IRQ_SAMPLE_SENT
+IRQ_OUTPUT_STALL = 1 << 3
+IRQ_BITS = IRQ_INDEX_ERROR | IRQ_PAGE_SWITCHED | IRQ_SAMPLE_SENT | IRQ_OUTPUT_STALL
 
 OKAY = 0
 ERROR = 1
@@ -50,6 +51,12 @@ RECENT_HOST_COMMANDS = 8
 
 # clk_fe cycles that cover the synchronization of RUN into the core
 RUN_SETTLE_CYCLES = 8
+
+# Waiting cycles on the beam port for each OUTPUT_STALL set, the wrap of its count
+OUTPUT_STALL_WAITS = 1024
+
+# clk_bp cycles in one HCLK cycle, for the least time that a beam held through a bus reset waits
+CLK_BP_PER_HCLK = 20.0 / 12.121
 
 
 # Raised where the specification leaves the outcome open, mostly because it
@@ -172,6 +179,31 @@ def form_beams(image, page, sector_real, sector_imaginary, shift):
     return scale(real, shift), scale(imaginary, shift)
 
 
+# Output waiting count
+# Each clock() is one clk_bp edge, given beam_valid and beam_ready as the edge
+# samples them, and tells whether OUTPUT_STALL sets at that edge.
+
+class OutputWait:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.valid_seen = False
+        self.ready_seen = False
+        self.count = 0
+
+    def clock(self, valid, ready):
+        waiting = self.valid_seen and not self.ready_seen
+        stall = waiting and self.count == OUTPUT_STALL_WAITS - 1
+        if not self.valid_seen:
+            self.count = 0
+        elif waiting:
+            self.count = (self.count + 1) % OUTPUT_STALL_WAITS
+        self.valid_seen = bool(valid)
+        self.ready_seen = bool(ready)
+        return stall
+
+
 # Block model
 
 class Sample:
@@ -199,6 +231,8 @@ class SwathModel:
         self.host_commands = 0
         self.waits = 0
         self.reset_guard = None
+        self.output_wait = OutputWait()
+        self.output_held = False
         self.reset_core()
 
     # Core reset and reload
@@ -221,6 +255,8 @@ class SwathModel:
         self.irq_status = 0
         self.irq_enable = 0
         self.samples_sent = 0
+        self.output_wait.reset()
+        self.output_held = False
         self.previous_view = None
         self.dirty = set()
         self.idle_confirmed = False
@@ -239,10 +275,15 @@ class SwathModel:
         self.waits += 1
         self.reset_core()
 
-    def bus_reset(self):
+    def bus_reset(self, cycles=0):
         if self.open:
             raise Indeterminate("bus reset with a sample open")
         self.waits += 1
+
+        # A held beam waits at least as long as the bus reset lasts
+        if self.output_held:
+            self.output_cycles(int(cycles * CLK_BP_PER_HCLK), True, False)
+            self.output_held = None
         self.run = True
         self.run_settled = False
         self.idle_confirmed = False
@@ -434,6 +475,79 @@ class SwathModel:
         self.expected = index + 1
         if index == 63:
             self.close_sample()
+
+    # Beam port holds
+
+    def output_cycles(self, cycles, valid, ready):
+        for _ in range(cycles):
+            if self.output_wait.clock(valid, ready):
+                self.irq_status |= IRQ_OUTPUT_STALL
+                self.dirty.add("irq")
+
+    # The testbench holds beam_ready low from a beam on the port, for `run`
+    # waiting cycles and one transfer, `repeats` times, and then `last` more
+    # waiting cycles. A nonzero `first` replaces `run` in the first repeat. With `keep` the beam stays held for the next command.
+    # Otherwise beam_ready rises and the output drains until beam_valid falls,
+    # which clears the count. It returns OUTPUT_STALL as read at the end.
+    # With `final` the hold starts at the last beam of the case, and
+    # beam_ready stays low while the output empties after the last transfer.
+    def output_hold(self, repeats, run, last, keep=False, clear=False, final=False, first=0):
+        if self.output_held is None and self.irq_status & IRQ_OUTPUT_STALL == 0:
+            raise Indeterminate("hold of unknown length that may not reach a set")
+        if final and (keep or last or not repeats or self.output_held is not False):
+            raise Indeterminate("a hold of the last beam must end with its transfer")
+        if self.output_held is False and not final:
+            self.output_cycles(1, True, True)
+        for number in range(repeats):
+            self.output_cycles(first if number == 0 and first else run, True, False)
+            self.output_cycles(1, True, True)
+        self.output_cycles(last, True, False)
+        if keep:
+            # The check reads IRQ_STATUS while the waiting cycles go on
+            if self.irq_status & IRQ_OUTPUT_STALL == 0 and self.output_wait.count > OUTPUT_STALL_WAITS - 64:
+                raise Indeterminate("read of a held output that may meet a set")
+            self.output_held = True
+            return int(bool(self.irq_status & IRQ_OUTPUT_STALL))
+
+        self.output_held = False
+        if final:
+            self.output_cycles(3, False, False)
+        else:
+            self.output_cycles(1, True, True)
+        self.output_cycles(2, False, True)
+        stalled = int(bool(self.irq_status & IRQ_OUTPUT_STALL))
+        if clear:
+            self.irq_status &= ~IRQ_OUTPUT_STALL
+            self.dirty.add("irq")
+        return stalled
+
+    # The testbench lets every earlier beam leave, then raises beam_ready one
+    # cycle in `period` for the next `samples` samples, reads OUTPUT_STALL
+    # after each and clears it where set. The output queue stays full through
+    # a sample at this pace, so its first beam waits 0 to period - 1 cycles and
+    # each later one period - 1. It returns OUTPUT_STALL as read after every
+    # sample.
+    def output_pace(self, period, samples):
+        if self.output_held is not False or self.irq_status & IRQ_OUTPUT_STALL:
+            raise Indeterminate("a paced bridge needs the bit clear and an empty output")
+        least = (BEAMS - 1) * (period - 1)
+        most = BEAMS * (period - 1)
+        if most < OUTPUT_STALL_WAITS:
+            stalled = 0
+        elif least >= OUTPUT_STALL_WAITS and most < 2 * OUTPUT_STALL_WAITS:
+            stalled = 1
+        else:
+            raise Indeterminate("a paced bridge that may or may not set OUTPUT_STALL in a sample")
+        self.output_wait.reset()
+        return len(self.beams), stalled
+
+    # The testbench sweeps reads and clearing writes of IRQ_STATUS over the
+    # set, and clears OUTPUT_STALL at the end
+    def output_meet(self):
+        if self.output_held or self.irq_status & IRQ_OUTPUT_STALL:
+            raise Indeterminate("OUTPUT_STALL meet sweep needs the bit clear and no beam held")
+        self.output_wait.reset()
+        self.dirty.add("irq")
 
     # Host access
 

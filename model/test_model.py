@@ -18,6 +18,7 @@ import swath_model
 from swath_model import (BEAMS, COEFF_BASE, CORE_STATUS, ERROR, IRQ_ENABLE, IRQ_SAMPLE_SENT, IRQ_STATUS, OKAY,
                          PAGE_SWITCH, RANK_BASE, SAMPLES_SENT, STAVES, STEP_BASE, STATUS_PAGE0_BUSY, SwathModel,
                          Indeterminate, pack_iq, pack_ranks, pack_steps, pack_taps)
+from swath_model import IRQ_OUTPUT_STALL, OutputWait
 
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
 CASES_FOLDER = os.path.join(os.path.dirname(MODEL_FOLDER), "tests", "cases")
@@ -416,7 +417,7 @@ def check_sample_count(model_class):
 
     expect("count before any sample", lambda: model.host_read(SAMPLES_SENT), (OKAY, 0))
     model.host_write(IRQ_ENABLE, 0xFFFFFFFF)
-    expect("enable bits", lambda: model.host_read(IRQ_ENABLE), (OKAY, 7))
+    expect("enable bits", lambda: model.host_read(IRQ_ENABLE), (OKAY, 0xF))
     feed(3)
     expect("count while samples may be in flight", lambda: model.host_read(SAMPLES_SENT), "timing dependent")
     expect("status while samples may be in flight", lambda: model.host_read(IRQ_STATUS), "timing dependent")
@@ -453,6 +454,115 @@ def test_sample_count():
 
 def test_sample_count_check_fails_when_reset_keeps_it():
     assert check_sample_count(KeptCountModel)
+
+
+# Output waiting count and OUTPUT_STALL
+
+def clock_pattern(counter, pattern):
+    sets = []
+    for edge, (valid, ready) in enumerate(pattern):
+        if counter.clock(valid, ready):
+            sets.append(edge)
+    return sets
+
+
+def check_output_wait(counter_class):
+    problems = []
+
+    def expect(what, pattern, expected):
+        sets = clock_pattern(counter_class(), pattern)
+        if sets != expected:
+            problems.append("%s: sets at edges %s, expected %s" % (what, sets, expected))
+
+    # each entry is the port's valid and ready at one clk_bp edge
+    idle = [(0, 1)] * 3
+    expect("1,023 waiting cycles", idle + [(1, 0)] * 1023 + idle, [])
+    expect("1,024 waiting cycles", idle + [(1, 0)] * 1024 + idle, [3 + 1024])
+    expect("a set every 1,024 waiting cycles", idle + [(1, 0)] * 2048 + idle, [3 + 1024, 3 + 2048])
+    expect("a transfer holds the count", idle + [(1, 0)] * 700 + [(1, 1)] + [(1, 0)] * 323 + idle, [])
+    expect("a transfer holds the count to the set", idle + [(1, 0)] * 700 + [(1, 1)] + [(1, 0)] * 324 + idle,
+           [3 + 1025])
+    expect("beam_valid low clears the count", idle + [(1, 0)] * 700 + [(0, 0)] + [(1, 0)] * 1023 + idle, [])
+    bridge = ([(1, 0)] * 999 + [(1, 1)]) * 3
+    expect("a bridge ready one cycle in 1,000", idle + bridge + idle, [3 + 1024 + 1, 3 + 2048 + 2])
+
+    # a core reset clears the count and both port registers
+    counter = counter_class()
+    clock_pattern(counter, idle + [(1, 0)] * 600)
+    counter.reset()
+    sets = clock_pattern(counter, [(1, 0)] * 1023 + idle)
+    if sets:
+        problems.append("the count survived a reset: sets at %s" % sets)
+    return problems
+
+
+class TransferClearsWait(OutputWait):
+    def clock(self, valid, ready):
+        if self.valid_seen and self.ready_seen:
+            self.count = 0
+        return super().clock(valid, ready)
+
+
+def test_output_wait():
+    problems = check_output_wait(OutputWait)
+    assert problems == [], problems
+
+
+def test_output_wait_check_fails_when_a_transfer_clears():
+    assert check_output_wait(TransferClearsWait)
+
+
+def check_output_stall(model_class):
+    problems = []
+    model = model_class(random_image(random.Random(9)), 0x0A06)
+    model.gap(32)
+
+    def expect(what, call, expected):
+        try:
+            outcome = call()
+        except Indeterminate:
+            outcome = "timing dependent"
+        if outcome != expected:
+            problems.append("%s: %s, expected %s" % (what, outcome, expected))
+
+    model.host_write(IRQ_ENABLE, IRQ_OUTPUT_STALL)
+    expect("enable bit 3", lambda: model.host_read(IRQ_ENABLE), (OKAY, IRQ_OUTPUT_STALL))
+    expect("1,023 waiting cycles", lambda: model.output_hold(0, 0, 1023), 0)
+    expect("1,024 waiting cycles", lambda: model.output_hold(0, 0, 1024), 1)
+    expect("status once set", lambda: model.host_read(IRQ_STATUS), (OKAY, IRQ_OUTPUT_STALL))
+    model.host_write(IRQ_STATUS, IRQ_OUTPUT_STALL)
+    expect("status after clearing", lambda: model.host_read(IRQ_STATUS), (OKAY, 0))
+    expect("ready one cycle in 1,000", lambda: model.output_hold(3, 999, 0, clear=True), 1)
+    expect("transfer holds the count", lambda: model.output_hold(1, 700, 323), 0)
+
+    # kept by a bus reset, which the held beam waits through
+    expect("held before a bus reset", lambda: model.output_hold(0, 0, 900, keep=True), 0)
+    model.bus_reset(400)
+    expect("released after the bus reset", lambda: model.output_hold(0, 0, 0), 1)
+    expect("enable after the bus reset", lambda: model.host_read(IRQ_ENABLE), (OKAY, IRQ_OUTPUT_STALL))
+
+    # cleared by a core reset, the count included
+    expect("held before a core reset", lambda: model.output_hold(0, 0, 600, keep=True), 1)
+    model.core_reset()
+    expect("status after core reset", lambda: model.host_read(IRQ_STATUS), (OKAY, 0))
+    expect("enable after core reset", lambda: model.host_read(IRQ_ENABLE), (OKAY, 0))
+    expect("count after core reset", lambda: model.output_hold(0, 0, 1000), 0)
+    return problems
+
+
+class BusResetClearsWait(SwathModel):
+    def bus_reset(self, cycles=0):
+        self.output_wait.reset()
+        super().bus_reset(cycles)
+
+
+def test_output_stall():
+    problems = check_output_stall(SwathModel)
+    assert problems == [], problems
+
+
+def test_output_stall_check_fails_when_bus_reset_clears_the_count():
+    assert check_output_stall(BusResetClearsWait)
 
 
 # Case files

@@ -45,6 +45,8 @@ module ping_sequencer (
   output logic host_acknowledge,
   output logic host_error,
   output logic [31:0] host_read_data,
+  input  logic beam_port_valid,
+  input  logic beam_port_ready,
   output logic core_irq
 );
 
@@ -78,10 +80,15 @@ module ping_sequencer (
   logic [1:0] page_carried;
   logic [1:0] page_busy;
 
-  logic [2:0] irq_status;
-  logic [2:0] irq_enable;
+  logic [3:0] irq_status;
+  logic [3:0] irq_enable;
   logic [15:0] samples_sent;
   logic [15:0] index_errors_seen;
+  logic beam_valid_seen;
+  logic beam_ready_seen;
+  logic [9:0] output_wait;
+  logic output_waiting;
+  logic output_stall;
 
   host_state_t host_state;
   logic request_seen;
@@ -232,8 +239,8 @@ module ping_sequencer (
       3'd2: register_read_data = {20'd0, beam_shift, 4'd0, filter_shift};
       3'd3: register_read_data = {16'd0, index_errors};
       3'd4: register_read_data = {16'd0, ping_count};
-      3'd5: register_read_data = {29'd0, irq_status};
-      3'd6: register_read_data = {29'd0, irq_enable};
+      3'd5: register_read_data = {28'd0, irq_status};
+      3'd6: register_read_data = {28'd0, irq_enable};
       3'd7: register_read_data = {16'd0, samples_sent};
       default: register_read_data = 32'd0;
     endcase
@@ -321,8 +328,8 @@ module ping_sequencer (
       beam_shift <= 4'd0;
       switch_pending <= 1'b0;
       switch_target <= 1'b0;
-      irq_status <= 3'd0;
-      irq_enable <= 3'd0;
+      irq_status <= 4'd0;
+      irq_enable <= 4'd0;
       samples_sent <= 16'd0;
       index_errors_seen <= 16'd0;
       core_irq <= 1'b0;
@@ -345,8 +352,8 @@ module ping_sequencer (
             filter_shift <= host_write_data[3:0];
             beam_shift <= host_write_data[11:8];
           end
-          3'd5: irq_status <= irq_status & ~host_write_data[2:0];
-          3'd6: irq_enable <= host_write_data[2:0];
+          3'd5: irq_status <= irq_status & ~host_write_data[3:0];
+          3'd6: irq_enable <= host_write_data[3:0];
           default: ;
         endcase
       end
@@ -361,8 +368,34 @@ module ping_sequencer (
         irq_status[2] <= 1'b1;
         samples_sent <= samples_sent + 16'd1;
       end
+      if (output_stall) begin
+        irq_status[3] <= 1'b1;
+      end
 
       core_irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Count output waiting cycles
+  // The port signals are registered first. The count holds in a transfer
+  // cycle and clears only while the output is empty, so a bridge that is
+  // slow but never stops still sets OUTPUT_STALL.
+  assign output_waiting = beam_valid_seen & ~beam_ready_seen;
+  assign output_stall = output_waiting & (output_wait == 10'd1023);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_valid_seen <= 1'b0;
+      beam_ready_seen <= 1'b0;
+      output_wait <= 10'd0;
+    end else begin
+      beam_valid_seen <= beam_port_valid;
+      beam_ready_seen <= beam_port_ready;
+      if (!beam_valid_seen) begin
+        output_wait <= 10'd0;
+      end else if (output_waiting) begin
+        output_wait <= output_wait + 10'd1;
+      end
     end
   end
 

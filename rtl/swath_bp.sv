@@ -487,6 +487,8 @@ module swath_bp #(
     .host_acknowledge    (host_acknowledge),
     .host_error          (host_error),
     .host_read_data      (host_read_data),
+    .beam_port_valid     (beam_valid),
+    .beam_port_ready     (beam_ready),
     .core_irq            (core_irq)
   );
 

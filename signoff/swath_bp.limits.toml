@@ -104,3 +104,9 @@ max = 3532
 [[goal]]
 figure = "die_area_um2"
 max = 8511600
+
+# Power on the full-rate workload at tt, macros at their fixed figures above:
+# revision C recovers 8.6 mW of release 2.1's 108.56 mW
+[[goal]]
+figure = "power_mw"
+max = 100.0

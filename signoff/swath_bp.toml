@@ -26,10 +26,8 @@ gds = "$build/swath_bp/final/swath_bp.gds"
 committed = "views/swath_bp.lef"
 built = "$build/swath_bp/handoff/swath_bp.lef"
 
-# Release 2.1 hands over the Liberty files and the spare list of ECO 2's
-# layout, so those of this layout stay in their own folder
 [[rebuilt]]
-committed = "views/release_2.0/swath_bp_*.lib"
+committed = "views/swath_bp_*.lib"
 built = "$build/swath_bp/handoff/swath_bp_*.lib"
 
 [[rebuilt]]
@@ -38,7 +36,7 @@ built = "$build/swath_bp/handoff/swath_bp_pins.txt"
 
 # Spare cells, where the next metal-only ECO starts
 [[rebuilt]]
-committed = "views/release_2.0/swath_bp_spares.txt"
+committed = "views/swath_bp_spares.txt"
 built = "$build/swath_bp/handoff/swath_bp_spares.txt"
 
 # The supplies are fed only at the met5 strap ends that the top reaches (the

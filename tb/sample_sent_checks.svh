@@ -3,7 +3,7 @@
   localparam logic [11:0] IRQ_STATUS = 12'h054;
   localparam logic [11:0] SAMPLES_SENT = 12'h05C;
   localparam logic [31:0] SAMPLE_SENT_BIT = 32'h4;
-  localparam logic [31:0] IRQ_BITS = 32'h7;
+  localparam logic [31:0] IRQ_BITS = 32'hF;
 
   localparam int MEET_EDGES = 4;
   localparam real MEET_MARGIN_NS = 1.5;
@@ -267,8 +267,8 @@
     host_check(SAMPLES_SENT, OKAY, 32'hFFFFFFFF, {16'd0, 16'(samples_sent_seen)}, "SAMPLES_SENT at the end");
     host_read(IRQ_STATUS, response, status);
     host_read(IRQ_ENABLE, response, enable);
-    if (status[31:3] !== '0 || enable[31:3] !== '0)
-      fail($sformatf("IRQ_STATUS %s or IRQ_ENABLE %s has bits beyond [2:0]", hex32(status), hex32(enable)));
+    if (status[31:4] !== '0 || enable[31:4] !== '0)
+      fail($sformatf("IRQ_STATUS %s or IRQ_ENABLE %s has bits beyond [3:0]", hex32(status), hex32(enable)));
     repeat (4) @(posedge HCLK);
     host_check(BUS_STATUS, OKAY, 32'h2, {30'd0, |(status & enable), 1'b0}, "irq against IRQ_STATUS and IRQ_ENABLE");
     $display("bench: SAMPLES_SENT %0d as counted on the beam port, IRQ_STATUS %s, IRQ_ENABLE %s", samples_sent_seen,

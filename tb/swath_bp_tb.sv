@@ -11,9 +11,12 @@ module swath_bp_tb;
   localparam logic [3:0] OP_STAVE = 4'd0;
   localparam logic [3:0] OP_HOST_WRITE = 4'd1;
   localparam logic [3:0] OP_GAP = 4'd2;
+  localparam logic [3:0] OP_OUTPUT_HOLD = 4'd3;
   localparam logic [3:0] OP_BUS_RESET = 4'd4;
   localparam logic [3:0] OP_CORE_RESET = 4'd5;
+  localparam logic [3:0] OP_OUTPUT_MEET = 4'd6;
   localparam logic [3:0] OP_HOST_READ = 4'd7;
+  localparam logic [3:0] OP_OUTPUT_PACE = 4'd8;
   localparam logic [3:0] OP_POLL = 4'd9;
   localparam logic [3:0] OP_END = 4'd15;
 
@@ -928,7 +931,7 @@ module swath_bp_tb;
 
     host_write(CONTROL, 32'd1, OKAY, "RUN after bus reset");
     host_check(CONTROL, OKAY, 32'h1, 32'h1, "RUN after bus reset");
-    host_check(IRQ_ENABLE, OKAY, 32'h3, enables, "IRQ_ENABLE across bus reset");
+    host_check(IRQ_ENABLE, OKAY, 32'hF, enables, "IRQ_ENABLE across bus reset");
     $display("bench: bus reset done and RUN set again at cycle %0d", cycle);
   endtask
 
@@ -965,7 +968,7 @@ module swath_bp_tb;
     addresses = '{CONTROL, SHIFT, IRQ_ENABLE, COEFF_BASE, COEFF_BASE + 12'h400};
     values = '{32'h1, config_image[0][31:0] & 32'h0F0F, 32'h0, coefficient_image[0][31:0],
                coefficient_image[256][31:0]};
-    masks = '{32'h1, 32'h0F0F, 32'h3, 32'hFFFFFFFF, 32'hFFFFFFFF};
+    masks = '{32'h1, 32'h0F0F, 32'hF, 32'hFFFFFFFF, 32'hFFFFFFFF};
 
     // Byte, halfword and misaligned accesses
     for (int target = 0; target < 5; target++) begin
@@ -1170,6 +1173,10 @@ module swath_bp_tb;
       command = script[line][63:0];
       if (!(command[63:60] inside {OP_STAVE, OP_GAP, OP_END}))
         close_sample_checks();
+      if (!(command[63:60] inside {OP_STAVE, OP_GAP}) && pace_running) begin
+        stave_idle();
+        wait (pace_running === 1'b0);
+      end
       case (command[63:60])
         OP_STAVE: begin
           send_stave(command);
@@ -1199,6 +1206,9 @@ module swath_bp_tb;
           stave_idle();
           poll(command, line);
         end
+        OP_OUTPUT_HOLD: output_hold(command, line);
+        OP_OUTPUT_MEET: output_meet(line);
+        OP_OUTPUT_PACE: output_pace(command, line);
         OP_END: begin
           finish_run();
           return;
@@ -1217,7 +1227,7 @@ module swath_bp_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_folder))
       case_folder = test_name;
-    case_folder = {"tests/cases/", case_folder};
+    case_folder = {case_root(`__FILE__), case_folder};
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.121;
     if (!$value$plusargs("seed=%d", seed) || seed == 0)
@@ -1287,5 +1297,6 @@ module swath_bp_tb;
   end
 
 `include "sample_sent_checks.svh"
+`include "output_stall_checks.svh"
 
 endmodule
