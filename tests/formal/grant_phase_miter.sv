@@ -25,7 +25,9 @@ module grant_phase_miter (
   input  logic host_request,
   input  logic host_write,
   input  logic [11:0] host_address,
-  input  logic [31:0] host_write_data
+  input  logic [31:0] host_write_data,
+  input  logic beam_port_valid,
+  input  logic beam_port_ready
 );
 
   logic phase_valid;
@@ -77,7 +79,8 @@ module grant_phase_miter (
     .coeff_p0_address (design_outputs[49:41]), .coeff_p0_write_data (design_outputs[81:50]),
     .coeff_p0_read_data (coeff_p0_read_data), .host_request (host_request), .host_write (host_write),
     .host_address (host_address), .host_write_data (host_write_data), .host_acknowledge (design_outputs[82]),
-    .host_error (design_outputs[83]), .host_read_data (design_outputs[115:84]), .core_irq (design_outputs[116])
+    .host_error (design_outputs[83]), .host_read_data (design_outputs[115:84]), .beam_port_valid (beam_port_valid),
+    .beam_port_ready (beam_port_ready), .core_irq (design_outputs[116])
   );
 
   ping_sequencer_variant u_variant (
@@ -95,7 +98,8 @@ module grant_phase_miter (
     .coeff_p0_address (variant_outputs[49:41]), .coeff_p0_write_data (variant_outputs[81:50]),
     .coeff_p0_read_data (coeff_p0_read_data), .host_request (host_request), .host_write (host_write),
     .host_address (host_address), .host_write_data (host_write_data), .host_acknowledge (variant_outputs[82]),
-    .host_error (variant_outputs[83]), .host_read_data (variant_outputs[115:84]), .core_irq (variant_outputs[116])
+    .host_error (variant_outputs[83]), .host_read_data (variant_outputs[115:84]), .beam_port_valid (beam_port_valid),
+    .beam_port_ready (beam_port_ready), .core_irq (variant_outputs[116])
   );
 
   assign design_outputs[119:117] = '0;
