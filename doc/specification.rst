@@ -1499,14 +1499,14 @@ ECO 2 (release 2.1)
 -------------------
 
 Release 2.1 adds an early warning for the SoC's DMA driver when the DMA bridge makes the beam output wait, long
-before the pipeline backs up into ingest. It is made in metal alone on the routed database of revision B, with
-revision B's spare cells. Revision B's RTL, constraints, flow scripts and configuration stay as they are, so that
-``make final`` still rebuilds that database and ``make signoff`` still signs it off first. The RTL, model and
-testbench change is the patch ``eco/eco2.patch``, which ``make eco-sources`` applies to a copy of the frozen
-sources. The ECO has its own sign-off level, ``swath_bp_eco2``, with the same limits as ``swath_bp``. The new
-bits, their timing and their behavior in resets are given in the interface document. This section is the plan
-of the ECO. The figures that only a layout can give come from the trial layout of run r13, which the stages
-below rebuild exactly.
+before the pipeline backs up into ingest. It was made in metal alone on the routed database of revision B, with
+revision B's spare cells. The RTL, model and testbench change was the patch ``eco/eco2.patch``, applied to a copy
+of revision B's frozen sources, and the ECO had its own sign-off level, ``swath_bp_eco2``, with the same limits as
+``swath_bp``. The new bits, their timing and their behavior in resets are given in the interface document.
+
+Since revision C (release 3.0) the change is part of the RTL, and the patch, the ECO stages and the level
+``swath_bp_eco2`` are no longer in the head. Release 2.1 rebuilds from commit f27df20, where this section is the
+plan of the ECO. The figures that only a layout can give come from the trial layout of run r13.
 
 Logic change
 ~~~~~~~~~~~~
@@ -1859,6 +1859,161 @@ The first trial listed mcon and met1 to met4 as ``layers`` and failed on every r
 names the layers held, not those changed. With li1, via4 and met5 held, the check found 93 li1 changes, each an
 mcon contact of a changed net at a pin, and none on another net. The merged li1 of the two GDS files was equal
 (no polygon of their difference), so those nets are excepted and the li1 comparison stands in for them.
+
+Revision C, power recovery (release 3.0)
+----------------------------------------
+
+Revision C is a new base layout that lowers the block's power on the full-rate workload. Release 2.1 gives
+108.56 mW at tt with the workload running samples back to back (run r14's base, revision B): 42.0 mW are the
+fixed figures of the ten macros, 3.09 mW the macros' Liberty power, and 63.47 mW the logic. The goal of revision
+C is the specification's ``power_mw`` of at most 100.0 on the same workload, so the whole 8.56 mW must come from
+the logic. No other limit changes.
+
+Sources
+~~~~~~~
+
+The ECO 2 patch is folded into ``rtl/``, ``tb/``, ``model/`` and ``tests/``, exactly as it stood, and the RTL
+freeze is lifted for it, because a base that already holds the change can no longer take it as an ECO. The
+testbench of release 2.1 (``tb/`` and the cases of its runs) is held fixed, so every change below passes the same
+bench unchanged and keeps its run list. A check can still be added in a file of its own. The ECO 2 patch, its
+stages and its level leave the head; releases 2.0 and 2.1 rebuild from their commits.
+
+Each RTL change of revision C has the power report as its reason.
+
+Power split of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's table of instances splits the logic's 63.47 mW of run r14's base as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 58
+
+   * - Class
+     - Cells
+     - mW
+     - Cause seen in the flow's logs
+   * - Flip-flops
+     - 7,286
+     - 22.8
+     - About 3.1 uW each, nearly all of it clock-pin power. The workload runs samples back to back, so the lane
+       gates never close. 3,477 are enable flip-flops behind a feedback multiplexer (11.4 mW), clocked in every
+       cycle whether they load or not.
+   * - Clock tree buffers and inverters
+     - 915
+     - 18.4
+     - 280 ``clkbuf_16`` and 215 ``clkinv_16`` among them, over a 3.77 x 2.26 mm L
+   * - Combinational
+     - 29,004
+     - 12.7
+     - After the tree, one endpoint 6 ps inside the 0.2 ns setup margin of the repair started a sizing of all
+       cells together: 16,203 resized (14,826 up, area +1.7%). The route stage's repair sized 1,634 more.
+   * - Data buffers
+     - 7,413
+     - 9.0
+     - The placement's repair inserted 5,870 buffers in 3,866 nets for 2,621 slew and 553 capacitance faults
+   * - Hold buffers, clock gates, spares
+     -
+     - 0.5
+     - 643 hold buffers and 30 clock gates (lanes and macro ports)
+
+Levers
+~~~~~~
+
+The plan's estimate of each lever follows. The analysis of the first revision C layout, made before any power
+change, replaces each estimate with a measured share (see Results below), and the levers are applied largest
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Lever
+     - Estimate (mW)
+     - Basis
+   * - Register clock gates
+     - 4 to 6
+     - About 1,500 flip-flops of the filter lanes load once per 128-cycle job (results) or one cycle in four
+       (samples), and the merger's and sequencer's 549 enable flip-flops load rarely. Each gated flip-flop saves
+       most of its 2.5 to 3 uW of clock-pin power and its share of the leaf wire, less about 17 uW for each gate
+       and its root buffer.
+   * - Buffering at the cause
+     - 2 to 3
+     - 5,870 of the 7,413 data buffers came from one repair at placement. Drivers sized and placed for their
+       loads need fewer.
+   * - Sizing only what fails
+     - 1 to 2
+     - 14,826 cells were sized up to mend one endpoint
+   * - Leaves and hold outside the lanes
+     - 0 to 1
+     - The trunks stay ``clkbuf_16``, since they carry about 2 mm a stage and clk_bp insertion has 0.122 ns of
+       margin at ss
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Enable flip-flops that share an enable and load in a small share of cycles take a clock gate in place of their
+feedback multiplexer. The gates are instantiated in the RTL through the ``clock_gate`` wrapper (``sdlclkp_2``);
+synthesis infers none, and the count of clock gate cells in the netlist must equal the RTL's instances. A gate
+pays for itself only with enough flip-flops behind it, so groups are chosen from the measured duty and size.
+
+* No gate stands behind another. A lane gate and its tree take about 0.37 ns plus 0.8 to 1.3 ns at ss, and a
+  second gate in series (0.48 to 0.58 ns at a lane's load) would move the latest clk_bp ends from 3.378 ns past the
+  3.5 ns limit. A register group inside a lane therefore takes a gate beside the lane's gate, on the lane's branch
+  from the test mux, whose enable is the AND of the lane's enable and the group's. Its output gets a
+  ``clkbuf_16`` root and a tree of its own, built like a lane's, so its registers see the same insertion as
+  their lane.
+* Every gate's test enable is ``scan_en``, so every chain shifts through a gated leaf.
+* Registers on a port path (beam output, AHB, ingest and ``irq``) stay on ungated leaves, since the sign-off
+  holds the clock arrival of port registers to a window about the domain's mean.
+* The spare flip-flops stay on the leaves that the spare plan gives them: an ungated clk_bp leaf, a lane's own
+  gated leaf, or the leaf of their clk_mem, clk_fe or HCLK cluster. A group gate's leaf stops whenever its group
+  is idle, so no spare is placed on it, and the spare list names each spare flip-flop's leaf as gated or ungated.
+* The functional constraints hold no multicycle path, and a gated group adds none. The gate's enable is timed
+  by the clock gating check at the gate, which sees the gate's clock about one tree earlier than the registers.
+
+A gated register loads exactly where the multiplexer loaded it: the gate's latch passes the enable of the cycle
+before each rising edge, which is the value that selected the multiplexer, and the lane gate's enable is already
+high in every cycle in which a lane register loads. The equivalence job and the sign-off's equiv and rtl checks
+compare the gated netlist with the RTL.
+
+Sizing and buffering
+~~~~~~~~~~~~~~~~~~~~
+
+* The repairs change the cells of failing paths only. Each margin is a figure with a reason, taken from the
+  measured difference between the stage's estimate and the routed, extracted timing.
+* Slew and capacitance faults at placement are met first by placing the driver near its loads or by sizing it,
+  and buffer trees are built for real fanout. The repair margins follow from the measured difference between
+  placement estimates and routed parasitics.
+* After routing, a recovery step downsizes cells on paths with ample slack, judged at ss with every uncertainty
+  and the OCV derate in, and any step that costs a limit is taken back.
+* The trunks and the lane trees keep their drive, which clk_bp insertion needs. Leaf buffers outside the lanes
+  are sized to the 150 ps clock slew limit at tt with a measured margin, not beyond it.
+
+Hazards
+~~~~~~~
+
+A gate adds its own delay to the sinks behind it, so gates stand in parallel at the lane gate's depth, and
+insertion, skew within each domain and across every crossing pair, and hold at ff across gated and ungated
+leaves are read on every trial layout, with the sign-off's window on the port registers' clock arrival. A gate
+whose test enable is not ``scan_en`` stops a chain in shift, which the scan enable check and the scan shift
+simulation catch. Downsizing lowers slack and raises slew, so setup at ss, hold at ff and the slew items are read
+after every recovery step.
+
+What stays
+~~~~~~~~~~
+
+Units, LANES = 5, memories, clocks, modes, the constraints' budgets and exceptions, outline, macro places, pin
+placement and pin order, grid, the spare plan (1,623 spares, all unused) and its readiness check, the level name
+``swath_bp`` and every locked limit. The LEF pins and pin order equal release 2.1's, and any change to a port's
+antenna figures is listed. The Liberty views and the spare list are rebuilt.
+
+Service power
+~~~~~~~~~~~~~
+
+Beside the sign-off's figure at the full rate, the project gives the power with the staves at the 12 kHz rate, one
+swath sample every 6,875 clk_bp cycles, where the lanes rest about half the time. The integration notes give it
+for the SoC's power budget.
 
 Fixed names
 -----------
