@@ -88,6 +88,9 @@ def verilator_build(sources, design, build):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", design["bench"]["top"],
                "-Mdir", os.path.join(build, "verilator"), "-o", design["bench"]["top"]]
     command += ["-D" + define for define in CELL_DEFINES] + sources
+
+    # Verilator seeks an include file only in the search path, not beside the file that includes it
+    command += sorted({"-I" + (os.path.dirname(path) or ".") for path in design["bench"]["inc"]})
     print("bench: building with Verilator", flush=True)
     log = os.path.join(build, "verilator_build.log")
     with open(log, "w") as stream:
@@ -140,6 +143,7 @@ def main():
     parser.add_argument("--run", action="append", help="plusargs of one run (default: every run of design.json)")
     parser.add_argument("--lanes", type=int, help="LANES default of the copied RTL")
     parser.add_argument("--swath-bound", type=float, help="largest swath_cycles figure that passes")
+    parser.add_argument("--extra", action="append", default=[], help="check file compiled after the bench's own")
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.design))
@@ -150,7 +154,7 @@ def main():
     os.makedirs(build)
 
     files = lanes_copy(design, arguments.lanes, build) if arguments.lanes else list(design["files"])
-    sources = CELL_MODELS + macro_models(design) + files + design["bench"]["files"]
+    sources = CELL_MODELS + macro_models(design) + files + design["bench"]["files"] + arguments.extra
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         sys.exit("bench: missing sources: %s" % ", ".join(missing))
