@@ -297,6 +297,7 @@ test:
 	python3 scripts/ci_summary.py --report $(OUT)/reports/ci_steps.txt \
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
+	  "stave take check on every bench run=$(MAKE) --no-print-directory stave-take" \
 	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
 	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
