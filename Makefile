@@ -335,6 +335,25 @@ power-sources:
 power-sources-check:
 	python3 scripts/power_sources.py --def $(basename $(FINAL_DB)).def --out $(POWER_SOURCES) --check
 
+# Split of the sign-off power
+# The split reads the power table, activity and report of the sign-off's
+# output folder, SIGNOFF_OUT. The bad-input cases run it on damaged copies
+# of that run, each of which must fail.
+SIGNOFF_OUT ?= build/signoff/swath_bp
+POWER_SPLIT_ARGS = --netlist $(basename $(FINAL_DB)).v --limits signoff/$(DESIGN_NAME).limits.toml \
+  --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(TYPICAL_CORNER).lib
+.PHONY: power-split power-split-bad-inputs
+
+power-split:
+	@mkdir -p $(OUT)/reports/power
+	python3 scripts/power_split.py --signoff $(SIGNOFF_OUT) $(POWER_SPLIT_ARGS) --out $(OUT)/reports/power 2>&1 \
+	  | tee $(OUT)/reports/power/power_split.txt
+
+power-split-bad-inputs:
+	@mkdir -p $(OUT)/reports
+	python3 tests/cases/power_split/run_bad_inputs.py --signoff $(SIGNOFF_OUT) $(POWER_SPLIT_ARGS) \
+	  --out $(OUT)/power_split_bad_inputs 2>&1 | tee $(OUT)/reports/power_split_bad_inputs.txt
+
 # Readiness of the spare cells
 # The database gives each spare's dont_touch flag, and the routed DEF the
 # rest. The bad-input cases run the check on damaged copies of the layout,
@@ -372,6 +391,17 @@ spare-picture: $(OUT)/final/$(DESIGN_NAME)_spares.png
 $(OUT)/final/$(DESIGN_NAME)_spares.png: $(FINAL_DB) flow/spare_picture.tcl
 	DEF=$(basename $(FINAL_DB)).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/spare_picture.tcl
+	@test -s $@
+
+# Faults met by the placement repair
+# Lists each net over the slew or load limit on the stitched placement, with
+# its driver, loads and half perimeter, as the power analysis reads them.
+.PHONY: repair-faults
+repair-faults: $(OUT)/reports/repair_faults.tsv
+
+$(OUT)/reports/repair_faults.tsv: $(STITCH_DB) flow/repair_faults.tcl
+	@mkdir -p $(LOGS) $(@D)
+	IN_DB=$(STITCH_DB) REPORT=$@ $(LAYOUT_ENV) $(LAYOUT) flow/repair_faults.tcl 2>&1 | tee $(LOGS)/repair_faults.log
 	@test -s $@
 
 # Picture of the placed layout
