@@ -5,8 +5,8 @@ module samples_sent_checker (
   input logic rst_n,
   input logic merge_done,
   input logic [15:0] samples_sent,
-  input logic [2:0] irq_status,
-  input logic [2:0] irq_enable,
+  input logic [3:0] irq_status,
+  input logic [3:0] irq_enable,
   input logic core_irq,
   input logic [1:0] host_state,
   input logic request_rise,
@@ -20,8 +20,8 @@ module samples_sent_checker (
   logic [15:0] last_count;
   logic last_done;
   logic last_reset_n;
-  logic [2:0] last_status;
-  logic [2:0] last_enable;
+  logic [3:0] last_status;
+  logic [3:0] last_enable;
   logic last_count_read;
 
   // Keep the previous cycle
