@@ -312,19 +312,26 @@ foreach {clock mux clusters region_spread} {
   set late {}
 
   # Branch to the lane gates
-  # Gates that lie within 200 um of each other share a branch. Where an
-  # engine's gates spread wider, each gets a branch of its own, since a tap
-  # among them cost the lanes a stage.
+  # Gates within 200 um of the first gate of a group share a branch, and the
+  # others start groups of their own, since a tap among gates wider apart
+  # cost the lanes a stage. A group gate stands at the centre of its
+  # registers, which is beside its lane gate for the results, while the
+  # operand gates of all lanes stand together by the history read channel.
   dict for {engine gates} $lane_gates {
-    set xs {}
-    set ys {}
-    foreach gate $gates {
-      lassign [center [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $gate 0]]]]]] x y
-      lappend xs $x
-      lappend ys $y
+    set groups {}
+    while {[llength $gates] > 0} {
+      set gates [lassign $gates first]
+      lassign [center [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $first 0]]]]]] x y
+      set group [list $first]
+      foreach gate $gates {
+        lassign [center [$block findInst [get_full_name [get_cells -of_objects [get_pins [lindex $gate 0]]]]]] gx gy
+        if {abs($gx - $x) + abs($gy - $y) < 200} {
+          lappend group $gate
+        }
+      }
+      set gates [lmap gate $gates {expr {$gate in $group ? [continue] : $gate}}]
+      lappend groups $group
     }
-    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set groups [expr {$spread > 200 ? [lmap gate $gates {list $gate}] : [list $gates]}]
     set index 0
     foreach group $groups {
       set trunk [branch ${clock}_[regsub {^u_} $engine {}]_$index [get_pins [lmap gate $group {lindex $gate 0}]] $root_xy]

@@ -36,8 +36,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers behind a gate
+# A lane's group gates stop whenever their group is idle, so spare
+# flip-flops never take their leaves. Their registers count as the lane's,
+# and a spare in the lane field takes the lane gate's leaf.
+proc lane_of {inst} {
+  if {![regexp {^(.*?lanes?\\?\[[0-9]+\\?\])} [$inst getName] - lane]} {
+    return [$inst getName]
+  }
+  return $lane
+}
+
+proc write_registers {objects clock gate gclk} {
+  foreach load [$gclk getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [regexp {__s?df} [[[$load getInst] getMaster] getName]]} {
+      lassign [box_um [[$load getInst] getBBox]] x0 y0 x1 y1
+      puts $objects "register $clock $gate [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]"
+    }
+  }
+}
+
 set gate_nets {}
 set root_nets {}
+set lane_gates {}
+set group_gates {}
 foreach {clock mux} {clk_bp u_bp_mux clk_mem u_mem_mux clk_fe u_fe_mux HCLK u_hclk_mux} {
   set mux_inst [$block findInst u_clock_reset.$mux.u_cell]
   if {$mux_inst eq "NULL"} {
@@ -52,19 +74,28 @@ foreach {clock mux} {clk_bp u_bp_mux clk_mem u_mem_mux clk_fe u_fe_mux HCLK u_hc
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match *__sdlclkp_* $master]} {
+      if {[string match *_group_gate.* [$inst getName]]} {
+        dict lappend group_gates [lane_of $inst] [list $inst $clock]
+        continue
+      }
       set gclk [[$inst findITerm GCLK] getNet]
       set gate [llength $gate_nets]
       lappend gate_nets $gclk
-      foreach load [$gclk getITerms] {
-        if {[[$load getMTerm] getName] eq "CLK" && [regexp {__s?df} [[[$load getInst] getMaster] getName]]} {
-          lassign [box_um [[$load getInst] getBBox]] x0 y0 x1 y1
-          puts $objects "register $clock $gate [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]"
-        }
-      }
+      dict set lane_gates [lane_of $inst] $gate
+      write_registers $objects $clock $gate $gclk
     } elseif {[regexp {__s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lassign [box_um [$inst getBBox]] x0 y0 x1 y1
       puts $objects "register $clock root [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]"
     }
+  }
+}
+dict for {lane gates} $group_gates {
+  if {![dict exists $lane_gates $lane]} {
+    error "spares: group gates of $lane have no lane gate"
+  }
+  foreach gate $gates {
+    lassign $gate inst clock
+    write_registers $objects $clock [dict get $lane_gates $lane] [[$inst findITerm GCLK] getNet]
   }
 }
 lassign [box_um [[$block findInst u_clock_reset.u_bp_mux.u_cell] getBBox]] x0 y0 x1 y1

@@ -14,6 +14,7 @@ module beam_lane (
 );
 
   logic lane_clk;
+  logic result_clk;
   logic signed [7:0] weight_i;
   logic signed [7:0] weight_q;
   logic signed [15:0] operand_i;
@@ -33,6 +34,16 @@ module beam_lane (
     .enable      (enable),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
+  );
+
+  // Gate the result registers
+  // They load once per round, so their gate stands beside the lane's gate on
+  // the same clock and takes the lane's enable with the result load.
+  clock_gate u_result_group_gate (
+    .clk         (clk),
+    .enable      (enable & result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   // Generate the weight
@@ -71,11 +82,9 @@ module beam_lane (
   end
 
   // Hold the result for unloading
-  always_ff @(posedge lane_clk) begin
-    if (result_load) begin
-      result_i <= accumulator_i;
-      result_q <= accumulator_q;
-    end
+  always_ff @(posedge result_clk) begin
+    result_i <= accumulator_i;
+    result_q <= accumulator_q;
   end
 
 endmodule

@@ -2,13 +2,13 @@
 
 module filter_lane (
   input  logic clk,
-  input  logic sample_load,
+  input  logic sample_clk,
+  input  logic operand_clk,
+  input  logic result_clk,
   input  logic [31:0] sample,
-  input  logic operand_load,
   input  logic [15:0] tap,
   input  logic first_tap,
   input  logic [14:0] rounding_offset,
-  input  logic capture,
   output logic [29:0] result_real [4],
   output logic [29:0] result_imag [4]
 );
@@ -30,14 +30,18 @@ module filter_lane (
   logic signed [29:0] head_imag;
 
   // Stage the history sample
+  // The sample and operand clocks pulse only in the cycles that load them,
+  // one in four, so these registers need no hold multiplexer.
+  always_ff @(posedge sample_clk) begin
+    next_sample <= sample;
+  end
+
+  always_ff @(posedge operand_clk) begin
+    sample_real <= next_sample[31:16];
+    sample_imag <= next_sample[15:0];
+  end
+
   always_ff @(posedge clk) begin
-    if (sample_load) begin
-      next_sample <= sample;
-    end
-    if (operand_load) begin
-      sample_real <= next_sample[31:16];
-      sample_imag <= next_sample[15:0];
-    end
     tap_real <= tap[15:8];
     tap_imag <= tap[7:0];
   end
@@ -74,12 +78,11 @@ module filter_lane (
   end
 
   // Hold the finished round
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int index = 0; index < 4; index++) begin
-        result_real[index] <= accumulator_real[index];
-        result_imag[index] <= accumulator_imag[index];
-      end
+  // The result clock pulses once per round, at the capture.
+  always_ff @(posedge result_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      result_real[index] <= accumulator_real[index];
+      result_imag[index] <= accumulator_imag[index];
     end
   end
 

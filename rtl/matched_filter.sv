@@ -87,6 +87,7 @@ module matched_filter #(
   logic [LANES-1:0] lane_clock;
   logic [31:0] lane_sample [LANES];
   logic [LANES-1:0] lane_sample_load;
+  logic operand_load;
   logic [29:0] lane_result_real [LANES][4];
   logic [29:0] lane_result_imag [LANES][4];
   logic [29:0] selected_real [4];
@@ -352,7 +353,17 @@ module matched_filter #(
     end
   end
 
+  // Gate the register groups of each lane
+  // A group's gate stands beside the lane's gate on the same clock, never
+  // behind it, and takes the lane's enable with the group's load. Lanes 0 to
+  // 3 load the next sample in the operand's cycle, so one gate serves both.
+  assign operand_load = busy & (sector == 2'd1);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic sample_clock;
+    logic operand_clock;
+    logic result_clock;
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (lane_enable[lane]),
@@ -360,15 +371,40 @@ module matched_filter #(
       .gated_clk   (lane_clock[lane])
     );
 
+    clock_gate u_operand_group_gate (
+      .clk         (clk),
+      .enable      (lane_enable[lane] & operand_load),
+      .test_enable (scan_en),
+      .gated_clk   (operand_clock)
+    );
+
+    clock_gate u_result_group_gate (
+      .clk         (clk),
+      .enable      (lane_enable[lane] & capture),
+      .test_enable (scan_en),
+      .gated_clk   (result_clock)
+    );
+
+    if (lane < 4) begin : g_shared
+      assign sample_clock = operand_clock;
+    end else begin : g_own
+      clock_gate u_sample_group_gate (
+        .clk         (clk),
+        .enable      (lane_enable[lane] & lane_sample_load[lane]),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clock)
+      );
+    end
+
     filter_lane u_lane (
       .clk             (lane_clock[lane]),
-      .sample_load     (lane_sample_load[lane]),
+      .sample_clk      (sample_clock),
+      .operand_clk     (operand_clock),
+      .result_clk      (result_clock),
       .sample          (lane_sample[lane]),
-      .operand_load    (busy & (sector == 2'd1)),
       .tap             (tap_half),
       .first_tap       (first_sum),
       .rounding_offset (rounding_offset),
-      .capture         (capture),
       .result_real     (lane_result_real[lane]),
       .result_imag     (lane_result_imag[lane])
     );
