@@ -517,11 +517,15 @@ assign_ndr -ndr clock_port -net [get_full_name [get_nets -of_objects [get_pins u
 assign_ndr -ndr clock_port -net [get_full_name [get_nets -of_objects [get_ports clk_bp]]]
 
 # Repair timing at both corners
-# Setup is repaired at the slow corner and hold at both, each with a margin
-# for the wires still to come.
+# Setup is repaired at the slow corner and hold at both. Setup repair
+# changes the cells of failing paths alone: sizing every cell for a few
+# endpoints cost revision B 16,203 resized cells. The placement estimate
+# read 0.34 ns under the extracted slack of the same paths (run r15), so
+# no setup margin is kept here. Hold keeps a margin for the wires still to
+# come.
 estimate_parasitics -placement
 puts "cts: repairing setup"
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0 -few_cells
 puts "cts: repairing hold"
 repair_timing -hold -hold_margin 0.1
 

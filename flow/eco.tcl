@@ -148,7 +148,14 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.4
+repair_timing -setup -setup_margin 0.4 -few_cells
+repair_timing -hold -hold_margin 0.05
+
+# Recover power on paths with slack to spare
+# Cells on paths with slack at ss are sized down until 0.1 ns is left, which
+# covers the rerouting of their nets, and hold is repaired again behind it.
+puts "eco: recovering power"
+repair_timing -recover_power 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

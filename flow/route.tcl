@@ -144,7 +144,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "route: repairing timing on the global routes"
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0 -few_cells
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
@@ -212,7 +212,7 @@ foreach round {1 2} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin 0.4
+  repair_timing -setup -setup_margin 0.4 -few_cells
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   global_route -end_incremental
