@@ -390,13 +390,15 @@ foreach {clock mux clusters region_spread} {
 
 # Build the trees behind the trunks and the lane gates
 # HCLK is not related to the others and keeps a plain tree from its root.
-# A slew aim of 0.15 ns at ss keeps the clock pins under the 150 ps limit at
-# tt, where 0.25 ns left 53 pins over, and it also gave the filter lanes,
-# whose registers spread over 0.7 mm, shallower and faster trees than the
-# default aim.
+# A slew aim of 0.2 ns at ss keeps the clock pins under the 150 ps limit at
+# tt (135.6 ps at worst in run r16), where 0.25 ns left 53 pins over. With
+# the group gates the filter lanes' trees are split, and at 0.15 ns one lane
+# tree of five levels over 2 mm of half perimeter came to 3.75 ns at ss. The
+# wider aim gave shallower trees, the latest clk_bp end at 3.45 ns, and 556
+# tree cells in place of 841.
 lappend built_nets [get_name [get_nets -of_objects [get_pins u_clock_reset.u_hclk_mux.u_cell/X]]]
 puts "cts: building the trees on [llength $built_nets] nets"
-clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2 -max_slew 0.15
+clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2 -max_slew 0.2
 detailed_placement
 
 # Buffer clock nets left without a tree
