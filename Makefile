@@ -275,6 +275,14 @@ floorplan-check: $(STITCH_DB)
 grant-proof:
 	sh tests/formal/grant_phase.sh $(OUT)/formal/grant_phase
 
+# Proof of the lane gates
+# The lanes clock their register groups through gates where release 2.1
+# loaded them through multiplexers, so each gated lane is proved equal to
+# release 2.1's lane in every cycle.
+.PHONY: gate-proof
+gate-proof:
+	sh tests/formal/lane_gates.sh $(OUT)/formal/lane_gates
+
 # Proof of the sample count
 # No bench run sends the 65,536 swath samples after which SAMPLES_SENT wraps,
 # so the count's upper bits and its wrap are proved, and the proof must fail
@@ -298,7 +306,9 @@ test:
 	  "model self-tests=$(MAKE) --no-print-directory model-test" \
 	  "sign-off of the sources ($(SIGNOFF_CI_ONLY))=$(MAKE) --no-print-directory signoff-bench" \
 	  "stave take check on every bench run=$(MAKE) --no-print-directory stave-take" \
+	  "gate enable check on every bench run=$(MAKE) --no-print-directory gate-enables" \
 	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
+	  "proof of the lane gates=$(MAKE) --no-print-directory gate-proof" \
 	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
