@@ -133,6 +133,37 @@ foreach place $pin_places {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
 
+# Hold the bus registers along the AHB pins
+# The AHB pins run along the south edge below the coefficient macro and east
+# of it. Left free, the bus side's read data registers stood beside the
+# sequencer above the macro, and their 32 nets to the HRDATA drivers turned
+# round the macro's northeast corner, where the global route before the tree
+# overflowed the east channel.
+set ahb_x0 [ord::microns_to_dbu 1e9]
+set ahb_x1 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^H(ADDR|WDATA|RDATA|SEL|TRANS|WRITE|SIZE|READY|READYOUT|RESP|CLK|RESETn)\M} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set ahb_x0 [expr {min($ahb_x0, [$box xMin])}]
+    set ahb_x1 [expr {max($ahb_x1, [$box xMax])}]
+  }
+}
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block ahb_regs]
+odb::dbBox_create $region $ahb_x0 [$core yMin] $ahb_x1 [expr {[$coefficients yMin] - [ord::microns_to_dbu 25]}]
+set group [odb::dbGroup_create $region ahb_regs]
+set bus_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "u_ahb_regs.*" [$inst getName]]} {
+    $group addInst $inst
+    incr bus_cells
+  }
+}
+if {$bus_cells == 0} {
+  error "floorplan: no bus register cells found"
+}
+puts "floorplan: $bus_cells bus register cells held along the AHB pins"
+
 # Insert well taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
 
