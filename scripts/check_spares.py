@@ -509,7 +509,7 @@ class Layout:
                 master = self.components[instance][0]
                 through = floorplan.PASS_THROUGH.match(master) and pin == "A"
                 latch = floorplan.LOCKUP.match(master) and pin == "D"
-                inverter = floorplan.INVERTER.match(master) and pin == "A"
+                inverter = (floorplan.INVERTER.match(master) or BUFINV.match(master)) and pin == "A"
                 if through or latch or inverter:
                     out = (self.pin_net.get((instance, "X")) or self.pin_net.get((instance, "Q"))
                            or self.pin_net.get((instance, "Y")))

@@ -9,8 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_spares import (FLOP_CELL, TIE_CELL, Layout, flop_clock, natural_key, plain, read_cell_map,  # noqa: E402
                           spare_cells)
 
-COLUMNS = ("instance", "cell", "x_um", "y_um", "orient", "clock_leaf", "domain", "chain", "position", "tie_net")
-ECO_COLUMNS = ("leaf", "used")
+COLUMNS = ("instance", "cell", "x_um", "y_um", "orient", "clock_leaf", "domain", "chain", "position", "tie_net", "leaf")
+ECO_COLUMNS = ("used",)
 
 
 def main():
@@ -71,8 +71,9 @@ def main():
             inputs = sorted({plain(net) for net in spare_pins.get(name, [])
                              if layout.driver.get(net, (None, None))[1] in ("LO", "HI")})
             row += ["-", "-", "-", "-", ",".join(inputs) or "-"]
+        row.append(gated)
         if args.used:
-            row += [gated, "_".join(used[name]["function"].split()) if name in used else "-"]
+            row.append("_".join(used[name]["function"].split()) if name in used else "-")
         rows.append(row)
 
     # Write the list
@@ -81,11 +82,12 @@ def main():
     lines = ["# Spare cells of swath_bp",
              "# Written by scripts/spare_list.py from the final layout. Do not edit by hand.",
              "# Places are the lower left corners in um, with the orientation as placed. Chain positions count",
-             "# the flops from the chain's scan_in port, starting at 0."]
+             "# the flops from the chain's scan_in port, starting at 0. The leaf column says whether a flop's",
+             "# clock leaf is behind a clock gate, which for a spare is always its lane's gate (gated), or not",
+             "# (ungated)."]
     if args.used:
         lines += ["# The used column gives what each spare does in the ECO, from its cell map, with '_' for spaces,",
-                  "# and '-' for a spare that is still unused. The leaf column says whether a flop's clock leaf is",
-                  "# behind a clock gate (gated) or not (ungated). A used gate's tie_net lists the tie nets that its",
+                  "# and '-' for a spare that is still unused. A used gate's tie_net lists the tie nets that its",
                   "# free inputs are still on.",
                   f"# Cell map: {args.used}"]
     lines += ["# " + "  ".join(column.ljust(widths[i]) for i, column in enumerate(columns)).rstrip()]
