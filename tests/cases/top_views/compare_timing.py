@@ -155,16 +155,24 @@ def main():
                 if bad:
                     failures.append(f"{corner} {group} {check}")
 
-        # Report the slack with the front-end registers
+        # Judge the slack with the front-end registers
+        # The stand-in front end keeps the budget's minimum with delay cells of
+        # its own, so its setup and hold slack must not be negative.
         for group, title in FRONT_END:
             for check in ("setup", "hold"):
-                values = [value[0] for key, value in top["slack"].items()
-                          if key[0] == group and key[2] == check and value is not None]
-                if not values:
-                    say(f"  front end, {title}: no {check} path")
+                values = {key[1]: value and value[0] for key, value in top["slack"].items()
+                          if key[0] == group and key[2] == check}
+                untimed = sorted(name for name, slack in values.items() if slack is None)
+                if not values or untimed:
+                    say(f"  front end, {title}: no {check} path{' on ' + ', '.join(untimed[:5]) if untimed else ''}")
                     failures.append(f"{corner} {group} {check} missing")
                     continue
-                say(f"  front end, {title:21s} {check:5s} {len(values):4d} {min(values):8.3f}")
+                negative = sorted((slack, name) for name, slack in values.items() if slack < 0.0)
+                say(f"  front end, {title:21s} {check:5s} {len(values):4d} {min(values.values()):8.3f}"
+                    f"{'  ok' if not negative else '  NEGATIVE: '}"
+                    f"{', '.join(f'{name} {slack:.3f} ns' for slack, name in negative[:5])}")
+                if negative:
+                    failures.append(f"{corner} front end {group} {check} negative")
 
     say()
     if failures:

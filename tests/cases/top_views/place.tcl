@@ -14,6 +14,8 @@ set macro [$block findInst u_swath_bp]
 # A cell goes above the pin on the net that it drives, in the lowest two band
 # rows by turns, as the pins are closer than a register and its tap allow,
 # or else above the pin that it reads on a data input, in the third row.
+# A cell further down a delay chain goes above the pin at the chain's head,
+# in the fourth row and in chain order.
 set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
 set wanted_x {}
 foreach inst [$block getInsts] {
@@ -35,13 +37,43 @@ foreach inst [$block getInsts] {
       }
     }
   }
+
+  # Follow a chain back to its head
+  set source $inst
+  set depth 0
+  while {$target eq "" && $depth < 8} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $macro} {
+          set target [list $other CHAIN]
+        } elseif {[$other getIoType] eq "OUTPUT"} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$target ne "" || $driver eq ""} {
+      break
+    }
+    set source $driver
+    incr depth
+  }
   if {$target eq ""} {
     error "top_views: [$inst getName] is wired to no block pin"
   }
+
+  # Centre the cell on the pin
+  # The cells of a chain start at the pin's centre instead, so that they share
+  # one wanted place and the stable sort below keeps them in chain order.
   lassign $target pin direction
   set pin_box [$pin getBBox]
-  dict lappend wanted_x $direction [list $inst [expr {([$pin_box xMin] + [$pin_box xMax] \
-    - [[$inst getMaster] getWidth]) / 2}]]
+  set width [expr {$direction eq "CHAIN" ? 0 : [[$inst getMaster] getWidth]}]
+  dict lappend wanted_x $direction [list $inst [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}] $depth]
 }
 set row_cells {}
 set turn 0
@@ -50,6 +82,9 @@ foreach cell [lsort -integer -index 1 [dict get $wanted_x OUTPUT]] {
   incr turn
 }
 dict set row_cells 2 [dict get $wanted_x INPUT]
+if {[dict exists $wanted_x CHAIN]} {
+  dict set row_cells 3 [lsort -integer -index 2 [dict get $wanted_x CHAIN]]
+}
 
 # Pack each row from the west
 # The placer takes the block's whole bounding box, notch included, as taken,

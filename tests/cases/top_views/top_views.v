@@ -10,6 +10,7 @@ module top_views (
 );
 
   wire clk_fe_out, fe_clock, fe_wrap;
+  wire [3:0] fe_launch_delay, ready_delay;
   wire stave_valid, stave_period, stave_ready;
   wire [5:0] stave_index;
   wire [31:0] stave_data;
@@ -25,8 +26,15 @@ module top_views (
     .stave_index(stave_index), .stave_period(stave_period)
   );
 
-  // Front-end clock buffer at the clk_fe_out pin
-  sky130_fd_sc_hd__clkbuf_16 u_fe_clock (.A(clk_fe_out), .X(fe_clock));
+  // Front-end launch clock
+  // Four delay cells ahead of the clock buffer hold every ingest launch at
+  // least 1.0 ns after the clk_fe_out pin edge at ff, the budget's minimum,
+  // with one chain instead of one on each of the 40 data nets.
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_launch_delay_0 (.A(clk_fe_out), .X(fe_launch_delay[0]));
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_launch_delay_1 (.A(fe_launch_delay[0]), .X(fe_launch_delay[1]));
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_launch_delay_2 (.A(fe_launch_delay[1]), .X(fe_launch_delay[2]));
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_launch_delay_3 (.A(fe_launch_delay[2]), .X(fe_launch_delay[3]));
+  sky130_fd_sc_hd__clkbuf_16 u_fe_clock (.A(fe_launch_delay[3]), .X(fe_clock));
 
   // Twisted-ring counter on the ingest inputs
   sky130_fd_sc_hd__inv_1 u_fe_wrap (.A(stave_data[31]), .Y(fe_wrap));
@@ -73,7 +81,12 @@ module top_views (
 
   // Capture of stave_ready
   // The register takes its clock straight from the pin, since any front-end
-  // clock insertion counts fully against the hold of stave_ready.
-  sky130_fd_sc_hd__dfxtp_1 u_fe_ready (.CLK(clk_fe_out), .D(stave_ready), .Q(ready_seen));
+  // clock insertion counts fully against the hold of stave_ready. Four delay
+  // cells on the data give it the budget's 1.0 ns minimum at ff.
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_ready_delay_0 (.A(stave_ready), .X(ready_delay[0]));
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_ready_delay_1 (.A(ready_delay[0]), .X(ready_delay[1]));
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_ready_delay_2 (.A(ready_delay[1]), .X(ready_delay[2]));
+  sky130_fd_sc_hd__dlygate4sd3_1 u_fe_ready_delay_3 (.A(ready_delay[2]), .X(ready_delay[3]));
+  sky130_fd_sc_hd__dfxtp_1 u_fe_ready (.CLK(clk_fe_out), .D(ready_delay[3]), .Q(ready_seen));
 
 endmodule
