@@ -372,11 +372,23 @@ foreach {clock mux clusters region_spread} {
   # which set the pace for every pad. A clk_bp group of 147 registers over
   # 2.0 mm in revision B likewise became the latest clk_bp end, at 3.62 ns
   # once routed.
+  # A trunk buffer stands at the root end of its stage, so a long branch gets
+  # one more clkbuf_16 at the centroid of its registers, from which the tree
+  # builder starts. Without it, at a slew aim of 0.2 ns the builder hung its
+  # leaf buffers straight on a 1.3 mm trunk spread over 0.6 mm, and their
+  # inputs reached 0.54 ns at ss once routed.
   set index 0
   foreach group [cluster_within [dict keys $registers] $clusters $region_spread] {
     set pins [concat {*}[lmap inst $group {dict get $registers $inst}]]
     set trunk [branch ${clock}_region_$index [get_pins $pins] $root_xy]
     lappend [expr {[lindex $trunk 3] > $early_length && $clock ne "clk_bp" ? "early" : "late"}] [lindex $trunk 2]
+    if {[lindex $trunk 3] > $trunk_pitch / 4} {
+      set point [clear_of_macros {*}[centroid $group]]
+      set end [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $pins] -location $point \
+        -buffer_name ${clock}_region_${index}_end -net_name ${clock}_region_${index}_end]
+      lappend placed_by_hand $end
+      set trunk [lreplace $trunk 0 1 $end [get_name [get_nets -of_objects [get_pins [get_name $end]/X]]]]
+    }
     lappend built_nets [lindex $trunk 1]
     lappend ends $clock [get_name [lindex $trunk 0]]/A $pins register
     incr index
