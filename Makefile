@@ -359,6 +359,19 @@ power-split:
 	python3 scripts/power_split.py --signoff $(SIGNOFF_OUT) $(POWER_SPLIT_ARGS) --out $(OUT)/reports/power 2>&1 \
 	  | tee $(OUT)/reports/power/power_split.txt
 
+# Power at the stave rate
+# The sign-off's power check runs the workload test on the service_rate case,
+# one swath sample every 6,875 clk_bp cycles, in an output folder of its own,
+# and the split reads it.
+SERVICE_POWER_OUT := $(OUT)/service_power
+.PHONY: service-power
+service-power: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -D power_case=service_rate --only power \
+	  --out $(SERVICE_POWER_OUT)
+	@mkdir -p $(OUT)/reports/service_power
+	python3 scripts/power_split.py --signoff $(SERVICE_POWER_OUT) $(POWER_SPLIT_ARGS) \
+	  --out $(OUT)/reports/service_power 2>&1 | tee $(OUT)/reports/service_power/power_split.txt
+
 power-split-bad-inputs:
 	@mkdir -p $(OUT)/reports
 	python3 tests/cases/power_split/run_bad_inputs.py --signoff $(SIGNOFF_OUT) $(POWER_SPLIT_ARGS) \

@@ -256,6 +256,28 @@ def workload():
     return case
 
 
+# Stave input at the 12 kHz stave rate
+# One swath sample every 6,875 clk_bp cycles is 1,718.75 clk_fe cycles, of
+# which the 64 staves take 64, so the gaps after the samples run 1,655, 1,655,
+# 1,655 and 1,654 clk_fe cycles in turn. The project's service power figure
+# runs this case in place of the workload's.
+SERVICE_PERIOD_FE = 6875 / 4
+
+
+def service_rate():
+    case = Case("service_rate", 1011)
+    position = 0
+    for _ in range(5):
+        case.source.new_ping()
+        for sample in range(2):
+            case.sample(period=sample == 0)
+            gap = round(SERVICE_PERIOD_FE * (position + 1)) - round(SERVICE_PERIOD_FE * position) - STAVES
+            case.gap(gap)
+            position += 1
+    case.end()
+    return case
+
+
 def backpressure():
     case = Case("backpressure", 1002)
     case.ping(4)
@@ -671,6 +693,7 @@ CASES = {
     "coeff_in_reset": coeff_in_reset,
     "clock_pulses": clock_pulses,
     "bus_errors": bus_errors,
+    "service_rate": service_rate,
 }
 
 

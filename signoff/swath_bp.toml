@@ -3,8 +3,11 @@
 include = ["signoff/swath_bp.limits.toml", "signoff/swath_bp.sources.toml"]
 design = "design.json"
 
+# power_case names the case folder of the power run: make service-power
+# sets it to service_rate for the power at the stave rate
 [vars]
 build = "build"
+power_case = "workload"
 
 # The run-time copies of the SRAM LEFs give each input pin an antenna gate
 # area, which the kit's LEF lacks, so that the antenna check covers them
@@ -43,7 +46,7 @@ built = "$build/swath_bp/handoff/swath_bp_spares.txt"
 # west and east edges, and the east edge alone for the arm), listed in the
 # included sources file that make power-sources writes from the final DEF
 [power]
-workload = "test=workload"
+workload = "test=workload +case=$power_case"
 
 [[mode]]
 name = "func"
