@@ -413,6 +413,74 @@ puts "cts: building the trees on [llength $built_nets] nets"
 clock_tree_synthesis -clk_nets $built_nets -max_skew 0.2 -max_slew 0.2
 detailed_placement
 
+# Hang each spare flip-flop on the leaf of its nearest register
+# The tree builder may make a leaf of spare flip-flops alone, or join one to a
+# leaf whose registers stand 250 um away, where the next ECO's logic could
+# not reach. A spare whose leaf has no other register within 125 um moves to
+# the leaf of the nearest register behind the same gate or test mux.
+proc tree_top {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clkbuf|clkinv|buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set leaf_registers {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {__(s?df)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    dict lappend leaf_registers [tree_top $net] [list $inst $net]
+  }
+}
+set moved_spares 0
+foreach spare $spare_flops {
+  set clk [$spare findITerm CLK]
+  set net [$clk getNet]
+  lassign [center $spare] sx sy
+  set nearest_on_leaf 1e9
+  set nearest 1e9
+  set target ""
+  set top [tree_top $net]
+  if {![dict exists $leaf_registers $top]} {
+    error "cts: [$spare getName] hangs on a tree with no register"
+  }
+  foreach entry [dict get $leaf_registers $top] {
+    lassign $entry inst register_net
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$register_net eq $net} {
+      set nearest_on_leaf [expr {min($nearest_on_leaf, $distance)}]
+    }
+    if {$distance < $nearest} {
+      set nearest $distance
+      set target $register_net
+    }
+  }
+  if {$nearest_on_leaf > 125 && $target ne ""} {
+    $clk disconnect
+    $clk connect $target
+    incr moved_spares
+    puts [format "cts: %s moved to the leaf of a register %.0f um away" [$spare getName] $nearest]
+  }
+}
+puts "cts: $moved_spares spare flip-flops moved to their nearest register's leaf"
+
 # Buffer clock nets left without a tree
 # A register whose clock pin hangs straight on a port, mux or divider gets a
 # buffer on that net, as the builder leaves clocks of ten registers or fewer
