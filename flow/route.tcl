@@ -104,6 +104,29 @@ set_mode func
 # logic.
 buffer_ports -inputs -outputs
 
+# Keep one buffer on each data input
+# The hold repair after the tree may hang a delay cell on an input's net
+# beside the repair's buffer, which buffer_ports then passes by: on
+# beam_ready one stood 260 um from the pin, and the abstract gave the pin
+# two gates and 79 um2 of met4. A buffer at the pin takes all such loads.
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk_bp HCLK scan_clk}} {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $loads] > 1} {
+    set box [$bterm getBBox]
+    set point [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets -of_objects $port] -location $point \
+      -buffer_name ${name}_pin_buffer -net_name ${name}_pin
+    puts "route: [get_full_name $port] had [llength $loads] loads, now one buffer at its pin"
+  }
+}
+
 # Drive clk_fe_out through clock buffers
 # The forwarded clock runs about 1.9 mm from its root buffer to the notch
 # edge. Its port buffer becomes a clock buffer, and a repeater halfway keeps
