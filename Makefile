@@ -377,6 +377,16 @@ power-split-bad-inputs:
 	python3 tests/cases/power_split/run_bad_inputs.py --signoff $(SIGNOFF_OUT) $(POWER_SPLIT_ARGS) \
 	  --out $(OUT)/power_split_bad_inputs 2>&1 | tee $(OUT)/reports/power_split_bad_inputs.txt
 
+# Pins of the hand-off abstract against a released one
+# RELEASED_LEF names the released abstract. The pin order and shapes must be
+# equal, and each pin whose antenna figures changed is listed.
+RELEASED_LEF ?= views/$(DESIGN_NAME).lef
+.PHONY: lef-pin-changes
+lef-pin-changes:
+	@mkdir -p $(OUT)/reports
+	python3 scripts/lef_pin_changes.py --released $(RELEASED_LEF) --built $(OUT)/handoff/$(DESIGN_NAME).lef \
+	  --out $(OUT)/reports/lef_pin_changes.txt
+
 # Readiness of the spare cells
 # The database gives each spare's dont_touch flag, and the routed DEF the
 # rest. The bad-input cases run the check on damaged copies of the layout,
