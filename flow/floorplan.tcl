@@ -148,9 +148,13 @@ foreach bterm [$block getBTerms] {
     set ahb_x1 [expr {max($ahb_x1, [$box xMax])}]
   }
 }
+# The region leaves the 25 um of rows along the edge to the port buffers,
+# which must stand at their pins: held out of the region, they had stood 187
+# um north of them, and the abstract gave those pins antenna ratios up to 360.
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block ahb_regs]
-odb::dbBox_create $region $ahb_x0 [$core yMin] $ahb_x1 [expr {[$coefficients yMin] - [ord::microns_to_dbu 25]}]
+odb::dbBox_create $region $ahb_x0 [expr {[$core yMin] + [ord::microns_to_dbu 25]}] $ahb_x1 \
+  [expr {[$coefficients yMin] - [ord::microns_to_dbu 25]}]
 set group [odb::dbGroup_create $region ahb_regs]
 set bus_cells 0
 foreach inst [$block getInsts] {

@@ -104,28 +104,52 @@ set_mode func
 # logic.
 buffer_ports -inputs -outputs
 
-# Keep one buffer on each data input
-# The hold repair after the tree may hang a delay cell on an input's net
-# beside the repair's buffer, which buffer_ports then passes by: on
-# beam_ready one stood 260 um from the pin, and the abstract gave the pin
-# two gates and 79 um2 of met4. A buffer at the pin takes all such loads.
-foreach port [get_ports -filter "direction == input"] {
-  if {[get_full_name $port] in {clk_bp HCLK scan_clk}} {
+# Keep one buffer at each data port's pin
+# buffer_ports passes by a port whose net already meets a buffer. The hold
+# repair after the tree had hung a delay cell on beam_ready's net 260 um from
+# the pin beside the placement repair's buffer, and a scan input's only
+# load was such a buffer 590 um away, so the abstract gave those pins met2
+# and met4 of their nets and antenna ratios up to 350. A port whose net has
+# more than one cell, or a cell over 50 um from the pin, gets a buffer at
+# its pin between the port and the rest of the net.
+proc center {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pin_buffers 0
+foreach port [concat [get_ports -filter "direction == input"] [get_ports -filter "direction == output"]] {
+  if {[get_full_name $port] in {clk_bp HCLK scan_clk clk_fe_out}} {
     continue
   }
   set bterm [$block findBTerm [get_full_name $port]]
-  set loads [lmap iterm [[$bterm getNet] getITerms] {
-    expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {
+    expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : [$iterm getInst]}
   }]
-  if {[llength $loads] > 1} {
-    set box [$bterm getBBox]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set far 0
+  foreach inst $cells {
+    lassign [center $inst] x y
+    set far [expr {max($far, abs($x - [ord::dbu_to_microns [$box xCenter]]) + abs($y - [ord::dbu_to_microns [$box yCenter]]))}]
+  }
+  if {[llength $cells] > 1 || $far > 50} {
     set point [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
     set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets -of_objects $port] -location $point \
       -buffer_name ${name}_pin_buffer -net_name ${name}_pin
-    puts "route: [get_full_name $port] had [llength $loads] loads, now one buffer at its pin"
+    puts [format "route: %s had %d cells up to %.0f um away, now a buffer at its pin" [get_full_name $port] \
+      [llength $cells] $far]
+    incr pin_buffers
   }
 }
+puts "route: $pin_buffers ports got a buffer at their pin"
 
 # Drive clk_fe_out through clock buffers
 # The forwarded clock runs about 1.9 mm from its root buffer to the notch
