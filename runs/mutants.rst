@@ -102,6 +102,22 @@ so (1,023 waits, its transfer, then ``beam_ready`` low while the output empties)
 on the count alone cannot be seen at the ports, because ``beam_valid`` is low in a core reset and the count clears
 at the first edge after it.
 
+Revision C
+----------
+
+Revision C's RTL is release 2.1's with ECO 2 folded in and the lanes' group gates in place of their load
+multiplexers. The sign-off's draw on it runs in CI and in run r17 at the same bars (see ``runs/signoff.csv``). The
+group gates are a few lines, so they were tested with ten hand mutants, each run through the whole bench by
+``tests/cases/gate_mutants/run_mutants.py`` (about 44 s for all). Eight were caught, every one of them in all twelve
+runs. Two survive, and both are equivalent at the block's pins:
+
+* The result gate of a filter lane enabled by ``capture`` alone, without the lane's enable: ``capture`` rises only at
+  the edge at which every lane enable loads a non-zero countdown, so the lane is always enabled then (3,530 captures
+  over the run list, none with a lane enable low).
+* The result gate of a beam lane enabled by ``result_load`` alone: the result registers of a lane outside the last
+  round's lanes load again, which no output reads, since the unload stops at the last lane of the round and the next
+  round reloads every lane. The lane gate proof (``make gate-proof``) catches this copy, in the beam lane in 2 s.
+
 Output rate and random starts
 -----------------------------
 
