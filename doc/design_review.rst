@@ -49,6 +49,17 @@ write meeting a set, coefficient reads of 0x814 and 0x818 with both bits 3 set, 
 used flip-flops, the gate map against the RTL in every state of its inputs, the margin, and the reach, load and
 clock leaf of every tap and used flip-flop. It found the gate map equal to the RTL in every state it tried.
 
+Rows 61 to 64 come from a review of the plan of revision C (release 3.0), the base layout that recovers power,
+which read the requirements and the whole plan with the implemented design (specification, constraints, clock
+tree, placement and routing scripts, clock gate wrapper and sign-off configuration) and the cells' Liberty at ss
+and tt. Rows 65 to 72 come from a second review of the section Revision C, power recovery, which read the
+requirements, that section and the sections Clock insertion and Modes and scan alone, with the cells' Liberty,
+and worked a gate in front of a lane's result registers against the clk_bp insertion limit, hold at ff across a
+gated and an ungated leaf, scan shift through a new gate, a clk_mem register reading a gated clk_bp group, a spare
+flip-flop on a gated leaf, and a downsized cell on a path that then fails at ss. It found the gated registers
+equal to the multiplexer form on every edge it worked, the first edge after each reset and after the lane gate
+opens among them.
+
 Bench runs are named as in the specification, section Testbench case files. The insertion and skew report is
 ``make clock-skew`` and the scan shift simulation ``make scan-shift``; both run in ``make signoff``, and the runs
 that measured them are named in ``runs/``.
@@ -527,3 +538,96 @@ that measured them are named in ``runs/``.
      - Minor
      - The specification gives the distance, and the run record gives the hold slack at ff and the arrival.
      - The slack and clocks checks of the ECO's sign-off (run r14)
+   * - 61
+     - A gate behind a lane gate breaks clk_bp insertion. The filter lanes' result registers sit behind the lane
+       gates at the latest clk_bp ends, 3.378 ns at ss, and a second gate in series (0.48 to 0.58 ns at that
+       load) would move them to 3.53 to 3.63 ns. The tree stage built trees only from lane roots and trunk
+       ends, so the new gate's output would have had none.
+     - Serious
+     - No gate stands behind another. A group gate stands beside its lane's gate on the lane's branch, takes the
+       lane's enable with the group's, and gets a root buffer and a tree of its own.
+     - ``make clock-skew`` at ss, tt and ff on every trial layout with group gates, and the sign-off's clocks
+       items
+   * - 62
+     - Gated port registers fail the clock arrival window. The bus side's request registers load only when a
+       core access starts, so a duty rule picks them, but on HCLK's plain tree the gate's output net would have
+       no tree and about 0.8 ns of slew at ss, and the registers would leave the window about the domain's mean.
+       ``beam_ping`` on clk_bp fails the same way.
+     - Serious
+     - Registers on a port path (beam output, AHB, ingest, ``irq``) stay on ungated leaves.
+     - The sign-off's clocks and electrical items on every trial layout
+   * - 63
+     - The 100.0 mW goal was not shown to be reachable. The four levers' lower bounds add to 6.0 mW of the
+       8.56 mW needed, the trunks cannot shrink, and undoing a 1.7% area sizing returns about 1 mW.
+     - Serious
+     - Each lever keeps its estimate with its basis, the analysis replaces the estimates with measured shares
+       before any recovery, and a miss after three different, well-founded attempts is listed with its best
+       figure and what limits it.
+     - The analysis record's table of levers, and the release run's ``power_mw``
+   * - 64
+     - Clock gates inferred by synthesis would not stand behind the wrapper that the requirements ask for.
+     - Minor
+     - Gates are instantiated in the RTL through ``clock_gate``, and synthesis infers none.
+     - The sign-off's structure and rtl checks, and the count of clock gate cells in the netlist against the RTL's
+       instances
+   * - 65
+     - Gates outside a lane have no clock structure. The merger's and sequencer's enable registers hang on
+       clk_bp register clusters with no lane gate, and a gate at a cluster's trunk end with its own root buffer
+       adds about 0.37 ns at ss, past 3.5 ns for a cluster end later than 3.13 ns.
+     - Serious
+     - Group gates stand only inside the lanes. The merger's and sequencer's enable registers keep their
+       multiplexers, and their measured share is listed among the levers.
+     - The analysis record's list of enable groups with their duty and power
+   * - 66
+     - Nothing checks the change from a multiplexer to a gate. The equivalence job compares the gated netlist
+       with revision C's RTL, which already holds the gates, so a group enable that misses a load term of
+       release 2.1's RTL would pass it.
+     - Serious
+     - Each gated lane of revision C is proved equal to release 2.1's lane with its load multiplexers, cycle by
+       cycle, with the gate modelled as a latch and an AND.
+     - The lane gate proof (``make gate-proof``, in CI), which fails on a copy whose group enable lacks the lane
+       enable
+   * - 67
+     - The budget counted from release 2.1's base, which lacks the folded logic, and the levers' lower ends added
+       to less than the cut.
+     - Serious
+     - The folded base with no power change was measured first (108.79 mW, run r15), and the needed cut is
+       8.79 mW. Only eligible registers are counted, and a shortfall is a listed miss with its best figure.
+     - Run r15's power split, and the release run's ``power_mw``
+   * - 68
+     - The recovery step stopped at the limit, not at the repair margin, so a later repair with a margin sized
+       the same cells up again, and downsized cells changed footprints whose nets were read before rerouting.
+     - Serious
+     - The recovery runs after the last timing repair of the final routing stage, keeps 0.1 ns of setup slack at
+       ss, repairs hold behind it, and its nets are rerouted and extracted again before any figure is read. A
+       recovery that costs a limit is taken back.
+     - The trial record of the recovery with setup at ss, hold at ff and slew after it
+   * - 69
+     - A gate makes the four-state simulation optimistic. An unknown enable turns the gated clock from 0 to
+       unknown, which the simulator takes as a rising edge, so a register loads a known value where the
+       multiplexer form stayed unknown.
+     - Minor
+     - A check of its own asserts that every clock gate's enable and test enable are known at each rising edge
+       of its clock after its domain's reset ends.
+     - The gate enable check on every bench run, which fails on a copy with an enable register left unreset
+   * - 70
+     - The gating check was not part of choosing a group. The gate sees its clock about one tree earlier than
+       its registers, 1.2 to 1.7 ns at ss, and the AND with the lane enable adds 0.25 to 0.31 ns.
+     - Minor
+     - Every group enable is the lane's enable ANDed with a load signal, one or two gates from registers, with
+       about 9 ns of budget, and the gating checks are read at ss on every trial.
+     - The sign-off's slack check (gating checks included) on every trial
+   * - 71
+     - A group tree built like its lane's has no pad that the balance stage could take away, and routing adds up
+       to 0.4 ns unevenly.
+     - Minor
+     - A group has fewer sinks than its lane, so its tree is shallower, and the balance stage pads it to the
+       latest end. The tree builder's slew aim went from 0.15 to 0.2 ns at ss, which made every lane and group
+       tree shallower, since one lane tree of five levels had come to 3.75 ns.
+     - ``make clock-skew`` at ss on every trial, and the latest clk_bp end of the release run against 3.5 ns
+   * - 72
+     - The gate's cost is not fixed. A sdlclkp_2 costs about 3.2 uW in every cycle at tt, and while open it adds
+       its output, the root buffer and the root net, so a small group at a high duty loses power.
+     - Minor
+     - Groups are chosen with the cost 3.24 uW plus the duty times the open cost, from the measured duty.
+     - The analysis record's table of enable groups with the cost of each gate

@@ -642,8 +642,13 @@ The tree stage (``flow/cts.tcl``) builds the fixed part:
   delays them by about the same as the extra stage of the long ones. Trunk nets have double spacing and are
   held from later repair.
 * A macro's clock gate stands beside the macro's clock pin, and a lane's gate at the centre of the lane's
-  registers, with a ``clkbuf_16`` beside it from which the tree builder starts. Below the trunk ends and lane
-  roots the tree builder makes balanced trees with a 0.15 ns slew aim and 0.2 ns of skew.
+  registers, with a ``clkbuf_16`` beside it from which the tree builder starts. Since revision C a lane's group
+  gates (results, operands) stand at the centre of their own registers, each with its own ``clkbuf_16`` root, and
+  gates within 200 um of each other share a branch from the test mux. A register branch longer than 400 um ends
+  in a ``clkbuf_16`` at the centroid of its registers. Below the trunk ends and the roots the tree builder makes
+  balanced trees with a 0.2 ns slew aim (0.15 ns before revision C) and 0.2 ns of skew.
+* After the trees are built, a spare flip-flop whose leaf has no other register within 125 um moves to the leaf
+  of the nearest register behind the same gate or test mux, so that the next ECO's logic reaches its clock.
 * Each end is padded with ``clkbuf_2`` cells to a fixed depth below the latest divided end as the placement
   estimates it: macros 0.15 ns, divided registers 0.4 ns and clk_bp 0.5 ns.
 
