@@ -1,7 +1,7 @@
 Run r16: power recovery trials of revision C
 ============================================
 
-Run r16 is the set of trial layouts t1 to t7 that took revision C from the folded base of run r15 (108.79 mW) to the
+Run r16 is the set of trial layouts t1 to t8 that took revision C from the folded base of run r15 (108.79 mW) to the
 layout that the release run r17 rebuilds. Each trial was built from synthesis or from the stage that its change
 touched, in a build folder of its own, and judged by ``signoff run --only power,slack,clocks,electrical`` (more
 groups on t7), the project's insertion and skew report (``make clock-skew``) and the power split. Every lever came
@@ -69,11 +69,19 @@ from a cause that r15 measured, and each row below adds one change to the row ab
      - electrical passes; spare check and hand-off LEF fail
    * - t7
      - spare flip-flops moved to their nearest register's leaf, one buffer at each data input's pin
-     - see r17
-     - see r17
-     - see r17
+     - 97.41
+     - +0.440
+     - +0.113
      - 3.379
-     - every own check passes
+     - every own check passes; data pins' antenna ratios up to 363
+   * - t8
+     - the rows along the south edge left out of the bus region, a buffer at the pin of each data port whose net
+       has more than one cell or a cell over 50 um away
+     - 97.39
+     - +0.527
+     - +0.108
+     - 3.479
+     - every own check passes; data pins' antenna ratios up to 21.1
 
 Power by class
 --------------
@@ -178,4 +186,13 @@ had hung a delay cell on the port's net 260 um from the pin, beside the repair's
 passed the port by. The route stage now puts one buffer at the pin of any data input whose net has more than one
 load.
 
-Not run on the trials: DRC, LVS and the whole sign-off, which run r17 makes.
+Port pins (t8). The abstract of t7 gave the AHB data inputs antenna ratios up to 363, against under 10 in release
+2.1: the bus region had held their input buffers out of the rows along the pins, 187 um north of them, and the
+placement repair's buffers of the scan and ingest inputs stood 300 to 640 um from their pins, which
+``buffer_ports`` passed by. The region now leaves the 25 um of rows along the south edge free, and every data port
+whose net has more than one cell or a cell over 50 um away gets a buffer at its pin (18 ports). The largest ratio of
+a data pin fell to 21.1, and scan_clk keeps its 227 of release 2.1. The latest clk_bp end at ss moved to 3.479 ns,
+on one filter lane's tree, 21 ps inside the limit.
+
+Run r17 rebuilds t8 from a clean checkout. Not run on the trials: DRC, LVS and the whole sign-off, which r17
+makes.
