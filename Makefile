@@ -437,6 +437,17 @@ $(OUT)/reports/repair_faults.tsv: $(STITCH_DB) flow/repair_faults.tcl
 	IN_DB=$(STITCH_DB) REPORT=$@ $(LAYOUT_ENV) $(LAYOUT) flow/repair_faults.tcl 2>&1 | tee $(LOGS)/repair_faults.log
 	@test -s $@
 
+# Picture of the gated register groups
+# Registers behind a lane's group gates and behind its lane gate are
+# highlighted in two colors, at 4 um per pixel.
+.PHONY: gate-picture
+gate-picture: $(OUT)/final/$(DESIGN_NAME)_gates.png
+
+$(OUT)/final/$(DESIGN_NAME)_gates.png: $(FINAL_DB) flow/gate_picture.tcl
+	DEF=$(basename $(FINAL_DB)).def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/gate_picture.tcl
+	@test -s $@
+
 # Picture of the placed layout
 # The open tools draw it from the DEF, off screen.
 picture: $(OUT)/$(DESIGN_NAME).png
