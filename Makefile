@@ -260,6 +260,14 @@ equivalence: $(STAMPS)/equivalence.sha $(PLACED_SPARE_LIST)
 	SPARE_LIST=$(PLACED_SPARE_LIST) $(EQUIVALENCE) $(OUT)/equivalence $(GPL_NETLIST) $(OUT)/synth/stages $(RTL_FILES) 2>&1 \
 	  | tee $(LOGS)/equivalence.log
 
+# Clock gates of the placed netlist against the RTL
+# Every gate is instantiated in the RTL, so synthesis and the layout must
+# keep their number, neither inferring nor dropping one.
+.PHONY: gate-count
+gate-count: $(GPL_NETLIST)
+	python3 scripts/count_clock_gates.py --netlist $(GPL_NETLIST) \
+	  --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(TYPICAL_CORNER).lib $(MACRO_LIBS)
+
 # Early sign-off on the placed DEF
 early: $(STITCH_DB)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(basename $(STITCH_DB)).def
@@ -312,6 +320,7 @@ test:
 	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
+	  "clock gates of the placed netlist against the RTL=$(MAKE) --no-print-directory gate-count" \
 	  "early sign-off of the placed design=$(MAKE) --no-print-directory early" \
 	  "floorplan and scan targets=$(MAKE) --no-print-directory floorplan-check" \
   "scan enable tree=$(MAKE) --no-print-directory scan-enable" \
