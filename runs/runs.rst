@@ -195,6 +195,42 @@ core of the L.
      - 37,051 of the patched sources
      - 0.542, no cell added
      - as revision B
+   * - r15
+     - 01b907d
+     - 5
+     - GDS of the folded base (past the route check), sign-off groups with power
+     - +0.981
+     - 0
+     - met
+     - 2 before the tree
+     - 0 in the router's log
+     - 37,061
+     - 0.551
+     - 36.7% of the bounding core
+   * - r16
+     - 82de96e to 859b575
+     - 5
+     - trial layouts t1 to t8 to GDS, sign-off groups with power
+     - +0.440 to +0.656
+     - 0
+     - met
+     - 0 from t5 on
+     - 0 in the router's logs
+     - 35,001
+     - 0.496 (t8)
+     - 36.2% (t8)
+   * - r17
+     - 52b685a
+     - 5
+     - GDS of revision C, whole sign-off run with --record, then --release
+     - +0.527
+     - 0
+     - met in both modes
+     - 0
+     - 0 in the router's log and in DRC
+     - 34,991
+     - 0.496
+     - 36.2% of the bounding core
 
 Records
 -------
@@ -230,3 +266,11 @@ Records
   layers and the li1 comparison, the map and route trials, and run r14 with its before-and-after table against
   release 2.0, with ``r14_signoff.txt``, ``r14_release.txt``, ``r14_clock_skew.txt``, ``r14_eco_checks.txt``,
   ``r14_top_views.txt`` and the pictures ``r14_eco2.png`` and ``r14_eco2_sequencer.png``.
+* ``r15_power_analysis.rst``: the folded base of revision C, its power split by class, unit and enable group, the
+  placement repair's faults, the repairs after the tree and the levers' measured shares.
+* ``r16_recovery.rst``: the recovery trials t1 to t8 with their power, timing and clock ends, and the cause and fix
+  of each step.
+* ``r17_release.rst``: revision C, release 3.0, with its before-and-after table against release 2.1, with
+  ``r17_signoff.txt``, ``r17_release.txt``, ``r17_clock_skew.txt``, ``r17_top_views.txt``,
+  ``r17_power_split.txt``, ``r17_service_power.txt``, ``r17_lef_pin_changes.txt`` and the picture
+  ``r17_gates.png``.
