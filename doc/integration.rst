@@ -8,102 +8,29 @@ to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port o
 the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
 notes.
 
-The views described here are those of release 2.1, from run r14. Release 2.1 is ECO 2 over revision B: the
-OUTPUT_STALL interrupt (IRQ_STATUS[3] and IRQ_ENABLE[3]), made in metal alone with 79 of revision B's spare cells.
-Revision B is the base layout of release 2.0, whose RTL holds ECO 1 of release 1.2 (the SAMPLE_SENT interrupt and
-the SAMPLES_SENT count). The project's README, sections Targets and results and Release 2.1, gives the commits of
-the runs and the block's open items.
+The views described here are those of release 3.0, from run r17. Release 3.0 is revision C, a new base layout
+that lowers the block's power on the full-rate workload from 108.57 mW to 97.39 mW. Its RTL is release 2.1's with
+ECO 2 (the OUTPUT_STALL interrupt) folded in, and with clock gates on the lanes' register groups that load rarely.
+The project's README, sections Targets and results and Release 3.0, gives the commits of the runs and the block's
+open items.
 
-What changed for the SoC since release 2.0:
+What changed for the SoC since release 2.1:
 
-* The outline, the pins, the pin order, the supply straps, the block SDC and the LEF are unchanged. The LEF of
-  release 2.1 equals release 2.0's, antenna figures included, because the ECO taps the beam port signals behind
-  the input buffer and ahead of the output buffer.
-* The Liberty files are rebuilt from the ECO's layout. The clock tree and the port wiring are those of release
-  2.0, and the clock ends moved by 2 ps at most (see Insertion delay).
-* IRQ_STATUS[3] OUTPUT_STALL and IRQ_ENABLE[3] are new (see the interface document). Release 2.0 reads both as 0.
-  A driver that writes all ones to IRQ_ENABLE now enables OUTPUT_STALL too. OUTPUT_STALL warns of a bridge slower
-  than one beam in four cycles, and sets in every sample for a bridge that takes six cycles or more a beam, even
-  while that bridge keeps up with the stave rate.
-* The spare list ``swath_bp_spares.txt`` marks the 79 spares that ECO 2 used, with their function, and says for
-  each spare flip-flop whether its clock leaf is gated. 1,544 spares remain for the next ECO.
-* The scan chains are unchanged: 922 or 923 flip-flops long, the used spare flip-flops in their places.
+* The outline, the pins, the pin order, the supply straps, the registers and the block SDC are unchanged. The
+  LEF's pin shapes and pin order equal release 2.1's. The antenna figures of 100 of the 212 pins changed with
+  the new routing: the largest area ratio of a data pin is now 21.1 (HWDATA[0]; under 10 in release 2.1), and
+  ``scan_clk`` keeps about the ratio it had (226.7 against 222.5). ``runs/r17_lef_pin_changes.txt`` lists each
+  pin.
+* The Liberty files are rebuilt from the new layout, with its new clock tree (see Insertion delay).
+* Power on the full-rate workload is 97.39 mW at tt (45.09 mW of it in the macros, an estimate), and 83.2 mW with
+  the staves at the 12 kHz rate (see Power).
+* The spare list holds 1,633 spare cells, all unused, with 94 flip-flops, and says for each flip-flop whether its
+  clock leaf is gated (its lane's gate) or not. The same plan gave 1,623 on release 2.0's placement.
+* The scan chains are 923 or 924 flip-flops long.
+* The views test top's stand-in front end now carries the interface's 1.0 ns minimum on both directions (see
+  Forwarded clock and stave ingest).
 
-The figures below are those of run r14 where the text names that run, and those of release 2.0 (run r12) where it
-names r12: the ECO kept every cell, the clock tree and the port wiring.
-
-Placing the block
------------------
-
-The outline is the L of the bounding box with its northwest quarter cut out. The origin is the southwest
-corner, and the notch lies at the northwest corner in orientation N.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-     - Run
-   * - Bounding box
-     - 3,770.16 × 2,257.60 um (8,511,513 um²)
-     - r02, unchanged in r08
-   * - Notch
-     - 1,885.08 × 1,128.80 um, from x = 0 to 1,885.08 and y = 1,128.80 to 2,257.60
-     - r02, unchanged in r08
-   * - Area of the L
-     - 6,383,635 um²
-     - r02, unchanged in r08
-
-The block has no rows, supply grid or signal wiring in the notch. The abstract obstructs li1 to met5 over the L
-and leaves the notch free, so the front end can be placed and routed there. Your wiring cannot cross the L on
-any layer and goes around it. The only openings are 0.70 um wide channels in the met2 obstruction, one from each
-ingest pin to the notch edge (see Pins), which the block keeps free of metal.
-
-Pins
-~~~~
-
-Every signal pin is a rectangle on a routing track. Pins are 0.28 × 1.0 um on met2 along the south edges,
-9.2 um apart, and 1.0 × 0.3 um on met3 along the east edge, 9.52 um apart. The pins of the south and east edges
-touch the outline. The ingest pins stand 0.28 um inside the notch edge (from y = 1,127.52 to 1,128.52 um),
-because the router counts the notch as metal wider than 3 um, which met2 must clear by that much, so the front
-end's wires reach them across that gap.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 26 8 8 38
-
-   * - Edge
-     - Pin span (um)
-     - Pins
-     - Layer
-     - Ports
-   * - Notch south edge, y = 1,128.80, pins 0.28 um inside it
-     - x = 566.49 to 943.69
-     - 42
-     - met2
-     - Stave ingest, with ``clk_fe_out`` at x = 750.49 between 21 ingest pins to its east and 20 to its west.
-       The front end abuts this edge.
-   * - East edge of the northeast arm, x = 3,770.16
-     - y = 1,219.58 to 1,762.22
-     - 58
-     - met3
-     - Beam output
-   * - South edge, y = 0
-     - x = 2,438.23 to 3,500.83
-     - 110
-     - met2
-     - ``clk_bp`` and ``scan_clk`` first, then ``rst_bp_n``, ``test_mode``, the scan ports, ``HCLK``,
-       ``HRESETn``, the AHB-Lite port and ``irq``
-   * - North, notch east and west edges
-     -
-     - 0
-     -
-     -
-
-The pin order file ``swath_bp_pins.txt`` lists the edges counterclockwise from the southwest corner, and on each
-edge the pins in that direction, with index, name, direction, layer and the centre of the pin shape in um. Its
-last lines give the supply pins and their shape counts. Generate your own pin plan for the front end and the
-neighbors from it rather than from this table.
+The figures below are those of run r17 where the text names that run.
 
 Power
 -----
@@ -135,9 +62,9 @@ southern half and at the east edge for the arm, whose west end faces the front e
 
 Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
 drop below is measured from the strap ends, so the rest is left to your grid up to those ends. The figures were
-measured in run r14 by the sign-off's static drop check at the typical corner, with the
-workload's power of 108.57 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for
-each 512x32 and 3 mW for each 256x32 macro). Each rail is fed only where your grid meets it: both ends of every
+measured in run r17 by the sign-off's static drop check at the typical corner, with the workload's power of
+97.39 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for each
+512x32 and 3 mW for each 256x32 macro). Each rail is fed only where your grid meets it: both ends of every
 southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``), as ``make
 power-sources`` writes them from the final DEF.
 
@@ -149,17 +76,24 @@ power-sources`` writes them from the final DEF.
      - Where (um)
      - Left to the top
    * - ``VDD``
-     - 6.61 mV (0.37%)
-     - (2,468.8, 807.8), below the clock unit
-     - 47.4 mV (2.63%)
+     - 5.91 mV (0.33%)
+     - (2,437.5, 802.4), below the clock unit
+     - 48.1 mV (2.67%)
    * - ``VSS``
-     - 6.72 mV (0.37%)
-     - (2,479.2, 805.4), below the clock unit
-     - 47.3 mV (2.63%)
+     - 5.88 mV (0.33%)
+     - (2,446.7, 810.6), below the clock unit
+     - 48.1 mV (2.67%)
 
 The drop is highest in a band across the middle of the southern half, from about x = 1,850 to 2,500 um, where the
 straps are farthest from both edges and the clock unit and the filter lanes draw much of their current. The
-arm's worst point is its southwest corner, which the met4 straps tie to that band.
+arm's worst point lies about 280 um east and 240 um north of its southwest corner, which the met4 straps tie to
+that band.
+
+For the SoC's power budget, the block draws 97.39 mW at tt on the full-rate workload, which runs swath samples back
+to back, and 83.23 mW with the staves at the 12 kHz rate, one swath sample every 6,875 ``clk_bp`` cycles (run r17,
+``make service-power``). Of these, 45.09 and 43.90 mW are the macros', estimates from their typical view and the
+specification's fixed figures. At the stave rate the lanes rest about half the time and their clock gates stop
+their trees, so the logic draws 39.3 mW against 52.3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +102,16 @@ arm's worst point is its southwest corner, which the met4 straps tie to that ban
      - Worst drop, VDD and VSS (mV)
      - Where (um)
    * - Southern half, west of x = 1,885
-     - 6.45 and 6.49
-     - (1,885, 895) and (1,880, 854), at its east side
+     - 5.50 and 5.54
+     - (1,856, 922) and (1,855, 919), at its east side
    * - Southern half, east of x = 1,885
-     - 6.61 and 6.72
-     - (2,469, 808) and (2,479, 805)
+     - 5.91 and 5.88
+     - (2,438, 803) and (2,447, 811)
    * - Northeast arm
-     - 6.49 and 6.51
-     - (2,104, 1,167) and (2,105, 1,164)
+     - 5.74 and 5.79
+     - (2,163, 1,368), both
+
+The regional figures come from the sign-off's voltage table of each rail (``ir/NET.voltage.csv``) in run r17.
 
 Before this measurement, the drop for the same feed was estimated at 7.9 mV from the power spread evenly over the
 core and from met5 alone, with a band of 27.2 um for each strap (0.0178 Ω/um over 1.6 um). On the layout of run
@@ -225,7 +161,7 @@ Insertion delay
 
 The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
 registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
-``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r14,
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r17,
 on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
 block's constraints put on every input.
 
@@ -236,32 +172,32 @@ block's constraints put on every input.
      - ss_100C_1v60 (ns)
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
-   * - ``clk_bp``, 6,739 sinks
-     - 2.989 to 3.378
-     - 1.653 to 1.881
-     - 1.108 to 1.269
+   * - ``clk_bp``, 6,747 sinks
+     - 3.033 to 3.479
+     - 1.682 to 1.928
+     - 1.116 to 1.285
    * - ``clk_mem``, 398 sinks
-     - 3.195 to 3.614
-     - 1.727 to 1.939
-     - 1.146 to 1.268
+     - 3.353 to 3.669
+     - 1.816 to 2.005
+     - 1.193 to 1.322
    * - ``clk_fe``, 137 sinks
-     - 3.182 to 3.298
-     - 1.698 to 1.777
-     - 1.115 to 1.173
+     - 3.162 to 3.381
+     - 1.701 to 1.837
+     - 1.126 to 1.210
    * - ``HCLK``, 127 sinks
-     - 2.224 to 2.315
-     - 1.225 to 1.277
-     - 0.819 to 0.857
+     - 2.049 to 2.158
+     - 1.145 to 1.223
+     - 0.762 to 0.821
    * - ``clk_fe_out`` at its pin
-     - 4.440
-     - 2.400
-     - 1.582
+     - 4.486
+     - 2.455
+     - 1.628
 
 The views leave the port driver out, so your own clock driver takes its place. The ``clk_fe_out`` arc from
 ``clk_bp`` is one table over the transition at ``clk_bp`` and the load on ``clk_fe_out``, without derates, so
 your timer applies its own. In the views test top, with a ``buf_4`` on ``clk_bp`` and the stand-in front end's
-31 fF on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r14).
-Inside the block every register pair of the three related clocks is within 0.44 ns at ss, 0.21 ns at tt and
+load on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r17).
+Inside the block every register pair of the three related clocks is within 0.46 ns at ss, 0.23 ns at tt and
 0.16 ns at ff.
 
 Forwarded clock and stave ingest
@@ -306,11 +242,13 @@ launch edge. Without the hold relations, hold failed at ss by 33 ns on the input
 
 Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
 ``stave_ready``, and that the block's budget gives the front end a minimum of 1.0 ns on its side. With that
-budget the block keeps 1.08, 0.99 and 0.97 ns of hold slack on ``stave_ready`` at ss, tt and ff. In the views
-test top of run r14, with 5% OCV, the stand-in's capture register clocked straight from the pin and fed straight
-from ``stave_ready``, with none of the 1.0 ns, kept 0.15 and 0.02 ns at ss and tt and missed hold by 3 ps at ff
-(2 ps in release 2.0, and 0.32, 0.08 and 0.01 ns in release 1.2). Your front end must therefore add its 1.0 ns minimum, or delay on
-``stave_ready``, beyond its own clock insertion.
+budget the block keeps 1.15, 1.00 and 0.95 ns of hold slack on ``stave_ready`` at ss, tt and ff (views test top
+of run r17). The stand-in front end of the views test top now carries that minimum itself: four delay cells
+(about 1.4 ns at ff) between the ``clk_fe_out`` pin and the clock of its launching registers, and four between
+``stave_ready`` and its capture register. Its own hold is then 4.20, 2.06 and 1.34 ns on ``stave_ready`` and 7.28,
+3.82 and 2.55 ns on the ingest inputs at ss, tt and ff, and the test top fails when either is negative. Without the
+delays it missed hold on ``stave_ready`` at ff by a few picoseconds in every release up to 2.1, so your front end
+must add its 1.0 ns minimum, or delay on ``stave_ready``, beyond its own clock insertion.
 
 Bus clock
 ~~~~~~~~~
@@ -383,8 +321,8 @@ Shift the chains under these conditions, which the shift constraints and the sca
      - 10.0 ns maximum and 0 minimum from ``scan_clk``
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the five of the divider group are on
-the chains, 7,378 in all, of which 100 are spare flip-flops with D tied low, which shift like the others. The
-lengths below are those of the scan report of run r12.
+the chains, 7,386 in all, of which 94 are spare flip-flops with D tied low, which shift like the others. The
+lengths below are those of the scan report of run r17.
 
 .. list-table::
    :header-rows: 1
@@ -393,19 +331,19 @@ lengths below are those of the scan report of run r12.
      - Flip-flops
      - Lockup latches
    * - 0
-     - 923
+     - 924
      - 1
    * - 1
-     - 923
+     - 924
      - none
    * - 2 to 6
-     - 922
+     - 923
      - none
    * - 7
-     - 922
+     - 923
      - 2
 
-A full load therefore takes 923 ``scan_clk`` cycles. The specification defines the modes func and shift only, so
+A full load therefore takes 924 ``scan_clk`` cycles. The specification defines the modes func and shift only, so
 capture is not timed. The timing views are of the functional mode and have no arcs on the scan ports, so time
 your scan wiring to the shift budgets above.
 
@@ -419,8 +357,7 @@ the pin channels and that the GDS has no metal in a channel, and damages one vie
 caught (55 checks). It then runs the views test top, which places the abstract in a slightly larger die, routes
 every pin, meets the straps with a ring and times the three Liberty files against the block's own timing
 (``tests/cases/top_views/README.rst``). ``make handoff-check`` repeats the read-back, and ``make
-handoff-views`` copies the text views into ``views/`` for a commit, and ``make eco-handoff-views`` those of the
-ECO's layout. The committed views come from run r14, whose
+handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r17, whose
 commit the README gives, and the sign-off run compares them with the views just built, the Liberty figures within
 1%.
 

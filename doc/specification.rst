@@ -2013,6 +2013,51 @@ placement and pin order, grid, the spare plan (1,623 spares, all unused) and its
 ``swath_bp`` and every locked limit. The LEF pins and pin order equal release 2.1's, and any change to a port's
 antenna figures is listed. The Liberty views and the spare list are rebuilt.
 
+Results
+~~~~~~~
+
+The analysis of the folded base (run r15) and the trials (run r16) measured each lever on the sign-off's power,
+each after the one before it. The release layout is that of run r17, which rebuilds the last trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lever
+     - Estimate (mW)
+     - Measured (mW)
+     - Trial
+   * - Register clock gates in the lanes
+     - 4 to 6
+     - 9.10
+     - t1
+   * - Setup repair on failing paths alone
+     - 1 to 2
+     - 0.41
+     - t2, t3
+   * - Clock tree slew aim 0.2 ns at ss
+     - 0 to 1
+     - 1.87
+     - t4
+   * - Buffering at the cause, recovery after routing
+     - 2 to 3
+     - none: the slew faults were long nets with few loads, and the recovery found no cell to size down
+     - r15, t2
+   * - Bus register region, branch end buffers, pin buffers
+     -
+     - 0.02
+     - t5 to t8
+
+Sixteen group gates stand beside the ten lane gates: a result and an operand gate in each filter lane, a sample
+gate in the fifth, and a result gate in each beam lane. They stop the clock of 1,840 registers in the cycles in
+which they would only have held their value. The merger's and sequencer's enable registers keep their
+multiplexers (about 1.2 mW at most by the analysis), because a gate there would stand on a register branch of the
+tree (design review row 65). Three changes of the flow came from the trials rather than from the levers: the bus
+registers are held in a region along the AHB pins, since their read data nets overflowed the coefficient macro's
+east channel; a register branch longer than 400 um ends in a ``clkbuf_16`` at its registers; and each data port
+whose net meets more than one cell, or a cell over 50 um away, gets a buffer at its pin, which keeps the pins'
+antenna figures near those of release 2.1.
+
 Service power
 ~~~~~~~~~~~~~
 
