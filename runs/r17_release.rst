@@ -4,7 +4,8 @@ Run r17: revision C, release 3.0
 Run r17 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 52b685a, followed by ``signoff
 run signoff/swath_bp.toml --release`` and ``make service-power`` on the same layout. The flow rebuilt trial t8 of
 run r16 exactly (the final DEF's hash is t8's). Every own check passed, and the sign-off gave **SIGNOFF PASS**
-with 30 checks, its goals among them (``power_mw`` 97.393 against 100.0). Excerpts: ``r17_signoff.txt``,
+with 30 checks, its goals among them (``power_mw`` 97.393 against 100.0). The ``--release`` run on the same
+layout also gave **SIGNOFF PASS**, 31 checks, the record compared 16 of 16. Excerpts: ``r17_signoff.txt``,
 ``r17_release.txt``, ``r17_clock_skew.txt``, ``r17_top_views.txt``, ``r17_power_split.txt``,
 ``r17_lef_pin_changes.txt``, ``r17_service_power.txt``; picture ``r17_gates.png``.
 
