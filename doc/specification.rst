@@ -1995,6 +1995,32 @@ Sizing and buffering
 * The trunks and the lane trees keep their drive, which clk_bp insertion needs. Leaf buffers outside the lanes
   are sized to the 150 ps clock slew limit at tt with a measured margin, not beyond it.
 
+The repair margins of revision C, at ss for setup and at ff for hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Repair
+     - Setup (ns)
+     - Hold (ns)
+     - Reason
+   * - After the tree, placement estimate
+     - 0
+     - 0.1
+     - The estimate read the worst clk_bp path 0.34 ns under its extracted slack on the folded base (run r15).
+       Hold keeps room for the routes still to come.
+   * - Global routes
+     - 0
+     - 0.08
+     - The global-route estimate was within 0.05 ns of the sign-off's extraction on the folded base (1.024 against
+       0.981 ns).
+   * - Extracted routes, two rounds, and the final stage
+     - 0.4
+     - 0.05
+     - Kept from revision B. With repair on failing paths alone it resized 451 cells in run r17. Its basis was not
+       measured again for revision C.
+
 Hazards
 ~~~~~~~
 
