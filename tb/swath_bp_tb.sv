@@ -57,6 +57,12 @@ module swath_bp_tb;
   localparam int RUN_LIMIT_MS = 20;
   localparam int QUIET_CYCLES = 1000;
   localparam int SWEEP_PULSES = 24;
+  localparam logic [31:0] SWEEP_SHIFT = 32'h00000B07;
+  localparam int SWEEP_RESET_CYCLES = 8;
+  localparam int SWEEP_IDLE_CYCLES = 4;
+  localparam real SWEEP_OFFSET_NS = 1.4;
+  localparam int SWEEP_TAIL_STEPS = 4;
+  localparam int SWEEP_STEP_LIMIT = 4 * (HOST_ACCESS_LIMIT + 2);
   localparam int FIGURE_SKIP = 2;
   localparam int FIGURE_MIN_SAMPLES = 6;
   localparam int OUTPUT_STALL_CYCLES = 16000;
@@ -860,6 +866,120 @@ module swath_bp_tb;
     $display("bench: tap write sampled at HCLK edge %0d after core reset took %0d wait states", sampled, waits);
   endtask
 
+  // Core register access met by a core reset
+  // The reset falls at each quarter HCLK step from the address phase sample
+  // until the access has ended before it in a whole HCLK cycle of steps. The
+  // steps start 1.4 ns after an HCLK edge, clear of the edge and of the
+  // drive point. With RUN set IDLE is 0, so the SHIFT write is refused and
+  // must end ERROR wherever the reset meets it.
+  task automatic sweep_access_at_core_reset(input logic write);
+    string what;
+    logic response;
+    logic [31:0] data;
+    int waits;
+    real offset;
+    longint start_edge;
+    longint ended;
+    logic before_reset;
+    int tail;
+    int steps;
+    int okay_count;
+    int crossing_count;
+    int error_count;
+    int before_count;
+    string counts;
+
+    what = write ? "refused SHIFT write" : "SHIFT read";
+    tail = 0;
+    steps = 0;
+    okay_count = 0;
+    crossing_count = 0;
+    error_count = 0;
+    before_count = 0;
+    await_core_reset_status(1'b0, STATUS_LIMIT, "before the reset sweep");
+
+    while (tail < SWEEP_TAIL_STEPS) begin
+      if (steps >= SWEEP_STEP_LIMIT)
+        fail($sformatf("%s still met by the core reset after %0d quarter HCLK steps", what, steps));
+      offset = SWEEP_OFFSET_NS + steps * HCLK_PERIOD_NS / 4.0;
+
+      // Set SHIFT while idle, then RUN
+      host_write(SHIFT, SWEEP_SHIFT, OKAY, "SHIFT before a reset sweep step");
+      host_write(CONTROL, 32'd1, OKAY, "RUN before a reset sweep step");
+
+      // Leave the handshake idle, so that the access starts alone
+      repeat (SWEEP_IDLE_CYCLES) @(posedge HCLK);
+      #(DRIVE_DELAY_NS);
+      ahb_drive_time = $realtime;
+
+      // Start the access and the reset together
+      fork
+        ahb_access(write, SHIFT, SIZE_WORD, ~SWEEP_SHIFT & 32'h0F0F, response, data, waits);
+        begin
+          @(posedge HCLK);
+          start_edge = hclk_edges + 1;
+          #(offset);
+          rst_bp_n = 1'b0;
+          #(SWEEP_RESET_CYCLES * period_ns);
+          rst_bp_n = 1'b1;
+        end
+      join
+      steps++;
+      if (sample_edge != start_edge)
+        fail($sformatf("%s sampled at HCLK edge %0d, not at edge %0d where the reset timing starts", what,
+                       sample_edge, start_edge));
+
+      // Classify the ending
+      if ($isunknown(response))
+        fail($sformatf("%s with a core reset %0.2f ns after its sample ended with HRESP %b", what, offset, response));
+      before_reset = done_edge <= reset_assert_edge;
+      ended = done_edge - reset_assert_edge;
+      if (before_reset) begin
+        tail++;
+        before_count++;
+      end else begin
+        tail = 0;
+        if (ended > RESET_ABORT_EDGES)
+          fail($sformatf("%s with a core reset %0.2f ns after its sample ended at HCLK edge %0d of it, bound %0d",
+                         what, offset, ended, RESET_ABORT_EDGES));
+        if (response === OKAY)
+          okay_count++;
+        else
+          error_count++;
+        if (response === OKAY && ended >= 2)
+          crossing_count++;
+      end
+
+      // Check the response
+      if (write && response !== ERROR)
+        fail($sformatf("%s with a core reset %0.2f ns after its sample ended OKAY after %0d wait states", what,
+                       offset, waits));
+      if (!write && before_reset && response !== OKAY)
+        fail($sformatf("%s ended ERROR before the core reset %0.2f ns after its sample", what, offset));
+      if (!write && response === OKAY && data !== SWEEP_SHIFT)
+        fail($sformatf("%s with a core reset %0.2f ns after its sample ended OKAY with %s, not %s", what, offset,
+                       hex32(data), hex32(SWEEP_SHIFT)));
+
+      // Read back the reset value
+      // The core reset clears SHIFT, and a refused write that slipped past
+      // the reset would show here.
+      await_core_reset_status(1'b0, STATUS_LIMIT, "after a reset sweep step");
+      host_check(SHIFT, OKAY, 32'hFFFFFFFF, 32'h0, $sformatf("SHIFT after a reset %0.2f ns into a %s", offset,
+                                                               what));
+    end
+
+    if (okay_count + error_count == 0)
+      fail($sformatf("no step of the reset sweep met the %s", what));
+
+    // A read that ends OKAY at the second edge of the reset or later was met
+    // while its acknowledgement crossed to the bus.
+    if (!write && crossing_count == 0)
+      fail("no SHIFT read was met by the core reset while its acknowledgement crossed to the bus");
+    counts = $sformatf("%0d OKAY (%0d at the reset's second edge or later), %0d ERROR, %0d ended before it",
+                       okay_count, crossing_count, error_count, before_count);
+    $display("bench: %s met by a core reset at %0d quarter HCLK steps: %s", what, steps, counts);
+  endtask
+
   // Bus reset in mid-traffic
   task automatic bus_reset(input logic [63:0] command);
     int low_cycles;
@@ -1281,6 +1401,10 @@ module swath_bp_tb;
       fork
         drive_random_ready();
       join_none
+    if (test_name == "core_reset") begin
+      sweep_access_at_core_reset(1'b0);
+      sweep_access_at_core_reset(1'b1);
+    end
     if (test_name == "clock_pulses")
       sweep_reset_phases();
     else
