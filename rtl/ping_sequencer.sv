@@ -262,8 +262,6 @@ module ping_sequencer (
       host_state <= HOST_IDLE;
       request_seen <= 1'b1;
       host_acknowledge <= 1'b0;
-      host_error <= 1'b0;
-      host_read_data <= 32'd0;
       read_wait <= 2'd0;
       write_refused <= 1'b0;
     end else begin
@@ -276,8 +274,6 @@ module ping_sequencer (
             if (register_access) begin
               host_state <= HOST_ACKNOWLEDGE;
               host_acknowledge <= 1'b1;
-              host_error <= host_write & register_write_refused;
-              host_read_data <= register_read_data;
             end else begin
               host_state <= HOST_COEFF_WAIT;
             end
@@ -290,14 +286,12 @@ module ping_sequencer (
           end else if (host_grant && host_write) begin
             host_state <= HOST_ACKNOWLEDGE;
             host_acknowledge <= 1'b1;
-            host_error <= 1'b0;
           end else if (host_grant) begin
             host_state <= HOST_COEFF_READ;
             read_wait <= 2'd2;
           end else if (write_refused) begin
             host_state <= HOST_ACKNOWLEDGE;
             host_acknowledge <= 1'b1;
-            host_error <= 1'b1;
           end
         end
 
@@ -306,8 +300,6 @@ module ping_sequencer (
           if (read_wait == 2'd0) begin
             host_state <= HOST_ACKNOWLEDGE;
             host_acknowledge <= 1'b1;
-            host_error <= 1'b0;
-            host_read_data <= coeff_p0_read_data;
           end
         end
 
@@ -318,6 +310,30 @@ module ping_sequencer (
           end
         end
       endcase
+    end
+  end
+
+  // Load host response
+  // Error and read data have no reset and load only as the acknowledge
+  // rises, so a core reset never changes them while the bus side, which
+  // sees the acknowledge through its synchronizer, may still take them.
+  always_ff @(posedge clk) begin
+    if (host_state == HOST_IDLE && request_rise && register_access) begin
+      host_error <= host_write & register_write_refused;
+      host_read_data <= register_read_data;
+    end
+
+    if (host_state == HOST_COEFF_WAIT && host_request && host_grant && host_write) begin
+      host_error <= 1'b0;
+    end
+
+    if (host_state == HOST_COEFF_WAIT && host_request && !host_grant && write_refused) begin
+      host_error <= 1'b1;
+    end
+
+    if (host_state == HOST_COEFF_READ && read_wait == 2'd0) begin
+      host_error <= 1'b0;
+      host_read_data <= coeff_p0_read_data;
     end
   end
 

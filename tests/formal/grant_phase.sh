@@ -26,6 +26,9 @@ fi
 echo "grant_phase: copy has: $(grep 'assign host_grant' "$out/ping_sequencer_variant.sv")"
 
 # Write the proof task
+# The response registers have no reset, so both copies start them at zero.
+# They feed only the outputs, so an equal start at any other value gives the
+# same proof.
 cat > "$out/grant_phase.sby" <<SBY
 [options]
 mode prove
@@ -36,6 +39,7 @@ abc pdr
 [script]
 read_slang synchronizer.sv ping_sequencer.sv ping_sequencer_variant.sv grant_phase_miter.sv --top grant_phase_miter
 prep -top grant_phase_miter
+setundef -init -zero
 
 [files]
 $root/rtl/synchronizer.sv
