@@ -14,7 +14,7 @@ SCAN_SELECT ?=
 STAMP_FILES_scan_netlist := $(LAYOUT_FILES) $(DPL_DB) flow/write_netlist.tcl
 $(STAMPS)/scan_netlist.sha: $(DPL_DB)
 
-.PHONY: scan-enable scan-shift
+.PHONY: scan-enable scan-shift shift-assertions
 
 # Netlist after stitching and detailed placement
 $(SCAN_NETLIST): $(STAMPS)/scan_netlist.sha
@@ -36,3 +36,19 @@ scan-shift: $(SCAN_NETLIST)
 	python3 tests/scan/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(OUT)/reports/scan_chains.txt \
 	  --order $(OUT)/reports/scan_order.txt --build $(OUT)/scan_shift $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
 	  $(if $(SCAN_SELECT),--select $(SCAN_SELECT)) --simulator "$(SCAN_SIMULATOR)"
+
+# RTL shift with every assertion on
+# Poppy runs the RTL four-state with the kit's cell and SRAM models. The
+# bench visits test mode four times and leaves it as the specification
+# says. The run stops at the first failed assertion. SHIFT_EXIT=reverse
+# leaves test mode with both resets high, which must fail.
+SHIFT_SIMULATOR = poppy sim --top shift_rtl_tb --timescale 1ns/1ps --threads 1 --build-threads 4 --seed 1 \
+  --stop-after-errors 1 -DFUNCTIONAL -DUNIT_DELAY= \
+  -v $(SCAN_KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(SCAN_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(foreach name,$(MACRO_NAMES),-v $(SCAN_KIT)/sky130_sram_macros/verilog/$(name).v)
+SHIFT_CASE ?= tests/cases/workload
+SHIFT_EXIT ?= documented
+
+shift-assertions:
+	python3 tests/scan/shift_rtl.py --build $(OUT)/shift_rtl --case $(SHIFT_CASE) --exit $(SHIFT_EXIT) \
+	  --simulator "$(SHIFT_SIMULATOR)" $(RTL_FILES)
