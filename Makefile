@@ -318,6 +318,7 @@ test:
 	  "proof of the host grant phase=$(MAKE) --no-print-directory grant-proof" \
 	  "proof of the lane gates=$(MAKE) --no-print-directory gate-proof" \
 	  "proof of the sample count=$(MAKE) --no-print-directory samples-proof" \
+  "RTL shift with every assertion on=$(MAKE) --no-print-directory shift-assertions" \
 	  "flow through global placement=$(MAKE) --no-print-directory ci-flow" \
 	  "equivalence of the placed netlist=$(MAKE) --no-print-directory equivalence" \
 	  "clock gates of the placed netlist against the RTL=$(MAKE) --no-print-directory gate-count" \
