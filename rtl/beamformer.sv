@@ -5,6 +5,7 @@ module beamformer #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic scan_en,
   input  logic [1:0] bp_phase,
   input  logic start,
@@ -466,6 +467,8 @@ module beamformer #(
 
   // Check the table schedule
   // A rank must not be replaced while the previous round is still unloading.
-  assert property (@(posedge clk) disable iff (!rst_n) table_capture && arrive_table.rank |-> !unload_active);
+  // The check rests in test mode, where the clk_mem edges no longer alternate.
+  assert property (@(posedge clk) disable iff (test_mode || !rst_n)
+    table_capture && arrive_table.rank |-> !unload_active);
 
 endmodule

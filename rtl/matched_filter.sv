@@ -5,6 +5,7 @@ module matched_filter #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic scan_en,
   input  logic [1:0] bp_phase,
   input  logic start,
@@ -501,12 +502,14 @@ module matched_filter #(
   end
 
   // Check schedule alignment
+  // The checks rest in test mode, where bp_phase stops stepping.
   property phase_steps_down;
-    @(posedge clk) disable iff (!rst_n || !reset_seen) running |-> bp_phase == 2'($past(bp_phase) - 2'd1);
+    @(posedge clk) disable iff (test_mode || !rst_n || !reset_seen)
+      running |-> bp_phase == 2'($past(bp_phase) - 2'd1);
   endproperty
 
   property sector_matches_phase;
-    @(posedge clk) disable iff (!rst_n || !reset_seen) running |-> sector[0] == bp_phase[0];
+    @(posedge clk) disable iff (test_mode || !rst_n || !reset_seen) running |-> sector[0] == bp_phase[0];
   endproperty
 
   assert property (phase_steps_down);

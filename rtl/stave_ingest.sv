@@ -3,6 +3,7 @@
 module stave_ingest (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [1:0] bp_phase,
   input  logic write_window,
   input  logic run,
@@ -240,8 +241,10 @@ module stave_ingest (
   end
 
   // Check clk_fe alignment
+  // The check rests in test mode, where every root runs on scan_clk and
+  // bp_phase no longer marks the clk_fe edges.
   property edge_ends_phase_zero;
-    @(posedge clk) disable iff (!rst_n || !reset_seen) bp_phase == 2'b00;
+    @(posedge clk) disable iff (test_mode || !rst_n || !reset_seen) bp_phase == 2'b00;
   endproperty
 
   assert property (edge_ends_phase_zero);

@@ -165,6 +165,7 @@ module swath_bp #(
   stave_ingest u_stave_ingest (
     .clk                  (clk_fe_root),
     .rst_n                (rst_fe_sync_n),
+    .test_mode            (test_mode),
     .bp_phase             (bp_phase),
     .write_window         (write_window),
     .run                  (ingest_run),
@@ -263,6 +264,7 @@ module swath_bp #(
   ) u_matched_filter (
     .clk                  (clk_bp_root),
     .rst_n                (rst_bp_sync_n),
+    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .bp_phase             (bp_phase),
     .start                (filter_start),
@@ -377,6 +379,7 @@ module swath_bp #(
   ) u_beamformer (
     .clk                 (clk_bp_root),
     .rst_n               (rst_bp_sync_n),
+    .test_mode           (test_mode),
     .scan_en             (scan_en),
     .bp_phase            (bp_phase),
     .start               (beam_start),
