@@ -219,7 +219,8 @@ Beam output port
 ----------------
 
 A beam is transferred at a rising edge of ``clk_bp`` at which ``beam_valid`` and ``beam_ready`` are both
-high. While ``beam_valid`` is high and ``beam_ready`` low, the beam's data, index and ping stay unchanged. The
+high. While ``beam_valid`` is high and ``beam_ready`` low, the beam's data, index and ping stay unchanged, and
+``beam_valid`` stays high until the transfer, except in a core reset. The
 beams are read from the merge buffer at one per clk_mem cycle, so a sustained stream carries one beam every two
 clk_bp cycles. A four-entry queue ahead of the output register keeps reading while ``beam_ready`` is low, and
 after such a stall the queued beams can leave in consecutive clk_bp cycles. Each swath sample gives 256 beams with
@@ -277,8 +278,8 @@ core registers and the coefficient window answer ERROR while BUS_STATUS.CORE_RES
      - CONTROL
      - rw
      - 0x0
-     - [0] RUN. Cleared by the bus reset and held at 0 while CORE_RESET is 1, when a write of RUN is answered
-       OKAY and has no effect.
+     - [0] RUN. The bus reset clears it. It is also cleared at the HCLK edge after CORE_RESET sets and held at 0
+       while CORE_RESET is 1, when a write of RUN is answered OKAY and has no effect.
    * - 0x004
      - BUS_STATUS
      - ro
@@ -295,8 +296,8 @@ core registers and the coefficient window answer ERROR while BUS_STATUS.CORE_RES
      - PAGE_SWITCH
      - wo
      - 0x0
-     - [0] Writing 1 requests a switch to the other page at the next ping. ERROR while a switch is pending.
-       Writing 0 does nothing. Reads return 0.
+     - [0] Writing 1 requests a switch to the other page at the next ping, and gets ERROR while a switch is
+       pending. Writing 0 is answered OKAY and does nothing. Reads return 0.
    * - 0x048
      - SHIFT
      - rw
@@ -334,10 +335,10 @@ core registers and the coefficient window answer ERROR while BUS_STATUS.CORE_RES
 
 The reset column gives the value after both resets. CONTROL and BUS_STATUS belong to the bus reset, all core
 registers to the core reset. IDLE is 1 when RUN, as seen in the core, is 0, no sample is open and every closed
-sample has left the output. A page is busy, and its bit set, when IDLE is 0 and the page is active, or a switch
-to it is pending, or a sample that has opened and not finished in the beamformer uses it. Both busy bits read
-0 while IDLE is 1. ``irq`` is high when any bit is set in both IRQ_STATUS and IRQ_ENABLE (the OR over the bits of
-their AND), registered in the core and synchronized to HCLK.
+sample has left the output. While IDLE is 1 no page is busy, and both busy bits read 0. Otherwise a page is
+busy, and its bit set, when it is the active page, a switch to it is pending, or a sample that has opened and
+not yet finished in the beamformer carries it. ``irq`` is high when any bit is set in both IRQ_STATUS and
+IRQ_ENABLE (the OR over the bits of their AND), registered in the core and synchronized to HCLK.
 
 ECO 1 of release 1.2 adds SAMPLE_SENT, bit 2 of IRQ_ENABLE and SAMPLES_SENT, so that the SoC's DMA driver can
 tell when a swath sample has left the block and whether it missed one. Release 1.1 has none of them. Its
@@ -440,7 +441,7 @@ data phase.
 
    * - Access
      - Alone
-     - Within 4 HCLK cycles after another core access
+     - Directly after another core access
    * - ERROR decided on the bus side (size, alignment, unmapped, core in reset)
      - 1
      - 1
@@ -460,9 +461,11 @@ data phase.
      - 7 to 10
      - 9 to 13
 
-The second column applies because a core access cannot start its handshake until the acknowledgement of the
-previous one has been seen to fall. Beam table reads can hold a granted coefficient access back by up to
-2 × LANES clk_mem cycles more. The longest possible wait, a coefficient read just after another core access and
+The second column is for an access that directly follows another core access. It is longer because a core
+access cannot start its handshake until the acknowledgement of the previous one has been seen to fall. One that
+starts one to four HCLK cycles after the previous core access ended waits from the first column's least to the
+second column's most. Beam table reads can hold a granted coefficient access back by up to 2 × LANES clk_mem
+cycles more. The longest possible wait, a coefficient read just after another core access and
 behind a full run of table reads, is 20, 22, 25 and 27 HCLK cycles at 3, 4, 5 and 6 lanes.
 
 Requests that meet
@@ -490,7 +493,7 @@ Requests that meet
        ``stave_period`` accepted after the write's OKAY qualifies. For one accepted while the write is in
        progress the order is free. SWITCH_PENDING reads 1 from the write until the switch, and then
        ACTIVE_PAGE changes and PAGE_SWITCHED sets. A dropped ``stave_period`` switches nothing.
-   * - A PAGE_SWITCH write while a switch is pending
+   * - A PAGE_SWITCH write of 1 while a switch is pending
      - ERROR, and the pending switch is unchanged
    * - A SHIFT write while IDLE is 0
      - ERROR, not performed
@@ -517,9 +520,10 @@ Requests that meet
        (release 2.1) it meets the set when the core performs it at edge T + 1, where edge T registered the
        1,024th waiting cycle.
    * - RUN cleared while a sample is open
-     - The sample completes and all closed samples are sent. A transfer that would open a sample after RUN has
-       reached ingest is dropped and ingest loses synchronization. Whether a transfer accepted within a few
-       clk_bp cycles of the write is dropped is free.
+     - The open sample completes as its remaining staves arrive, or closes as invalid at the next start, which
+       is dropped. IDLE stays 0 until then. All closed samples are sent. A transfer that would open a sample
+       after RUN has reached ingest is dropped and ingest loses synchronization. Whether a transfer accepted
+       within a few clk_bp cycles of the write is dropped is free.
    * - RUN set and a ``stave_period`` transfer
      - A ``stave_period`` accepted after RUN has reached ingest synchronizes it. One accepted within a few
        clk_bp cycles of the write may be dropped.
@@ -548,10 +552,11 @@ Core reset
    * - Stave ingest
      - ``stave_ready`` falls at once and stays low. No transfer is accepted. ``clk_fe_out`` finishes its high
        phase and stays low.
-     - ``clk_fe_out`` rises again at the third ``clk_bp`` edge. Counting that edge as the first,
-       ``stave_ready`` rises at the third ``clk_fe_out`` rising edge, so the first transfer can be taken at the
-       fourth. Transfers are then accepted and dropped until a ``stave_period`` arrives with RUN high, and RUN
-       stays 0 until you set it.
+     - After a reset of at least four ``clk_bp`` cycles, ``clk_fe_out`` rises again at the third ``clk_bp``
+       edge. For every core reset, counting the first ``clk_fe_out`` rising edge after ``rst_bp_n`` rises as
+       the first, ``stave_ready`` rises at the third, so the first transfer can be taken at the fourth.
+       Transfers are then accepted and dropped until a ``stave_period`` arrives with RUN high, and RUN stays 0
+       until you set it.
    * - Beam output
      - ``beam_valid`` falls at once. Beams not yet transferred are lost. In release 1.2 a sample cut by the
        reset is therefore never counted in SAMPLES_SENT and does not set SAMPLE_SENT. This holds even when its
@@ -564,14 +569,14 @@ Core reset
      - CORE_RESET reads 1 from the data phase after the second HCLK edge. Core and coefficient accesses sampled
        from the third edge on get ERROR with one wait state. An access already waiting for the core ends with
        ERROR within five HCLK edges of the reset, unless its acknowledgement reached the bus first, when it
-       completes normally (a read then returns the value read). RUN is cleared and CONTROL writes of RUN have
-       no effect. CONTROL and BUS_STATUS work as usual.
-     - CORE_RESET reads 0 from the data phase after the fourth HCLK edge, and core accesses sampled from the
-       fifth edge on are served. A coefficient access also waits until the core has seen the first clk_fe
-       edge, about 13 ``clk_bp`` edges after release, which adds wait states to one sampled at
-       the fifth to seventh HCLK edge. The core registers hold their reset values and the coefficient contents
-       are undefined. In release 1.2 SAMPLES_SENT, SAMPLE_SENT and IRQ_ENABLE[2] are among them, at 0, and in
-       release 2.1 OUTPUT_STALL and IRQ_ENABLE[3].
+       completes normally (a read then returns the value read). RUN reads 0 from the data phase after the third
+       HCLK edge, and CONTROL writes of RUN have no effect. CONTROL and BUS_STATUS work as usual.
+     - CORE_RESET reads 0 from the data phase after the fourth HCLK edge. Core and coefficient accesses sampled
+       up to the fourth edge get ERROR with one wait state, and from the fifth edge on are served. A coefficient
+       access also waits until the core has seen the first clk_fe edge, about 13 ``clk_bp`` edges after release,
+       which adds wait states to one sampled at the fifth to seventh HCLK edge. The core registers hold their
+       reset values and the coefficient contents are undefined. In release 1.2 SAMPLES_SENT, SAMPLE_SENT and
+       IRQ_ENABLE[2] are among them, at 0, and in release 2.1 OUTPUT_STALL and IRQ_ENABLE[3].
    * - ``irq``
      - Falls at the second HCLK edge, since IRQ_STATUS and IRQ_ENABLE clear
      - Follows IRQ_STATUS and IRQ_ENABLE

@@ -273,7 +273,7 @@ transfer, with index i and period flag p, is handled in order of acceptance as f
    increments, the valid bits of all other slots clear and a pending page switch takes effect. The new slot's
    valid bit is set when i is 0. Otherwise it is cleared and the error count increments.
 6. A transfer that does not start a sample and has i above the expected index increments the error count and
-   clears the open slot's valid bit.
+   clears the open slot's valid bit on acceptance.
 7. A transfer with index i for sample q is written only while the filter works on sample q − 1 and has
    released stave i (``filter_seq`` = q − 1 and i < ``filter_released``). Until then it stays in the holding
    register and ``stave_ready`` is low. It is written to bank i mod 4, word 32 × (i >> 2) + slot, after which
@@ -327,11 +327,11 @@ Beam table pages
 The beam table has two pages, each with a 16-bit phase step and an 8-bit rank per beam. One page is active.
 You write the inactive page while pings run and then request a switch. The switch is pending until the first
 ``stave_period`` transfer written to the history (ingest rule 5), where it takes effect, and each sample
-carries the page that was active when it opened. Page P is busy when the sequencer is not idle and P is the
-active page, or a switch to P is pending, or a sample that has opened and not yet finished in the beamformer
-carries P. A write to a busy page is refused, so a page stays untouched until the beamformer has finished the
-last sample that uses it. Beam table reads have priority on coefficient port 0, and host accesses take the
-clk_mem cycles they leave free.
+carries the page that was active when it opened. While the sequencer is idle no page is busy. Otherwise page P
+is busy when it is the active page, a switch to it is pending, or a sample that has opened and not yet finished
+in the beamformer carries it. A write to a busy page is refused, so a page stays untouched until the beamformer
+has finished the last sample that uses it. Beam table reads have priority on coefficient port 0, and host
+accesses take the clk_mem cycles they leave free.
 
 Clocks
 ------
@@ -461,14 +461,14 @@ a chain shifts.
        ``stave_ready`` is low. A reset synchronizer on HCLK captures the assertion and a two-flop
        synchronizer passes it to the bus side as CORE_RESET, which clears RUN, holds it at 0 and answers core
        accesses with ERROR. Coefficient macro contents are undefined afterwards, so you reload the taps and
-       both pages, then SHIFT, then set RUN. After release the clk_bp domain runs two clk_bp edges later, the
-       dividers restart on the third clk_bp edge (one edge earlier or later, since their synchronizer is on
-       the port clock), and the clk_mem and clk_fe domains run two edges of their clocks after that. The first
-       clk_fe edge of the running clk_fe domain is seen in the clk_bp domain two clk_bp edges later, and
-       ``bp_phase`` is valid from there, about 13 clk_bp edges after release. Ingest then accepts and drops
-       staves until a ``stave_period`` transfer arrives with RUN high. A pulse of ``rst_bp_n`` that no
-       ``clk_bp`` port edge samples resets every domain but leaves the dividers and ``clk_fe_out`` running, and
-       a pulse that one or two edges sample stops them for at least two ``clk_bp`` cycles of low clk_fe. Hold
+       both pages, then SHIFT, then set RUN. After release the clk_bp domain runs two clk_bp edges later. The
+       dividers restart on the third clk_bp port edge, or the fourth when the release falls within their
+       synchronizer's resolution window, and the clk_mem and clk_fe domains run two edges of their clocks after
+       that. The first clk_fe edge of the running clk_fe domain is seen in the clk_bp domain two clk_bp edges
+       later, and ``bp_phase`` is valid from there, about 13 clk_bp edges after release. Ingest then accepts and
+       drops staves until a ``stave_period`` transfer arrives with RUN high. A pulse of ``rst_bp_n`` that no
+       ``clk_bp`` port edge samples resets every domain but leaves the dividers and ``clk_fe_out`` running, and a
+       pulse that one or two edges sample stops them for at least two ``clk_bp`` cycles of low clk_fe. Hold
        ``rst_bp_n`` low for at least four ``clk_bp`` cycles to stop ``clk_fe_out`` after its last full pulse.
    * - Bus (``HRESETn``)
      - The bus registers, RUN, the handshake request and the synchronizers of the acknowledgement and the
@@ -1579,13 +1579,32 @@ then holds ``stave_ready`` low at the first stave of sample n + 5, because the f
 sample n + 4. Let ingest finish sample m at t(m), with samples P cycles apart. At five lanes the filter and the
 beamformer take 3,328 cycles each, so sample n starts to leave at about t(n) + 6,656 and ingest is held at about
 t(n) + 4P. At the 12 kHz stave rate (P = 6,875) that is about 20,800 clk_bp cycles (0.25 ms) after the output
-stops at its first beam, and at the fastest rate that the block sustains (P = 3,532) about 7,500. A hold that
-starts just before the last beam of the sample leaves about 510 cycles less. OUTPUT_STALL comes 1,024 cycles into
-the hold, so the driver keeps at least 5,900 cycles (0.49 ms at the fastest rate) to act before a stave is
-held. The bench's backpressure run, at its workload rate of about 3,364 cycles a sample, holds the output and
-measured the set 1,025 cycles into the hold and the lasting fall of ``stave_ready`` after 6,716 cycles, against
-about 6,800 by this estimate. The bench case that holds the
-output measures both times in one run and prints them.
+stops at its first beam, at the required period (P = 3,532) about 7,500, and at the rate that the block sustains
+(P = 3,364) about 6,800. A hold that starts just before the last beam of the sample leaves about 510 cycles
+less. The bench's backpressure run, at its workload rate of about 3,364 cycles a sample, holds the output from
+the second beam of a sample and measured the set 1,025 cycles into the hold and the lasting fall of
+``stave_ready`` after 6,716 cycles, against about 6,800 by this estimate. The bench case that holds the output
+measures both times in one run and prints them.
+
+The driver's margin is the time from the set to that fall. The measurement gives it at the sustained rate. At
+the required period each of the four samples before the fall comes 168 cycles later, which adds 672 cycles.
+
+.. list-table:: Margin from OUTPUT_STALL to the held stave port, in clk_bp cycles (us at 82.5 MHz)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sample period (cycles)
+     - Hold at a sample's first beams
+     - Hold just before its last beam
+   * - 3,364, sustained
+     - 6,716 − 1,025 = 5,691 (69.0)
+     - About 5,180 (62.8)
+   * - 3,532, required
+     - About 6,360 (77.1)
+     - About 5,850 (70.9)
+
+The least of these, about 5,180 cycles (62.8 us), is the time that the driver keeps to act before a stave is
+held.
 
 The patched bench drives ``beam_ready`` with three new script operations (OUTPUT_HOLD, OUTPUT_MEET and
 OUTPUT_PACE), which the case notes of the patched sources describe, and checks the bit against the model and
