@@ -135,21 +135,45 @@ proc cluster {insts count} {
 # The half perimeter of a group's box is its spread. Seeded k-means can leave
 # a group empty and let its neighbours grow wide, so the count rises until
 # every group fits, at most to twice the first count.
+proc spread_of {group} {
+  set xs [lmap inst $group {lindex [center $inst] 0}]
+  set ys [lmap inst $group {lindex [center $inst] 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}
+}
+
 proc cluster_within {insts count spread} {
   for {set trial $count} {$trial <= 2 * $count} {incr trial} {
     set groups [cluster $insts $trial]
-    set widest 0.0
-    foreach group $groups {
-      set xs [lmap inst $group {lindex [center $inst] 0}]
-      set ys [lmap inst $group {lindex [center $inst] 1}]
-      set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    }
+    set widest [tcl::mathfunc::max {*}[lmap group $groups {spread_of $group}]]
     if {$widest <= $spread} {
       break
     }
   }
-  puts [format "cts: %d register groups from %d seeds, widest %.0f um" [llength $groups] $trial $widest]
+
+  # Split what is still too wide
+  # A few registers around several macros stay in one group at any count:
+  # the filter's history read addresses stand at the four history banks,
+  # 1.7 mm apart on one layout, and that branch became the latest clk_bp end
+  # at 3.62 ns. Each group wider than the spread is halved until it fits.
+  set splits 0
+  while {$widest > $spread} {
+    set spreads [lmap group $groups {spread_of $group}]
+    set index [lsearch -exact -real $spreads $widest]
+    set group [lindex $groups $index]
+    if {[llength $group] < 2} {
+      break
+    }
+    set halves [cluster $group 2]
+    if {[llength $halves] < 2} {
+      break
+    }
+    set groups [concat [lreplace $groups $index $index] $halves]
+    set widest [tcl::mathfunc::max {*}[lmap group $groups {spread_of $group}]]
+    incr splits
+  }
+  puts [format "cts: %d register groups from %d seeds and %d splits, widest %.0f um" [llength $groups] \
+    [expr {min($trial, 2 * $count)}] $splits $widest]
   return $groups
 }
 

@@ -145,6 +145,45 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 # follows, as after routing.
 extract_routes
 global_route -start_incremental
+
+# Size up clock drivers over the slew aim
+# The trees aim at 0.2 ns at ss on estimated wires, and a routed leaf can
+# come out slower: a clkbuf_2 with one register 130 um away reached 0.243 ns
+# at ss on one trial, 152 ps at tt against the 150 ps limit. Every driver of
+# a clock pin slower than 0.215 ns at ss, about 135 ps at tt, takes the next
+# drive of its cell.
+set slow_drivers {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [all_registers -clock_pins]] -filter "direction == input"] {
+  if {[get_property $pin slew_max] > 0.215} {
+    set driver [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set slow_drivers [[$driver getInst] getName] 1
+    }
+  }
+}
+foreach name [dict keys $slow_drivers] {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|buf|clkinv|inv)_)(\d+)$} $master - base drive]} {
+    puts "eco: $name ($master) drives a slow clock pin and has no larger drive"
+    continue
+  }
+  set larger [lsort -integer -unique [lmap cell [get_lib_cells */${base}*] {
+    expr {[regexp "^${base}(\\d+)\$" [get_name $cell] - size] && $size > $drive ? $size : [continue]}
+  }]]
+  if {[llength $larger] == 0} {
+    puts "eco: $name ($master) drives a slow clock pin and has no larger drive"
+    continue
+  }
+  set held [[$block findInst $name] isDoNotTouch]
+  unset_dont_touch [get_cells $name]
+  replace_cell [get_cells $name] ${base}[lindex $larger 0]
+  if {$held} {
+    set_dont_touch [get_cells $name]
+  }
+  puts "eco: $name sized from $master to ${base}[lindex $larger 0]"
+}
+puts "eco: [dict size $slow_drivers] clock drivers over 0.215 ns at ss"
+
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
