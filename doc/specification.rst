@@ -516,9 +516,38 @@ Timing budgets
 --------------
 
 Stage delays below are derived with the static timer from the ss_100C_1v60 library, on chains of the named
-cells driving wires with the layer resistance and capacitance that the placement flow uses for sky130hd (met3
-0.157 Ω/um and 0.215 fF/um, met4 0.157 Ω/um and 0.148 fF/um). The slower edge is taken. They plan the design
-and are no measurement of it.
+cells driving wires with the stock sky130hd platform's layer figures (met3 0.157 Ω/um and 0.215 fF/um, met4
+0.157 Ω/um and 0.148 fF/um). The slower edge is taken. They plan the design and are no measurement of it.
+
+The flow's own stages estimate wires before routing with the kit's maximum-corner extraction rules, which
+sign-off extracts the slow corner with, for a minimum-width wire over the layer below with one free track to
+each neighbour. That is the rules' resistance and twice the coupling at that distance plus the capacitance
+down, for example met3 at 1.06 um from each neighbour.
+
+.. list-table:: Wire figures of the placement, tree and route stages
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (Ω/um)
+     - Capacitance (fF/um)
+   * - met1
+     - 0.832
+     - 0.133
+   * - met2
+     - 0.832
+     - 0.118
+   * - met3
+     - 0.116
+     - 0.144
+   * - met4
+     - 0.116
+     - 0.129
+   * - met5
+     - 0.0121
+     - 0.172
+
+On the signal layers met1 to met4 these are below the platform's figures, so the budgets above are the more
+pessimistic. Sign-off's figures rest on extracted wires.
 
 Ports
 ~~~~~

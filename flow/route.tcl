@@ -37,8 +37,10 @@ set_propagated_clock [all_clocks]
 set_mode func
 
 # Set wire parasitics
-# Maximum-corner rules of the kit for a minimum-width wire over the layer
-# below, with one free track to each neighbour.
+# The kit's maximum-corner extraction rules, which sign-off extracts the slow
+# corner with, for a minimum-width wire over the layer below with one free
+# track to each neighbour: twice the coupling at that distance plus the
+# capacitance down (met3 2 x 0.0477 + 0.0490 = 0.144 fF/um at 1.06 um).
 set_layer_rc -layer met1 -resistance 8.32e-4 -capacitance 1.33e-4
 set_layer_rc -layer met2 -resistance 8.32e-4 -capacitance 1.18e-4
 set_layer_rc -layer met3 -resistance 1.16e-4 -capacitance 1.44e-4
