@@ -85,6 +85,25 @@ $(HANDOFF)/$(DESIGN_NAME).sdc: $(STAMPS)/handoff_sdc.sha
 	@mkdir -p $(HANDOFF)
 	cp constraints/block.sdc $@
 
+# Crossing and reset ends of each SDC
+# The timer lists every end of an HCLK crossing, a reset and a scan port on
+# the final layout under the functional constraints, under the block SDC and
+# under release 3.0's block SDC, which the check must see differ.
+HANDOFF_SDC_PATHS := $(HANDOFF_WORK)/sdc_paths
+HANDOFF_SDC_func := constraints/func.sdc
+HANDOFF_SDC_block := constraints/block.sdc
+HANDOFF_SDC_release_3_0 := tests/cases/block_sdc/release_3_0.sdc
+HANDOFF_SDC_TABLES := $(foreach name,func block release_3_0,$(HANDOFF_SDC_PATHS)/$(name).tsv)
+$(foreach name,func block release_3_0,$(eval STAMP_FILES_handoff_paths_$(name) := flow/settings.mk $(HANDOFF_DB) \
+  flow/block_sdc_paths.tcl $(HANDOFF_SDC_$(name)) $(LIB_SLOW) $(MACRO_LEFS)))
+$(foreach name,func block release_3_0,$(STAMPS)/handoff_paths_$(name).sha): $(HANDOFF_DB) $(MACRO_LIBS) $(MACRO_LEFS)
+
+$(HANDOFF_SDC_PATHS)/%.tsv: $(STAMPS)/handoff_paths_%.sha
+	@mkdir -p $(LOGS) $(HANDOFF_SDC_PATHS)
+	CORNER_LIBS="$(LIB_SLOW)" IN_DB=$(HANDOFF_DB) SDC_FILE=$(HANDOFF_SDC_$*) OUT_TABLE=$@.new \
+	  $(LAYOUT) flow/block_sdc_paths.tcl 2>&1 | tee $(LOGS)/handoff_paths_$*.log
+	mv $@.new $@
+
 # GDS with the pins on the drawing datatype
 $(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff_gds.sha
 	@mkdir -p $(LOGS) $(HANDOFF)
@@ -96,13 +115,14 @@ $(HANDOFF)/$(DESIGN_NAME).gds: $(STAMPS)/handoff_gds.sha
 # The check also damages one view at a time and fails unless each damaged
 # copy fails.
 CHECK_HANDOFF = $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --def $(HANDOFF_DEF) \
-  --design $(DESIGN_NAME) --corners $(HANDOFF_CORNERS) $(if $(HANDOFF_PLACED),--placed) --self-test
+  --design $(DESIGN_NAME) --corners $(HANDOFF_CORNERS) $(if $(HANDOFF_PLACED),--placed) --self-test \
+  --sdc-paths $(HANDOFF_SDC_PATHS) --sdc-paths-old $(HANDOFF_SDC_PATHS)/release_3_0.tsv
 
-handoff: $(HANDOFF_VIEWS) handoff-top
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDC_TABLES) handoff-top
 	@mkdir -p $(OUT)/reports
 	$(CHECK_HANDOFF) 2>&1 | tee $(OUT)/reports/handoff_check.txt
 
-handoff-check:
+handoff-check: $(HANDOFF_SDC_TABLES)
 	@mkdir -p $(OUT)/reports
 	$(CHECK_HANDOFF) 2>&1 | tee $(OUT)/reports/handoff_check.txt
 

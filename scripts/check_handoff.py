@@ -19,7 +19,10 @@ SDC_COMMANDS = {
     "set_output_delay", "set_max_delay", "set_false_path", "set_driving_cell", "set_load", "set_max_transition",
     "set", "set_case_analysis", "set_timing_derate",
 }
-SDC_QUERIES = {"get_ports", "get_clocks", "all_inputs", "all_outputs", "current_design"}
+SDC_QUERIES = {"get_ports", "get_clocks", "get_cells", "get_pins", "all_inputs", "all_outputs", "current_design"}
+SDC_EXCEPTIONS = ("set_max_delay", "set_false_path", "set_multicycle_path", "set_min_delay")
+SDC_PATH_QUERIES = ["HCLK>clk_bp", "HCLK>clk_mem", "HCLK>clk_fe", "clk_bp>HCLK", "clk_mem>HCLK", "clk_fe>HCLK",
+                    "rst_bp_n", "HRESETn", "scan_in", "scan_out"]
 
 
 class Unreadable(Exception):
@@ -452,6 +455,32 @@ def read_sdc(path):
     return commands
 
 
+# Crossing and reset ends of one SDC, as the timer lists them
+def read_sdc_paths(path):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != ["query", "end", "kind", "launch_latency_ns", "capture_latency_ns"]:
+        raise Unreadable(f"{path} has no header of crossing ends")
+    table = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in SDC_PATH_QUERIES:
+            raise Unreadable(f"{path}:{number}: unparsed line '{line}'")
+        query, end, kind, launch, capture = fields
+        entry = table.setdefault(query, {"ends": set(), "hold": None, "missing": False})
+        if kind == "hold":
+            entry["hold"] = int(launch)
+        elif kind == "missing":
+            entry["missing"] = True
+        elif kind in ("bound", "clock"):
+            entry["ends"].add((end, kind, float(launch), float(capture)))
+        else:
+            raise Unreadable(f"{path}:{number}: unknown kind {kind}")
+    absent = [query for query in SDC_PATH_QUERIES if query not in table]
+    if absent:
+        raise Unreadable(f"{path} lacks the queries {absent}")
+    return table
+
+
 def check_views(paths, args, results, cache):
     def load(kind, path, reader, *extra):
         key = (kind, str(path))
@@ -631,8 +660,7 @@ def check_views(paths, args, results, cache):
     if commands is not None:
         text = " ".join(commands)
         queries = set(re.findall(r"\[\s*(\w+)", text))
-        results.check("block sdc names ports only", queries <= SDC_QUERIES and "/" not in text.replace("\\", ""),
-                      f"queries {sorted(queries)}")
+        results.check("block sdc queries", queries <= SDC_QUERIES, f"queries {sorted(queries)}")
         patterns = [pattern for group in re.findall(r"\[\s*get_ports\s+\{?([^\]}]+)\}?\s*\]", text)
                     for pattern in group.split()]
         unmatched = sorted({pattern for pattern in patterns if not any(fnmatch.fnmatchcase(port, pattern)
@@ -646,12 +674,54 @@ def check_views(paths, args, results, cache):
             if command.startswith(("create_clock", "create_generated_clock")) and name and port:
                 clocks[name.group(1)] = (command.split()[0], port.group(1))
         wanted = {"clk_bp": ("create_clock", "clk_bp"), "HCLK": ("create_clock", "HCLK"),
-                  "scan_clk": ("create_clock", "scan_clk"), "clk_fe_out": ("create_generated_clock", "clk_fe_out")}
+                  "clk_fe_out": ("create_generated_clock", "clk_fe_out")}
         results.check("block sdc clocks", all(clocks.get(name) == value for name, value in wanted.items()),
                       ", ".join(f"{name} on {port}" for name, (_, port) in sorted(clocks.items())))
-        asynchronous = [command for command in commands if command.startswith("set_clock_groups")
-                        and "-asynchronous" in command and "HCLK" in command]
-        results.check("block sdc HCLK asynchronous", bool(asynchronous), asynchronous[0] if asynchronous else "none")
+
+        # Keep every relation and bound inside the block
+        # A clock group relates the top's own paths between its clocks, and
+        # an exception that names clocks alone reaches them too.
+        groups = [command for command in commands if command.startswith("set_clock_groups")]
+        results.check("block sdc has no clock group", not groups, groups[0] if groups else "none")
+        variables = {}
+        for command in commands:
+            assignment = re.match(r"set\s+(\w+)\s+(\[.*\])$", command)
+            if assignment:
+                variables[assignment.group(1)] = assignment.group(2)
+        exceptions = [re.sub(r"\$(\w+)", lambda match: variables.get(match.group(1), match.group(0)), command)
+                      for command in commands if command.startswith(SDC_EXCEPTIONS)]
+        open_ended = [command for command in exceptions if not re.search(r"get_(ports|cells|pins)\b", command)]
+        results.check("block sdc exceptions name the block's objects", exceptions and not open_ended,
+                      f"{len(exceptions)} exceptions; on clocks alone: {open_ended[:2]}")
+        bounds = [command for command in exceptions if command.startswith("set_max_delay")]
+        counting = [command for command in bounds if "-ignore_clock_latency" not in command]
+        uncut = []
+        for command in bounds:
+            ends = re.sub(r"^set_max_delay\s+\S+\s+(-ignore_clock_latency\s+)?", "", command)
+            if f"set_false_path -hold {ends}" not in exceptions:
+                uncut.append(command)
+        results.check("block sdc bounds ignore clock latency and cut hold", bounds and not counting and not uncut,
+                      f"{len(bounds)} bounds; counting latency {counting[:1]}; hold not cut {uncut[:1]}")
+
+    # Compare the crossing and reset ends with the functional constraints'
+    # The timer lists every end of a crossing, a reset and a scan port under
+    # each file on the final layout. The block SDC must bound the same ends,
+    # each by a bound that counts no clock latency, with no hold check.
+    block_paths = load("sdc paths block", paths["sdc paths block"], read_sdc_paths)
+    func_paths = load("sdc paths func", paths["sdc paths func"], read_sdc_paths)
+    if block_paths is not None and func_paths is not None:
+        differing = [query for query in SDC_PATH_QUERIES if block_paths[query] != func_paths[query]]
+        summary = ", ".join(f"{query} {len(block_paths[query]['ends'])}/{len(func_paths[query]['ends'])}"
+                            for query in SDC_PATH_QUERIES if block_paths[query]["ends"] or func_paths[query]["ends"])
+        results.check("block sdc ends equal the functional constraints'", not differing,
+                      f"ends block/func: {summary}; differing {differing}")
+        loose = [query for query in SDC_PATH_QUERIES if block_paths[query]["missing"]
+                 or block_paths[query]["hold"] != 0
+                 or any(kind != "bound" or launch != 0 or capture != 0
+                        for _, kind, launch, capture in block_paths[query]["ends"])]
+        ends = sum(len(block_paths[query]["ends"]) for query in SDC_PATH_QUERIES)
+        results.check("block sdc crossings bounded without latency or hold", ends and not loose,
+                      f"{ends} ends; otherwise {loose}")
 
     # Read the SPEF of each corner
     for corner in args.corners:
@@ -741,7 +811,7 @@ def strip_pin_copies(gds, design, layout):
 
 
 # Damaged copies, each of which must fail
-def damages(corners, layout):
+def damages(corners, layout, old_sdc_paths=None):
     slow = f"lib {corners[0]}"
     closed = {}
     channels = pin_channels(layout) if isinstance(layout, dict) else []
@@ -767,7 +837,16 @@ def damages(corners, layout):
             r"^(  1 \S+ .*)\n(  2 \S+ .*)$", lambda match: f"{match.group(2)}\n{match.group(1)}", text,
             count=1, flags=re.M)),
         "pin order edge missing": ("pins", lambda text: re.sub(r"^edge notch_south .*\n", "", text, flags=re.M)),
-        "block SDC names a cell pin": ("sdc", lambda text: text + "set_false_path -through [get_pins u_x/A]\n"),
+        "block SDC with HCLK asynchronous": ("sdc", lambda text: text
+                                             + "set_clock_groups -asynchronous -group HCLK -group clk_bp\n"),
+        "block SDC reset bound counting latency": ("sdc", lambda text: text.replace(
+            "set_max_delay 12.121 -ignore_clock_latency -from [get_ports {rst_bp_n HRESETn}]",
+            "set_max_delay 12.121 -from [get_ports {rst_bp_n HRESETn}]")),
+        "block SDC crossing bound on clocks alone": ("sdc", lambda text: re.sub(
+            r"^(set_max_delay .*-from \[get_clocks HCLK\]) -to \S+$", r"\1 -to [get_clocks {clk_bp clk_mem}]", text,
+            count=1, flags=re.M)),
+        "block SDC ends of release 3.0": ("sdc paths block", lambda text: read_text(old_sdc_paths)
+                                          if old_sdc_paths else text),
     }
 
 
@@ -780,11 +859,14 @@ def main():
     parser.add_argument("--placed", action="store_true", help="accept views estimated from a placed layout")
     parser.add_argument("--self-test", action="store_true", help="also check that damaged copies fail")
     parser.add_argument("--no-gds", action="store_true")
+    parser.add_argument("--sdc-paths", required=True, help="folder of the timer's crossing ends of each SDC")
+    parser.add_argument("--sdc-paths-old", help="crossing ends of a block SDC that must fail the comparison")
     args = parser.parse_args()
 
     views = Path(args.views)
     paths = {"netlist": views / f"{args.design}.v", "def": Path(args.def_file), "lef": views / f"{args.design}.lef",
-             "pins": views / f"{args.design}_pins.txt", "sdc": views / f"{args.design}.sdc"}
+             "pins": views / f"{args.design}_pins.txt", "sdc": views / f"{args.design}.sdc",
+             "sdc paths block": Path(args.sdc_paths) / "block.tsv", "sdc paths func": Path(args.sdc_paths) / "func.tsv"}
     for corner in args.corners:
         paths[f"lib {corner}"] = views / f"{args.design}_{corner}.lib"
         paths[f"spef {corner}"] = views / f"{args.design}_{corner}.spef"
@@ -809,7 +891,7 @@ def main():
         baseline = set(results.failed())
         print("check_handoff: damaging one view at a time", flush=True)
         with tempfile.TemporaryDirectory() as scratch:
-            for number, (label, (key, damage)) in enumerate(damages(args.corners, layout).items()):
+            for number, (label, (key, damage)) in enumerate(damages(args.corners, layout, args.sdc_paths_old).items()):
                 try:
                     text = read_text(paths[key])
                 except Unreadable as error:
