@@ -275,7 +275,8 @@ that measured them are named in ``runs/``.
      - Minor
      - The plan gives the exit sequence: leave test mode with both resets low, hold ``rst_bp_n`` low for at
        least four ``clk_bp`` cycles with the clock running, and reload the coefficient macro.
-     - None. No run leaves test mode, and the scan shift simulation enters it only.
+     - The RTL shift simulation (``make shift-assertions``, in CI) enters and leaves test mode four times by
+       that sequence with every assertion on, and fails when it leaves with the resets high.
    * - 25
      - Read literally, the crossing rule failed for ingest's writes to the history macros, whose address and
        data change at every clk_fe rising edge, which is also a clk_mem rising edge.

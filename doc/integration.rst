@@ -254,9 +254,12 @@ Bus clock
 ~~~~~~~~~
 
 ``HCLK`` has no phase relation to ``clk_bp``. Inside the block every crossing passes a two-flop synchronizer or a
-handshake whose data is held until the acknowledgement, so declare ``HCLK`` asynchronous to ``clk_bp`` and
-``clk_fe_out`` in your constraints, as the block's own constraints do. Time the AHB-Lite port to its budget of
-9.0 ns maximum and 0 minimum from ``HCLK``, and the beam port to 6.1 ns and 0 from ``clk_bp``.
+handshake whose data is held until the acknowledgement. The block SDC bounds each of these crossings by
+12.121 ns, counting no clock latency and with no hold check, from ``HCLK`` to the core's cells and from
+``clk_bp`` and ``clk_mem`` to the bus side's cells, as the block's own constraints do. It sets no relation between
+the clocks for your own paths, so relate ``HCLK`` to ``clk_bp`` and ``clk_fe_out`` in your constraints as your
+crossings need. Time the AHB-Lite port to its budget of 9.0 ns maximum and 0 minimum from ``HCLK``, and the beam
+port to 6.1 ns and 0 from ``clk_bp``.
 
 Resets
 ------
@@ -299,6 +302,11 @@ Test mode and scan
 through its test mux, bypasses the dividers and the reset synchronizers, and holds both chip selects of every
 macro inactive. Note that ``clk_fe_out`` then carries ``scan_clk``, and the front end must ignore the ingest port
 while ``test_mode`` is 1.
+
+To leave test mode, stop ``scan_clk`` low, set ``scan_en`` to 0, pull ``rst_bp_n`` and ``HRESETn`` low, then
+set ``test_mode`` to 0 and start ``clk_bp`` and ``HCLK``. Hold ``rst_bp_n`` low for at least four ``clk_bp``
+cycles, and reload the coefficient macro, whose contents are undefined. A divided root that switches back from
+``scan_clk`` can give one short pulse, and every register holds scan data until the resets clear it.
 
 Shift the chains under these conditions, which the shift constraints and the scan shift testbench use.
 
@@ -388,7 +396,9 @@ commit the README gives, and the sign-off run compares them with the views just 
      - Flat netlist without tap, fill and decap cells
    * - ``swath_bp.sdc``
      - no
-     - The block's constraints for the top, with clocks, clock groups and port budgets
+     - The block's functional constraints for the top: its clocks with the divided clocks on its test-mux pins,
+       the port budgets, and the crossing, reset and scan port bounds on the block's own cells and ports, for
+       timing the netlist and SPEF flat in your top. Shift is timed to the budgets under Test mode and scan
    * - ``swath_bp.gds``
      - no
      - Layout with every pin shape on both the pin and the drawing datatype

@@ -437,7 +437,9 @@ allowed only where an enable holds the data, with a proof or a testbench asserti
 history writes (clk_fe to the clk_mem edge half a clk_fe cycle later) are all timed in a single period
 without exceptions. HCLK crosses to clk_bp through two-flop synchronizers. Control is a request and
 acknowledge handshake whose address and data are held until the acknowledgement, and each crossing path and
-asynchronous input gets a maximum delay of 12.121 ns with its hold check cut.
+asynchronous input gets a maximum delay of 12.121 ns with its hold check cut. The read data and error that the
+core returns load only as its acknowledgement rises and have no reset, so a core reset never changes them while
+the bus side may take them.
 
 Resets
 ------
@@ -460,7 +462,8 @@ a chain shifts.
        dividers stop after their current high phase, so ``clk_fe_out`` is held low after its last full pulse.
        ``stave_ready`` is low. A reset synchronizer on HCLK captures the assertion and a two-flop
        synchronizer passes it to the bus side as CORE_RESET, which clears RUN, holds it at 0 and answers core
-       accesses with ERROR. Coefficient macro contents are undefined afterwards, so you reload the taps and
+       accesses with ERROR. An access whose acknowledgement reached the bus before the reset completes with
+       the read data and error that the core returned, which the reset leaves as they are. Coefficient macro contents are undefined afterwards, so you reload the taps and
        both pages, then SHIFT, then set RUN. After release the clk_bp domain runs two clk_bp edges later. The
        dividers restart on the third clk_bp port edge, or the fourth when the release falls within their
        synchronizer's resolution window, and the clk_mem and clk_fe domains run two edges of their clocks after
