@@ -118,6 +118,16 @@ runs. Two survive, and both are equivalent at the block's pins:
   round's lanes load again, which no output reads, since the unload stops at the last lane of the round and the next
   round reloads every lane. The lane gate proof (``make gate-proof``) catches this copy, in the beam lane in 2 s.
 
+Release 3.1
+-----------
+
+Release 3.1's bench adds a core reset sweep over a SHIFT read and a refused SHIFT write to the core reset run. On
+the same draw the sign-off caught 28 of 30 mutants and 16 of 20 in control in run r18, against 27 and 16 in run
+r17. The survivors are the merger's ``reading`` inverted, the sector bank's port 0 select stuck, the sequencer's
+``beam_ready`` term stuck, the history bank's test-mode read term stuck, the coefficient bank's read flag left
+unreset and the host grant's ``~bp_phase[0]`` stuck at 1, each discussed below or in the sections above. No
+survivor is a mutant of the host response registers that release 3.1 took off the core reset.
+
 Output rate and random starts
 -----------------------------
 

@@ -231,6 +231,18 @@ core of the L.
      - 34,991
      - 0.496
      - 36.2% of the bounding core
+   * - r18
+     - 9a407ba
+     - 5
+     - GDS of release 3.1 (trials t1 and t2 before it), whole sign-off run with --record, then --release
+     - +0.536
+     - 0
+     - met in both modes
+     - 0
+     - 0 in the router's log and in DRC
+     - 35,016
+     - 0.498
+     - 36.2% of the bounding core
 
 Records
 -------
@@ -274,3 +286,7 @@ Records
   ``r17_signoff.txt``, ``r17_release.txt``, ``r17_clock_skew.txt``, ``r17_top_views.txt``,
   ``r17_power_split.txt``, ``r17_service_power.txt``, ``r17_lef_pin_changes.txt`` and the picture
   ``r17_gates.png``.
+* ``r18_release.rst``: release 3.1, the three faults mended and laid out once, trials t1 and t2 of the clock tree,
+  with its before-and-after table against release 3.0, with ``r18_signoff.txt``, ``r18_release.txt``,
+  ``r18_clock_skew.txt``, ``r18_top_views.txt``, ``r18_power_split.txt``, ``r18_service_power.txt``,
+  ``r18_lef_pin_changes.txt``, ``r18_handoff_sdc.txt`` and the picture ``r18_gates.png``.

@@ -1,18 +1,18 @@
 name,figure,value
 swath_bp,bench_swath_cycles,3364
-swath_bp,cell_area_um2,496201
+swath_bp,cell_area_um2,498065
 swath_bp,core_area_um2,8.44982e+06
 swath_bp,die_area_um2,8.51151e+06
-swath_bp,excepted_endpoints,8118
+swath_bp,excepted_endpoints,8110
 swath_bp,exceptions,18
-swath_bp,hold_slack_ns,0.108382
+swath_bp,hold_slack_ns,0.116951
 swath_bp,max_delays_ns,12.121
 swath_bp,period_ns,12.121
-swath_bp,power_mw,97.3929
-swath_bp,setup_slack_ns,0.526625
-swath_bp,synth_cells,34991
-swath_bp,timed_endpoints,31832
-swath_bp,wire_length_um,3.18567e+06
+swath_bp,power_mw,98.2104
+swath_bp,setup_slack_ns,0.535731
+swath_bp,synth_cells,35016
+swath_bp,timed_endpoints,31799
+swath_bp,wire_length_um,3.21372e+06
 swath_bp_eco2,bench_swath_cycles,3364
 swath_bp_eco2,cell_area_um2,542226
 swath_bp_eco2,core_area_um2,8.44982e+06
