@@ -8,29 +8,31 @@ to the DMA bridge on ``clk_bp`` and answers the host on an AHB-Lite slave port o
 the behavior of each port are given in the *Swath beam processor interface*, which you need alongside these
 notes.
 
-The views described here are those of release 3.0, from run r17. Release 3.0 is revision C, a new base layout
-that lowers the block's power on the full-rate workload from 108.57 mW to 97.39 mW. Its RTL is release 2.1's with
-ECO 2 (the OUTPUT_STALL interrupt) folded in, and with clock gates on the lanes' register groups that load rarely.
-The project's README, sections Targets and results and Release 3.0, gives the commits of the runs and the block's
-open items.
+The views described here are those of release 3.1, from run r18. Release 3.1 is a new layout of revision C, the
+power recovery of release 3.0, with three faults mended: a core access that a core reset meets now ends with the
+value read or with ERROR, the RTL's assertions rest in test mode, and the block SDC bounds the block's crossings as
+its own constraints do. The project's README, sections Targets and results and Release 3.1, gives the commits of
+the runs and the block's open items.
 
-What changed for the SoC since release 2.1:
+What changed for the SoC since release 3.0:
 
-* The outline, the pins, the pin order, the supply straps, the registers and the block SDC are unchanged. The
-  LEF's pin shapes and pin order equal release 2.1's. The antenna figures of 100 of the 212 pins changed with
-  the new routing: the largest area ratio of a data pin is now 21.1 (HWDATA[0]; under 10 in release 2.1), and
-  ``scan_clk`` keeps about the ratio it had (226.7 against 222.5). ``runs/r17_lef_pin_changes.txt`` lists each
+* The outline, the pins, the pin order, the supply straps and the registers are unchanged. The LEF's pin shapes
+  and pin order equal release 3.0's. The antenna figures of 118 of the 212 pins changed with the new routing; the
+  largest area ratio is 340.6 on ``clk_bp`` (337.4 in release 3.0). ``runs/r18_lef_pin_changes.txt`` lists each
   pin.
-* The Liberty files are rebuilt from the new layout, with its new clock tree (see Insertion delay).
-* Power on the full-rate workload is 97.39 mW at tt (45.09 mW of it in the macros, an estimate), and 83.2 mW with
+* A core access whose acknowledgement reached the bus before a core reset completes with the value read, or with
+  ERROR for a refused write (*Swath beam processor interface*, section Resets).
+* The block SDC no longer declares ``HCLK`` asynchronous to ``clk_bp`` and ``clk_fe_out``. It bounds the block's
+  own crossings and resets as its functional constraints do and holds the functional mode (see Bus clock and
+  Views).
+* The Liberty files are rebuilt from the new layout and its clock tree (see Insertion delay).
+* Power on the full-rate workload is 98.21 mW at tt (45.09 mW of it in the macros, an estimate), and 84.0 mW with
   the staves at the 12 kHz rate (see Power).
-* The spare list holds 1,633 spare cells, all unused, with 94 flip-flops, and says for each flip-flop whether its
-  clock leaf is gated (its lane's gate) or not. The same plan gave 1,623 on release 2.0's placement.
+* The spare list holds 1,619 spare cells, all unused, with 96 flip-flops, and says for each flip-flop whether its
+  clock leaf is gated (its lane's gate) or not.
 * The scan chains are 923 or 924 flip-flops long.
-* The views test top's stand-in front end now carries the interface's 1.0 ns minimum on both directions (see
-  Forwarded clock and stave ingest).
 
-The figures below are those of run r17 where the text names that run.
+The figures below are those of run r18 where the text names that run.
 
 Power
 -----
@@ -62,8 +64,8 @@ southern half and at the east edge for the arm, whose west end faces the front e
 
 Static drops of the two levels add at the cells. Of the 3% of 1.8 V (54 mV) allowed on each rail, the block's
 drop below is measured from the strap ends, so the rest is left to your grid up to those ends. The figures were
-measured in run r17 by the sign-off's static drop check at the typical corner, with the workload's power of
-97.39 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for each
+measured in run r18 by the sign-off's static drop check at the typical corner, with the workload's power of
+98.21 mW (45.09 mW of it in the macros, an estimate from their typical view and the specification's 5 mW for each
 512x32 and 3 mW for each 256x32 macro). Each rail is fed only where your grid meets it: both ends of every
 southern strap and the east end of every strap of the arm (123 points on ``VDD``, 124 on ``VSS``), as ``make
 power-sources`` writes them from the final DEF.
@@ -76,24 +78,24 @@ power-sources`` writes them from the final DEF.
      - Where (um)
      - Left to the top
    * - ``VDD``
-     - 5.91 mV (0.33%)
-     - (2,437.5, 802.4), below the clock unit
-     - 48.1 mV (2.67%)
+     - 5.99 mV (0.33%)
+     - (2,437.5, 807.8), below the clock unit
+     - 48.0 mV (2.67%)
    * - ``VSS``
-     - 5.88 mV (0.33%)
-     - (2,446.7, 810.6), below the clock unit
-     - 48.1 mV (2.67%)
+     - 6.02 mV (0.33%)
+     - (2,453.6, 799.7), below the clock unit
+     - 48.0 mV (2.67%)
 
 The drop is highest in a band across the middle of the southern half, from about x = 1,850 to 2,500 um, where the
 straps are farthest from both edges and the clock unit and the filter lanes draw much of their current. The
 arm's worst point lies about 280 um east and 240 um north of its southwest corner, which the met4 straps tie to
 that band.
 
-For the SoC's power budget, the block draws 97.39 mW at tt on the full-rate workload, which runs swath samples back
-to back, and 83.23 mW with the staves at the 12 kHz rate, one swath sample every 6,875 ``clk_bp`` cycles (run r17,
+For the SoC's power budget, the block draws 98.21 mW at tt on the full-rate workload, which runs swath samples back
+to back, and 84.04 mW with the staves at the 12 kHz rate, one swath sample every 6,875 ``clk_bp`` cycles (run r18,
 ``make service-power``). Of these, 45.09 and 43.90 mW are the macros', estimates from their typical view and the
 specification's fixed figures. At the stave rate the lanes rest about half the time and their clock gates stop
-their trees, so the logic draws 39.3 mW against 52.3 mW.
+their trees, so the logic draws 40.1 mW against 53.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -102,16 +104,16 @@ their trees, so the logic draws 39.3 mW against 52.3 mW.
      - Worst drop, VDD and VSS (mV)
      - Where (um)
    * - Southern half, west of x = 1,885
-     - 5.50 and 5.54
-     - (1,856, 922) and (1,855, 919), at its east side
+     - 5.56 and 5.62
+     - (1,878, 938) and (1,884, 979), at its east side
    * - Southern half, east of x = 1,885
-     - 5.91 and 5.88
-     - (2,438, 803) and (2,447, 811)
+     - 5.99 and 6.02
+     - (2,438, 808) and (2,454, 800)
    * - Northeast arm
      - 5.74 and 5.79
      - (2,163, 1,368), both
 
-The regional figures come from the sign-off's voltage table of each rail (``ir/NET.voltage.csv``) in run r17.
+The regional figures come from the sign-off's voltage table of each rail (``ir/NET.voltage.csv``) in run r18.
 
 Before this measurement, the drop for the same feed was estimated at 7.9 mV from the power spread evenly over the
 core and from met5 alone, with a band of 27.2 um for each strap (0.0178 Ω/um over 1.6 um). On the layout of run
@@ -161,7 +163,7 @@ Insertion delay
 
 The block's constraints count the beam and AHB-Lite budgets from the mean clock arrival at the block's
 registers. Balance the registers of yours that talk to those ports (the DMA bridge on ``clk_bp`` and the bus on
-``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r17,
+``HCLK``) to the block's insertion below. The figures are the block's insertion delay and skew report of run r18,
 on extracted wires, each the mean of early and late arrival from the clock port with the ``buf_4`` driver that the
 block's constraints put on every input.
 
@@ -172,33 +174,33 @@ block's constraints put on every input.
      - ss_100C_1v60 (ns)
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
-   * - ``clk_bp``, 6,747 sinks
-     - 3.033 to 3.479
-     - 1.682 to 1.928
-     - 1.116 to 1.285
+   * - ``clk_bp``, 6,749 sinks
+     - 3.087 to 3.393
+     - 1.717 to 1.917
+     - 1.141 to 1.294
    * - ``clk_mem``, 398 sinks
-     - 3.353 to 3.669
-     - 1.816 to 2.005
-     - 1.193 to 1.322
+     - 3.269 to 3.678
+     - 1.782 to 2.005
+     - 1.187 to 1.334
    * - ``clk_fe``, 137 sinks
-     - 3.162 to 3.381
-     - 1.701 to 1.837
-     - 1.126 to 1.210
+     - 3.279 to 3.451
+     - 1.776 to 1.878
+     - 1.172 to 1.239
    * - ``HCLK``, 127 sinks
-     - 2.049 to 2.158
-     - 1.145 to 1.223
-     - 0.762 to 0.821
+     - 2.343 to 2.397
+     - 1.298 to 1.333
+     - 0.861 to 0.886
    * - ``clk_fe_out`` at its pin
-     - 4.486
-     - 2.455
-     - 1.628
+     - 4.578
+     - 2.508
+     - 1.662
 
 The views leave the port driver out, so your own clock driver takes its place. The ``clk_fe_out`` arc from
 ``clk_bp`` is one table over the transition at ``clk_bp`` and the load on ``clk_fe_out``, without derates, so
 your timer applies its own. In the views test top, with a ``buf_4`` on ``clk_bp`` and the stand-in front end's
-load on ``clk_fe_out``, the timer placed the pin within 7 ps of the block's own timing at every corner (run r17).
-Inside the block every register pair of the three related clocks is within 0.46 ns at ss, 0.23 ns at tt and
-0.16 ns at ff.
+load on ``clk_fe_out``, the timer placed the pin within 6 ps of the block's own timing at every corner (run r18).
+Inside the block every register pair of the three related clocks is within 0.48 ns at ss, 0.22 ns at tt and
+0.15 ns at ff.
 
 Forwarded clock and stave ingest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,11 +244,11 @@ launch edge. Without the hold relations, hold failed at ss by 33 ns on the input
 
 Note that the front end's clock insertion from the ``clk_fe_out`` pin counts fully against the hold of
 ``stave_ready``, and that the block's budget gives the front end a minimum of 1.0 ns on its side. With that
-budget the block keeps 1.15, 1.00 and 0.95 ns of hold slack on ``stave_ready`` at ss, tt and ff (views test top
-of run r17). The stand-in front end of the views test top now carries that minimum itself: four delay cells
+budget the block keeps 0.96, 0.90 and 0.90 ns of hold slack on ``stave_ready`` at ss, tt and ff (views test top
+of run r18). The stand-in front end of the views test top now carries that minimum itself: four delay cells
 (about 1.4 ns at ff) between the ``clk_fe_out`` pin and the clock of its launching registers, and four between
-``stave_ready`` and its capture register. Its own hold is then 4.20, 2.06 and 1.34 ns on ``stave_ready`` and 7.28,
-3.82 and 2.55 ns on the ingest inputs at ss, tt and ff, and the test top fails when either is negative. Without the
+``stave_ready`` and its capture register. Its own hold is then 4.11, 2.00 and 1.29 ns on ``stave_ready`` and 7.61,
+3.90 and 2.62 ns on the ingest inputs at ss, tt and ff, and the test top fails when either is negative. Without the
 delays it missed hold on ``stave_ready`` at ff by a few picoseconds in every release up to 2.1, so your front end
 must add its 1.0 ns minimum, or delay on ``stave_ready``, beyond its own clock insertion.
 
@@ -330,7 +332,7 @@ Shift the chains under these conditions, which the shift constraints and the sca
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. All flip-flops except the five of the divider group are on
 the chains, 7,386 in all, of which 94 are spare flip-flops with D tied low, which shift like the others. The
-lengths below are those of the scan report of run r17.
+lengths below are those of the scan report of run r18.
 
 .. list-table::
    :header-rows: 1
@@ -361,11 +363,14 @@ Views
 ``make handoff`` builds every view from the final layout into the build folder's ``handoff`` folder and reads
 them back against the layout. The read-back compares pins, directions and shapes across the netlist, the DEF,
 the abstract, the three Liberty files and the pin order, checks that the abstract's obstruction equals the L less
-the pin channels and that the GDS has no metal in a channel, and damages one view at a time to see each damage
-caught (55 checks). It then runs the views test top, which places the abstract in a slightly larger die, routes
+the pin channels and that the GDS has no metal in a channel, and holds the block SDC to the functional
+constraints: the timer lists every end of an HCLK crossing, a reset and a scan port on the final layout under each
+file, and the block SDC must bound the same ends, counting no clock latency and with no hold check. It damages one
+view at a time to see each damage caught, and runs the comparison on release 3.0's block SDC, which must fail (62
+checks). It then runs the views test top, which places the abstract in a slightly larger die, routes
 every pin, meets the straps with a ring and times the three Liberty files against the block's own timing
 (``tests/cases/top_views/README.rst``). ``make handoff-check`` repeats the read-back, and ``make
-handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r17, whose
+handoff-views`` copies the text views into ``views/`` for a commit. The committed views come from run r18, whose
 commit the README gives, and the sign-off run compares them with the views just built, the Liberty figures within
 1%.
 

@@ -2087,7 +2087,7 @@ What stays
 
 Units, LANES = 5, memories, clocks, modes, the constraints' budgets and exceptions, outline, macro places, pin
 placement and pin order, grid, the spare plan and its readiness check (its rules gave 1,623 spares on release
-2.0's placement and give 1,633 on revision C's, all unused), the level name
+2.0's placement and give 1,619 on release 3.1's, all unused), the level name
 ``swath_bp`` and every locked limit. The LEF pins and pin order equal release 2.1's, and any change to a port's
 antenna figures is listed. The Liberty views and the spare list are rebuilt.
 
