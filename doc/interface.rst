@@ -461,12 +461,15 @@ data phase.
      - 7 to 10
      - 9 to 13
 
-The second column is for an access that directly follows another core access. It is longer because a core
-access cannot start its handshake until the acknowledgement of the previous one has been seen to fall. One that
-starts one to four HCLK cycles after the previous core access ended waits from the first column's least to the
-second column's most. Beam table reads can hold a granted coefficient access back by up to 2 × LANES clk_mem
-cycles more. The longest possible wait, a coefficient read just after another core access and
-behind a full run of table reads, is 20, 22, 25 and 27 HCLK cycles at 3, 4, 5 and 6 lanes.
+The second column is for an access that directly follows another core access that ended OKAY. It is longer
+because a core access cannot start its handshake until the acknowledgement of the previous one has been seen
+to fall. An ERROR response takes one HCLK cycle more than an OKAY one once the acknowledgement has arrived, so
+the acknowledgement has one cycle longer to fall before the next access is sampled. One that directly follows
+a core access that ended with ERROR, or starts one to four HCLK cycles after the previous core access ended,
+therefore waits from the first column's least to the second column's most. Beam table reads can hold a granted
+coefficient access back by up to 2 × LANES clk_mem cycles more. The longest possible wait, a coefficient read
+just after another core access and behind a full run of table reads, is 20, 22, 25 and 27 HCLK cycles at 3, 4,
+5 and 6 lanes.
 
 Requests that meet
 ------------------
